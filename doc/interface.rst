@@ -1,0 +1,214 @@
+..
+   ----------------------------------------------------------------------------
+   interface.rst : ports, registers, resets and ordering rules
+   ----------------------------------------------------------------------------
+
+=====================================
+Kampen-SKT interface specification
+=====================================
+
+1 Top-level ports
+=================
+
+The ports of ``skt_top`` are listed in the following table. Edges refer to the
+die.
+
+=========================  =====  ======  =============  ======  ===========================================
+Port                       Dir    Width   Clock          Edge    Function
+=========================  =====  ======  =============  ======  ===========================================
+core_clk                   in     1       -              north   core clock, 1.47 GHz
+core_rst_n                 in     1       async          north   core reset, active low
+axi_rst_n                  in     1       async          north   register-file reset, active low
+axi_clk_out                out    1       -              north   forwarded axi_clk, clocks the AXI4-Lite master
+s_axil_awaddr              in     16      axi_clk_out    north   write address
+s_axil_awvalid             in     1       axi_clk_out    north
+s_axil_awready             out    1       axi_clk_out    north
+s_axil_wdata               in     32      axi_clk_out    north
+s_axil_wstrb               in     4       axi_clk_out    north
+s_axil_wvalid              in     1       axi_clk_out    north
+s_axil_wready              out    1       axi_clk_out    north
+s_axil_bresp               out    2       axi_clk_out    north
+s_axil_bvalid              out    1       axi_clk_out    north
+s_axil_bready              in     1       axi_clk_out    north
+s_axil_araddr              in     16      axi_clk_out    north   read address
+s_axil_arvalid             in     1       axi_clk_out    north
+s_axil_arready             out    1       axi_clk_out    north
+s_axil_rdata               out    32      axi_clk_out    north
+s_axil_rresp               out    2       axi_clk_out    north
+s_axil_rvalid              out    1       axi_clk_out    north
+s_axil_rready              in     1       axi_clk_out    north
+irq                        out    1       axi_clk_out    north   interrupt, active high, level
+m_axis_tdata               out    64      core_clk       north   record beats
+m_axis_tvalid              out    1       core_clk       north
+m_axis_tready              in     1       core_clk       north
+m_axis_tlast               out    1       core_clk       north   second beat of a record
+lane_clkN (N = 0 to 7)     in     1       -              south   link clock of lane N, 245.76 MHz
+lane_rst_nN                in     1       async          south   ingest reset of lane N, active low
+lane_dataN                 in     128     lane_clkN      south   four samples, oldest in the low bits
+lane_validN                in     1       lane_clkN      south   lane_dataN holds a word
+scan_clk                   in     1       -              north   scan shift clock, 100 MHz
+test_mode                  in     1       static         north   1 in scan shift: gates open, scan_clk selected
+scan_en                    in     1       scan_clk       north   1 in scan shift
+scan_in                    in     36      scan_clk       north   chain inputs, lane N on 4N+3:4N, top on 35:32
+scan_out                   out    36      scan_clk       north   chain outputs, in the same order
+=========================  =====  ======  =============  ======  ===========================================
+
+The lane inputs have no backpressure. The AXI4-Lite port follows the AXI4-Lite
+protocol with one outstanding transaction per channel. Port timing budgets
+are given in the specification's constraints.
+
+2 Lane partition ports
+======================
+
+The ports of ``skt_lane`` are listed in the following table. ``core_clk_free``,
+``core_clk_gated`` and ``gate_en`` sit at the centre of the north edge, the
+ingest pins on the south edge, all others on the north edge.
+
+==================  =====  =====  ===============  ==================================================
+Port                Dir    Width  Clock            Function
+==================  =====  =====  ===============  ==================================================
+core_clk_free       in     1      -                free core clock: sequencer, FIFO read side
+core_clk_gated      in     1      -                gated core clock: everything else
+lane_clk            in     1      -                link clock, FIFO write side
+core_rst_n          in     1      async            core reset
+lane_rst_n          in     1      async            ingest reset
+lane_data           in     128    lane_clk         samples
+lane_valid          in     1      lane_clk         word valid
+gate_en             out    1      core_clk_free    enable of the lane's regional gate
+cfg_enable          in     1      core_clk_free    lane enabled
+cfg_int_len         in     10     core_clk_free    frames per integration, 2 to 1023
+cfg_power_shift     in     5      core_clk_gated   P shift
+cfg_win_req         in     1      core_clk_free    toggles to request a window write
+cfg_win_addr        in     8      core_clk_free    coefficient index n
+cfg_win_data        in     16     core_clk_free    coefficient w[n]
+stat_win_ack        out    1      core_clk_free    follows cfg_win_req once the write is done
+rd_valid            out    1      core_clk_gated   readout item valid
+rd_ready            in     1      core_clk_gated   top accepts the item
+rd_last             out    1      core_clk_gated   end-of-sweep item
+rd_data             out    132    core_clk_gated   item fields (specification, readout link)
+stat_frames         out    32     core_clk_free    frames accumulated since core reset, wraps
+stat_dropped        out    8      core_clk_free    ingest words lost to a full FIFO, saturates at 255
+stat_parked         out    1      core_clk_free    the gated clock is off
+test_mode           in     1      static           scan shift
+scan_en             in     1      scan_clk         scan enable
+scan_in             in     4      scan_clk         chain inputs
+scan_out            out    4      scan_clk         chain outputs
+==================  =====  =====  ===============  ==================================================
+
+A window write follows a four-phase toggle handshake. The top sets
+``cfg_win_addr`` and ``cfg_win_data``, then inverts ``cfg_win_req``. The lane
+writes the coefficient and sets ``stat_win_ack`` equal to ``cfg_win_req``.
+The top changes neither address nor data while the two differ.
+
+3 Registers
+===========
+
+Registers are 32 bits wide at word-aligned byte addresses. Unlisted bits read
+as zero and ignore writes. A write with ``s_axil_wstrb`` other than 4'hF, an
+access to an unmapped address and a window write to an enabled lane are
+answered SLVERR and change nothing. A read answered SLVERR returns zero. The
+register map is given in the following table.
+
+==============  ===============  ======  ==========  ==========================================================
+Address         Name             Access  Reset       Content
+==============  ===============  ======  ==========  ==========================================================
+0x0000          ID               RO      0x534B5401  block identifier and version
+0x0004          LANE_ENABLE      RW      0x00        bit N enables lane N
+0x0008          INT_LEN          RW      64          [9:0] frames per integration; a write below 2 stores 2
+0x000C          POWER_SHIFT      RW      16          [4:0] right shift of the power
+0x0010          KURT_LO          RW      0x3000      [15:0] lower kurtosis threshold, 14 fraction bits
+0x0014          KURT_HI          RW      0x5000      [15:0] upper kurtosis threshold, 14 fraction bits
+0x0018          POWER_THR        RW      0x2000      [15:0] power test factor over the floor, 12 fraction bits
+0x001C          LIMIT_SHIFT      RW      8           [3:0] left shift applied to limits
+0x0020          FLOOR_STEP       RW      6           [3:0] floor update step, 2^-FLOOR_STEP
+0x0024          STATUS           RO      -           [0] memory initialization done, [15:8] lane N parked,
+                                                     [23:16] lane N has lost ingest words
+0x0028          DROPPED_RECORDS  RO/W    0           [31:0] records dropped, saturating; any write clears
+0x002C          IRQ_ENABLE       RW      0           [0] record dropped, [1] ingest words lost, [2] end of sweep
+0x0030          IRQ_STATUS       W1C     0           same bits; irq is high while any enabled bit is set
+0x0040 + 4N     LANE_FRAMES N    RO      0           frames accumulated by lane N since core reset
+0x0060 + 4N     LANE_DROPPED N   RO      0           [7:0] ingest words lost by lane N, saturating
+0x1000 + ...    WINDOW           WO      65535       0x1000 + N*0x400 + n*4: [15:0] w[n] of lane N
+0x4000 + ...    LIMIT            RW      0xFFFF      0x4000 + (N*256 + b)*4: [15:0] limit of lane N, bin b
+0x8000 + ...    FLOOR            RW      unseeded    0x8000 + (N*256 + b)*8: word 0 and word 1 of the entry
+==============  ===============  ======  ==========  ==========================================================
+
+Reads of the WINDOW range return zero with OKAY. A limit of 0xFFFF means no
+limit. The floor entry of lane N, bin b is reached through two words. Word 0
+(offset 0) is ``{5'b0, seeded, floor[25:0]}`` and word 1 (offset 4) is
+``{20'b0, duty[11:0]}``. A read of word 0 takes a snapshot of the whole entry
+and returns its first part; a read of word 1 returns the duty count of the
+last snapshot. A write of word 1 stores the duty count in a staging register;
+a write of word 0 writes ``{seeded, floor}`` with the staged duty count as
+one entry. The staging register is 0 after ``axi_rst_n``.
+
+The interrupt status bits are set by the following events: bit 0 when a
+record is dropped, bit 1 when any lane loses an ingest word, bit 2 when an
+end-of-sweep record is queued.
+
+4 Resets
+========
+
+Each reset is asserted asynchronously and released synchronously in its
+domain. Its minimum length is given in the following table, with the clocks
+that must run during it.
+
+==============  ========================================  ============================================
+Reset           Minimum length                            Clears
+==============  ========================================  ============================================
+core_rst_n      16 core_clk cycles                        top core logic, every lane's core logic,
+                                                          both sides of every ingest FIFO, the divider
+axi_rst_n       8 core_clk cycles (core_rst_n high)        register file and AXI4-Lite slave
+lane_rst_nN     4 lane_clkN cycles and 16 core_clk cycles  both sides of lane N's ingest FIFO
+==============  ========================================  ============================================
+
+A reset of one domain alone has the following effects on the others.
+
+* ``core_rst_n``: axi_clk and axi_clk_out stop after a whole pulse, within
+  three core cycles of the assertion, and restart after the release. The
+  register file keeps its contents, but no AXI4-Lite transfer can complete
+  while axi_clk is stopped, so the integration must start AXI4-Lite traffic
+  only after the release. After the release the initialization pass rewrites
+  every limit to 0xFFFF and every floor entry to unseeded with a duty count
+  of 0, and each lane zeroes its accumulators and sets its window to 65535.
+  Register-file accesses to the floor and limit memories are held without a
+  response until the initialization has finished (STATUS bit 0); other
+  registers answer at once. Records in the queue are lost.
+* ``axi_rst_n``: every register returns to its reset value, so all lanes are
+  disabled and flush, and AXI4-Lite ports accept nothing until the release.
+  Memories keep their contents.
+* ``lane_rst_nN``: both sides of lane N's ingest FIFO are held empty, lane
+  words are ignored, and a frame in progress is abandoned as at a gap. The
+  lane primes again after the release. Other lanes are not affected.
+
+While a lane's core logic is in reset its ``gate_en`` is 1, so that its gated
+logic receives clocks and sees the reset.
+
+5 Ordering rules
+================
+
+Requests that can meet on one address or resource are ordered as follows.
+
+============================================  ==============================================================
+Case                                          Outcome
+============================================  ==============================================================
+Floor write against the decision pipeline     If the pipeline has read the entry and not yet written it
+on the same entry                             back, the write waits for the write-back and then replaces
+                                              the entry; the written value stands. Otherwise the pipeline
+                                              reads the written entry.
+Floor read against the pipeline               The snapshot is taken before the pipeline reads the entry or
+                                              after its write-back, never between.
+Limit write against the pipeline              A decision uses the limit held when the pipeline reads it;
+                                              order against a decision in flight is free.
+Memory access while the pipeline is full      The access takes the next slot given up by the arbiter and
+                                              completes within 40 core cycles.
+Memory access before initialization ends      Held without a response until initialization has finished,
+                                              then performed as above.
+Window write to an enabled lane               SLVERR, no write.
+Window write to a disabled lane               Performed before the response, even while a flush runs.
+Write and read presented together             The write is performed first.
+Record with the queue full                    Dropped whole and counted.
+Lane disabled during a frame                  The frame completes and is accumulated, then the lane
+                                              flushes.
+Lane enabled during its flush                 The flush completes, then the lane primes.
+============================================  ==============================================================
