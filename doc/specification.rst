@@ -108,8 +108,9 @@ components with 14 fraction bits, ``wr = round(16384*cos(2*pi*m/256))`` and
 
 Stage ``s`` produces components of ``17 + s`` bits, so stage 8 gives 25 bits
 (``FFT_OUT_W``). The magnitude of any value after stage ``s`` is below
-``sqrt(2) * 2^(15+s)`` plus the rounding terms, which fits ``17 + s`` signed
-bits. After stage 8, ``z[bitrev(b)]`` holds bin ``b``, where ``bitrev``
+``sqrt(2) * 2^(15+s)`` times the quantized twiddle gain (at most 1.00004)
+plus the rounding terms, which fits ``17 + s`` signed bits with a margin of
+about 0.71. After stage 8, ``z[bitrev(b)]`` holds bin ``b``, where ``bitrev``
 reverses the 8 bits of the index. Bin ``b`` is the frequency
 ``b * fs / 256``; bins 128 to 255 are the negative frequencies.
 
@@ -160,7 +161,7 @@ For each lane-bin handed to the top (totals S1, S2, M, peak, and the flag
 
 ``D = M*S2 - S1^2`` (never negative; 70 bits)
 
-``L = (M+1) * D`` and ``R = (M-1) * S1^2``
+``L = (M+1) * D`` (82 bits) and ``R = (M-1) * S1^2`` (81 bits)
 
 ``kurtosis_ok = (L * 16384 >= KURT_LO * R) and (L * 16384 <= KURT_HI * R)``
 
@@ -170,9 +171,10 @@ For each lane-bin handed to the top (totals S1, S2, M, peak, and the flag
 
 ``occupied = not partial and (not kurtosis_ok or over_floor)``
 
-``noise = not partial and kurtosis_ok and not over_floor``
+``noise = not partial and kurtosis_ok and not over_floor and (S1 > 0)``
 
-KURT_LO and KURT_HI are unsigned with 14 fraction bits, POWER_THR is
+The threshold products take 97 bits. KURT_LO and KURT_HI are unsigned with
+14 fraction bits, POWER_THR is
 unsigned with 12 fraction bits. ``floor`` is a 26-bit unsigned power with two
 fraction bits (the mean of P times 4). The estimator
 ``SK = (M+1)/(M-1) * (M*S2/S1^2 - 1)`` is thus held between KURT_LO and
@@ -182,7 +184,7 @@ The mean power in floor units is formed with a reciprocal table. With ``e``
 the position of the leading one of M (M is at least 2 here),
 ``n = M << (10 - e)`` (1024 to 2047) and ``i = n[9:3]`` (0 to 127):
 
-``T[i] = round(2^17 * 128 / (128 + i + 0.5))`` (18 bits)
+``T[i] = round(2^17 * 128 / (128 + i + 0.5))`` (17 bits)
 
 ``mean = min((S1 * T[i]) >> (15 + e), 2^26 - 1)``
 
@@ -205,7 +207,11 @@ kurtosis test and the limit mask alone. A partial result (a bin handed over
 by the flush pass, or one with fewer than two frames) moves neither floor nor
 duty count and is never flagged occupied, because the thresholds are set for
 the programmed integration length. The limit test applies to partial results
-too.
+too. An integration with zero power (S1 = 0) passes the kurtosis test but is
+not taken as noise, so it cannot seed a floor of zero. The update step is an
+arithmetic shift, so a floor rises only when the mean exceeds it by at least
+``2^FLOOR_STEP`` floor units: POWER_SHIFT must be set so that the noise power
+is well above that figure.
 
 A record is queued for a lane-bin when ``occupied`` or ``over_limit`` is set.
 
@@ -254,11 +260,15 @@ frame      takes 128 new samples, transforms and accumulates
 flush      no input and no add: hands every bin with M > 0 to the readout
 =========  ==================================================================
 
-A frame pass starts when the ingest FIFO holds at least 16 words
-(``FIFO_START``) and the lane is enabled, primed and not flushing. A frame
-that meets a gap (section 2.2) before its 32nd word is abandoned: the rest of
-the pass runs on zeros and is not accumulated, and the next pass is a priming
-pass that starts with the word after the gap.
+A priming or frame pass starts when the ingest FIFO holds at least 16
+words (``FIFO_START``) and the lane is enabled and not flushing. It is a
+priming pass when the lane is not primed or when its first word follows a
+gap. A pass that meets a gap (section 2.2) after its first word, or finds
+the FIFO empty when it needs a word, is abandoned: the rest of the pass runs
+on zeros and is not accumulated, and the next pass is a priming pass that
+starts with the first word after the gap. A gap after a frame's 32nd word
+leaves that frame complete. While the lane is disabled and no pass runs, the
+sequencer discards the FIFO's words; they are not counted as lost.
 
 The lane counts accumulated frames. When the count since the last sweep start
 reaches INT_LEN and no sweep is in progress, the next frame starts a sweep: it
@@ -271,7 +281,9 @@ with the first frame after it ends.
 
 When the lane is disabled, the pass in progress completes, and flush passes
 then run until a whole pass finds no bin with M > 0. Each bin so handed over
-carries the ``flush`` flag. An end-of-sweep item follows, with ``flush`` set.
+carries the ``flush`` flag and is written with zeros. An end-of-sweep item
+follows, with ``flush`` set. The flush ends any sweep in progress, sets every
+read flag and clears the frame count since the last sweep start.
 The gated clock keeps running until that item has left the lane. A later
 enable starts with a priming pass. An enable during the flush takes effect
 after it.
@@ -282,7 +294,8 @@ after it.
 The sequencer keeps ``gate_en`` high while any of the following holds: a
 pass is running, a frame is in the FFT or accumulator pipeline, the readout
 queue is not empty, a window write is pending, the lane's core logic is in
-reset. ``gate_en`` leaves the lane from a flop on the free clock and enables
+reset. Window writes are performed only after the lane's initialization pass,
+so the initialization cannot overwrite them. ``gate_en`` leaves the lane from a flop on the free clock and enables
 the lane's regional clock gate at the top. The first gated edge follows the
 sequencer's decision by at most two core cycles, and the sequencer raises
 ``gate_en`` two cycles ahead of a pass.
@@ -390,9 +403,10 @@ Beat   Bits    Field
 0      63:60   type, 2
 0      59:57   lane
 0      56      flush (the sweep was ended by a flush)
-0      55:40   sweep number of this lane, from 0 after reset
-0      39:24   records dropped since the last queued
-               end-of-sweep record, saturating at 65535
+0      55:40   sweep number of this lane, from 0 after reset,
+               modulo 65536
+0      39:24   records of any lane dropped since the last
+               queued end-of-sweep record, saturating at 65535
 0      23:0    zero
 1      63:32   the lane's frame count at the end of the sweep
 1      31:0    zero
@@ -420,9 +434,10 @@ runs.
 The longest integration is 1023 frames. At full rate a lane hands a bin to
 the arbiter at least every 17 core cycles (eight lanes, one lane-bin every
 second cycle, 16 of 17 slots), so at least 11 bins per frame period, and a
-sweep of 256 bins ends within 23 frame periods. A bin is read at most 23
-frames after its sweep starts, so M never exceeds 1023 + 23 = 1046, below
-``2^11``. With P below ``2^24``, S1 stays below ``1046 * 2^24 < 2^35`` and S2
+sweep of 256 bins ends within about 23 frame periods on average. A bin is
+read at most about 23 frames after its sweep starts, so M stays near
+1023 + 23 = 1046. The widths below hold for any sweep that ends within 1024
+frames of its start, a wide margin over the drain rate. With P below ``2^24``, S1 stays below ``1046 * 2^24 < 2^35`` and S2
 below ``1046 * 2^48 < 2^59``. The peak keeps the top 18 bits of P, so that
 ``{S1, M, peak}`` fills one 64-bit word.
 
@@ -498,7 +513,10 @@ The clock trunk runs from the core_clk pin at the north centre through the
 root mux and then as a balanced tree along the north strip to one tap per
 lane and one for the top's logic. At each lane tap the gated branch passes
 the lane's regional gate and the free branch passes an always-enabled gate of
-the same cell, so that both pins arrive together.
+the same cell, so that both pins arrive together. ``axi_clk_out`` is driven
+from a leaf of the axi_clk tree whose arrival is within 30 ps of the register
+file's port flops, because a tap at the root would leave the AXI4-Lite
+outputs short of setup and the inputs short of hold.
 
 The clock budgets are given in the following table.
 

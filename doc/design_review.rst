@@ -1,0 +1,192 @@
+..
+   ----------------------------------------------------------------------------
+   design_review.rst : review findings, their fixes and their tests
+   ----------------------------------------------------------------------------
+
+=====================================
+Kampen-SKT design review
+=====================================
+
+Kampen-SKT windows, transforms and accumulates the samples of eight tuner
+lanes in eight hardened partitions, and its top level judges every lane-bin
+with a spectral kurtosis test and a power test against an adaptive floor and
+a limit mask. This document lists the cases in which earlier forms of the
+design failed, with the fix that the specifications now state and the test
+or run that covers each one.
+
+1 Findings
+==========
+
+A finding is serious when it would have broken a requirement or a timing
+target, and minor when its fix left the structure unchanged. Testbench runs
+are named by their ``test`` argument. The findings are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix in this design
+     - Test or run
+   * - R1
+     - Eight lanes at full rate with a short integration took every floor
+       memory slot, so an AXI4-Lite floor read never completed and the bus
+       hung.
+     - serious
+     - The arbiter gives up the next decision slot to a waiting floor or
+       limit access, at most one in 17, and the access completes within 40
+       core cycles (Specification, section 4.2, and Interface
+       specification, section 5).
+     - test=floor_access
+   * - R2
+     - An AXI4-Lite write to a lane-bin between the pipeline's read and its
+       write-back was answered and then overwritten, and a two-word read
+       could straddle an update.
+     - serious
+     - An access to a lane-bin in the pipeline waits for its write-back, and
+       a read of word 0 takes a snapshot of the whole entry (Interface
+       specification, sections 3 and 5).
+     - test=floor_access
+   * - R3
+     - M shared a word with S2 in about 6 bits, so a long AXI4-Stream stall
+       overflowed M and the sums.
+     - serious
+     - M is held in the S1 word, and a full record queue drops and counts
+       records instead of stalling the readout, so M stays below 1047
+       (Specification, sections 2.6, 4.3 and 5.2).
+     - test=backpressure
+   * - R4
+     - A lane disabled mid-sweep stranded its unread bins, and after the
+       enable its new frames were added to the old sums and built on old
+       overlap samples.
+     - serious
+     - A disable is followed by flush passes that hand over every bin with
+       M > 0, and a priming pass follows every enable, reset and gap
+       (Specification, sections 2.2 and 3.2).
+     - test=lane_toggle, test=burst
+   * - R5
+     - A lane reset alone, or the core reset alone, cleared one side of the
+       ingest FIFO, so the other side saw stale words or a false full.
+     - serious
+     - Either reset holds both sides of the FIFO empty, and lane words are
+       ignored while it is asserted (Interface specification, section 4).
+     - test=resets, test=reset_cdc
+   * - R6
+     - axi_clk_out taken at the clock root ran about 135 ps ahead of the
+       register flops, so AXI4-Lite outputs failed setup and inputs needed
+       about 250 ps of hold padding.
+     - serious
+     - axi_clk_out is driven from a leaf of the axi_clk tree within 30 ps of
+       the register file's port flops (Specification, section 7).
+     - sign-off timing
+   * - R7
+     - The 131 ingest ports of each lane lay under its partition, with no
+       top-level area for the port buffers that sign-off needs.
+     - serious
+     - A top-level strip of about 8 um along the south edge holds the port
+       buffers, and the partition's ingest pins are on its south edge
+       (Specification, section 7, and Interface specification, section 2).
+     - floorplan check script, sign-off timing
+   * - R8
+     - A budget of 550 ps of logic per stage left out skew, clock derates and
+       the scan flop's overheads, which leave about 430 ps.
+     - serious
+     - Stages are designed to about 430 ps of logic at the slow corner in
+       RVT and LVT (Specification, section 7).
+     - placed timing
+   * - R9
+     - Forwarding logic in the accumulators could never act, because a bin
+       is read again at least 128 cycles after its write.
+     - minor
+     - The accumulators have no forwarding path, and the testbench asserts
+       that no bank address is read with a write pending (Specification,
+       section 3.4).
+     - assertion in every testbench run
+   * - R10
+     - A readout queue of two items or a strict bin order handed over too
+       few bins per frame, so M grew without need.
+     - minor
+     - The readout queue holds four items and every bin has a read flag for
+       the current sweep (Specification, sections 3.1 and 3.2).
+     - test=workload
+   * - R11
+     - The clock sub-budgets allowed up to 165 ps between lane and top flops
+       against a block skew of 120 ps.
+     - minor
+     - Block skew is limited to 120 ps on flat timing of both levels
+       (Specification, section 7).
+     - flat timing script
+   * - R12
+     - A divide-by-2 declaration of the 25% duty axi_clk hid its
+       falling-edge and pulse-width checks.
+     - minor
+     - axi_clk is declared with core_clk edges 1, 2 and 5 (Specification,
+       section 6.1).
+     - sign-off timing
+   * - R13
+     - With one FFT path, two accumulator banks per path gave 256 words for
+       512.
+     - minor
+     - The lane has four accumulator banks of 128 words, split at bin 128
+       (Specification, section 3.1).
+     - test=workload at ``FFT_PATHS`` = 2. ``FFT_PATHS`` = 1 is not built
+       and not run.
+   * - R14
+     - After a reset the floors were 0 and the limits random, so bins were
+       flagged for several integrations and m_axis_tvalid was unknown in
+       four-state simulation.
+     - minor
+     - The initialization pass writes every limit to 0xFFFF and every floor
+       entry to unseeded with a duty count of 0 (Interface specification,
+       section 4).
+     - four-state reset simulation, test=workload
+   * - R15
+     - The divider's toggle flop could not take axi_rst_n, because that
+       reset's synchronizer needs axi_clk.
+     - minor
+     - The toggle flop takes core_rst_n, and AXI4-Lite traffic starts only
+       after its release (Specification, section 6.2, and Interface
+       specification, section 4).
+     - test=resets, test=init_access
+   * - R16
+     - A carrier present at start-up seeded its own floor.
+     - serious
+     - A floor is seeded only by an integration that the kurtosis test
+       judges noise-like (Specification, section 2.7).
+     - test=workload
+   * - R17
+     - The flush pass applied full-integration thresholds to bins holding
+       one or two frames.
+     - serious
+     - Flush results and results with M < 2 are partial. They are never
+       flagged occupied and move no floor or duty count, and INT_LEN is at
+       least 2 (Specification, section 2.7, and Interface specification,
+       section 3).
+     - test=lane_toggle
+   * - R18
+     - Partition sign-off assumed no skew between the free and gated clock
+       pins.
+     - serious
+     - The partition's constraints give the two pins source latencies 25 ps
+       apart in both directions, the spread allowed at the partition pins
+       (Specification, section 7).
+     - sign-off timing, flat timing script
+   * - R19
+     - Asynchronous assertion of core_rst_n could cut an axi_clk pulse
+       short.
+     - serious
+     - The divider clears synchronously from a copy of core_rst_n that is
+       synchronized in assertion and release (Specification, section 6.2).
+     - test=reset_cdc, sign-off timing
+   * - R20
+     - The initialization pass overwrote limits and floors written just
+       after a reset.
+     - serious
+     - Accesses to the floor and limit memories are held without a response
+       until initialization has finished (Interface specification,
+       sections 4 and 5).
+     - test=init_access, with accesses to the highest addresses in the
+       first cycles after a reset
