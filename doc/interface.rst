@@ -153,14 +153,14 @@ Each reset is asserted asynchronously and released synchronously in its
 domain. Its minimum length is given in the following table, with the clocks
 that must run during it.
 
-==============  ========================================  ============================================
-Reset           Minimum length                            Clears
-==============  ========================================  ============================================
-core_rst_n      16 core_clk cycles                        top core logic, every lane's core logic,
-                                                          both sides of every ingest FIFO, the divider
-axi_rst_n       8 core_clk cycles (core_rst_n high)        register file and AXI4-Lite slave
-lane_rst_nN     4 lane_clkN cycles and 16 core_clk cycles  both sides of lane N's ingest FIFO
-==============  ========================================  ============================================
+==============  ===========================================  ============================================
+Reset           Minimum length                               Clears
+==============  ===========================================  ============================================
+core_rst_n      16 core_clk cycles                           top core logic, every lane's core logic,
+                                                             both sides of every ingest FIFO, the divider
+axi_rst_n       8 core_clk cycles (core_rst_n high)          register file and AXI4-Lite slave
+lane_rst_nN     4 lane_clkN cycles and 16 core_clk cycles    both sides of lane N's ingest FIFO
+==============  ===========================================  ============================================
 
 A reset of one domain alone has the following effects on the others.
 
