@@ -159,11 +159,22 @@ For each lane-bin handed to the top (totals S1, S2, M, peak, and the flag
 
 ``partial = flush or (M < 2)``
 
-``D = M*S2 - S1^2`` (never negative; 70 bits)
+The kurtosis test first scales the sums so that its products stay narrow.
+With ``bitlen(x)`` the number of bits of ``x`` (0 for ``x = 0``):
 
-``L = (M+1) * D`` (82 bits) and ``R = (M-1) * S1^2`` (81 bits)
+``k = max(0, bitlen(S1) - 24)``, ``S1n = S1 >> k``, ``S2n = S2 >> 2k``
 
-``kurtosis_ok = (L * 16384 >= KURT_LO * R) and (L * 16384 <= KURT_HI * R)``
+``A = S1n^2`` (48 bits) and ``D = max(M*S2n - A, 0)`` (59 bits)
+
+``j = max(0, bitlen(A) - 30)``, ``An = A >> j`` (30 bits) and
+``Dn = min(D >> j, 2^32 - 1)`` (32 bits)
+
+``left = (M+1) * Dn * 16384`` (58 bits)
+
+``right_lo = KURT_LO * (M-1) * An`` and ``right_hi = KURT_HI * (M-1) * An``
+(57 bits)
+
+``kurtosis_ok = (left >= right_lo) and (left <= right_hi)``
 
 ``over_floor = seeded and (S1 * 16384 > M * floor * POWER_THR)``
 
@@ -173,12 +184,15 @@ For each lane-bin handed to the top (totals S1, S2, M, peak, and the flag
 
 ``noise = not partial and kurtosis_ok and not over_floor and (S1 > 0)``
 
-The threshold products take 97 bits. KURT_LO and KURT_HI are unsigned with
-14 fraction bits, POWER_THR is
+KURT_LO and KURT_HI are unsigned with 14 fraction bits, POWER_THR is
 unsigned with 12 fraction bits. ``floor`` is a 26-bit unsigned power with two
 fraction bits (the mean of P times 4). The estimator
 ``SK = (M+1)/(M-1) * (M*S2/S1^2 - 1)`` is thus held between KURT_LO and
-KURT_HI without a divide.
+KURT_HI without a divide. Since ``S2 <= S1^2``, S2n stays below ``2^48``.
+The scaling keeps at least 23 significant bits of S1 and 29 of ``S1^2``, and
+the cap on Dn only acts when SK exceeds every threshold that can be
+programmed, so the outcome differs from an exact test only for estimates
+within a few parts in ``10^4`` of a threshold.
 
 The mean power in floor units is formed with a reciprocal table. With ``e``
 the position of the leading one of M (M is at least 2 here),

@@ -357,13 +357,20 @@ def mean_power(s1, m):
 
 def kurtosis_terms(totals):
     s1, s2, m = totals.s1, totals.s2, totals.m
-    d = m * s2 - s1 * s1
-    return (m + 1) * d, (m - 1) * s1 * s1
+    k = max(0, s1.bit_length() - 24)
+    s1n = s1 >> k
+    s2n = s2 >> (2 * k)
+    a = s1n * s1n
+    d = max(m * s2n - a, 0)
+    j = max(0, a.bit_length() - 30)
+    an = a >> j
+    dn = min(d >> j, (1 << 32) - 1)
+    return (m + 1) * dn * 16384, (m - 1) * an
 
 
 def kurtosis_ok(totals, config):
     left, right = kurtosis_terms(totals)
-    return config.kurt_lo * right <= left * 16384 <= config.kurt_hi * right
+    return config.kurt_lo * right <= left <= config.kurt_hi * right
 
 
 def spectral_kurtosis(totals):

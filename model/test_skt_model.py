@@ -344,11 +344,11 @@ def test_widths_at_longest_integration():
         skt.readout_item(255, totals)
         assert totals.m * totals.s2 - totals.s1 ** 2 >= 0
         assert (totals.m * totals.s2 - totals.s1 ** 2).bit_length() <= 70
+        assert totals.s2 <= totals.s1 ** 2
         left, right = skt.kurtosis_terms(totals)
-        assert left.bit_length() <= 82
-        assert right.bit_length() <= 81
-        assert (left * 16384).bit_length() <= 97
-        assert (config.kurt_hi * right).bit_length() <= 97
+        assert left.bit_length() <= 58
+        assert right.bit_length() <= 41
+        assert (config.kurt_hi * right).bit_length() <= 57
         decision = skt.decide(totals, False, skt.FloorEntry(True, skt.FLOOR_MAX, skt.DUTY_MAX), 0, config)
         assert skt.bin_record(7, 255, totals, decision)
     assert skt.mean_power(m * skt.POWER_MAX, m) <= skt.FLOOR_MAX
@@ -543,3 +543,31 @@ def test_vector_files(tmp_path):
         beat0, beat1 = skt.bin_record(value >> 187 & 0x7, bin_number, totals, decision)
         assert expected == (int(decision.queued) << 167 | skt.floor_word(decision.entry) << 128
                             | beat0 << 64 | beat1)
+
+
+def test_scaled_kurtosis_test_follows_exact_test():
+    rng = random.Random(11)
+    worst = 0.0
+    for case in range(3000):
+        m = rng.choice([2, 3, 8, 23, 64, 500, 1023, 1046])
+        scale = rng.choice([3, 12, 20, 23, 24])
+        kind = case % 3
+        if kind == 0:
+            powers = [int(rng.expovariate(1.0) * (1 << scale)) & skt.POWER_MAX for _ in range(m)]
+        elif kind == 1:
+            level = rng.randrange(1, 1 << scale)
+            powers = [min(skt.POWER_MAX, level + rng.randrange(0, 1 + level // 64)) for _ in range(m)]
+        else:
+            powers = [rng.randrange(0, 1 << scale) if rng.random() < 0.2 else 0 for _ in range(m)]
+        totals = skt.totals_of(powers)
+        if totals.s1 == 0:
+            continue
+        exact = skt.spectral_kurtosis(totals)
+        for threshold in (0x3000, 0x4000, 0x5000):
+            config = skt.Config(kurt_lo=threshold, kurt_hi=0xFFFF)
+            inside = threshold / 16384 <= exact <= 0xFFFF / 16384
+            if skt.kurtosis_ok(totals, config) != inside:
+                nearest = min(abs(exact * 16384 / threshold - 1),
+                              abs(exact * 16384 / 0xFFFF - 1))
+                worst = max(worst, nearest)
+    assert worst < 5e-4
