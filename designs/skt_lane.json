@@ -1,0 +1,122 @@
+{
+  "top": "skt_lane",
+  "files": [
+    "rtl/skt_pkg.sv",
+    "rtl/skt_sync.sv",
+    "rtl/skt_reset_sync.sv",
+    "rtl/skt_clock_mux.sv",
+    "rtl/skt_regfile_64x64.sv",
+    "rtl/skt_regfile_128x64.sv",
+    "rtl/skt_ram_128x64.sv",
+    "rtl/skt_ingest_fifo.sv",
+    "rtl/skt_frame_seq.sv",
+    "rtl/skt_overlap.sv",
+    "rtl/skt_window.sv",
+    "rtl/skt_fft_twiddle_rom.sv",
+    "rtl/skt_fft_twiddle.sv",
+    "rtl/skt_fft_butterfly.sv",
+    "rtl/skt_fft_delay.sv",
+    "rtl/skt_fft_commutator.sv",
+    "rtl/skt_fft.sv",
+    "rtl/skt_square.sv",
+    "rtl/skt_power.sv",
+    "rtl/skt_readout.sv",
+    "rtl/skt_accum.sv",
+    "rtl/skt_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk_free",
+      "period_ns": 0.68,
+      "target_ns": 0.68
+    },
+    {
+      "port": "core_clk_gated",
+      "period_ns": 0.68,
+      "target_ns": 0.68
+    },
+    {
+      "port": "lane_clk",
+      "period_ns": 4.069,
+      "target_ns": 4.069
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "lane_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "skt_tb",
+    "files": [
+      "rtl/skt_clock_gate.sv",
+      "rtl/skt_clock_buf.sv",
+      "rtl/skt_clock_root.sv",
+      "rtl/skt_ram_2048x39.sv",
+      "rtl/skt_ram_256x128.sv",
+      "rtl/skt_ram_256x64.sv",
+      "rtl/skt_arbiter.sv",
+      "rtl/skt_recip_rom.sv",
+      "rtl/skt_decision_delay.sv",
+      "rtl/skt_decision_multiply.sv",
+      "rtl/skt_decision_kurtosis.sv",
+      "rtl/skt_decision_power.sv",
+      "rtl/skt_decision.sv",
+      "rtl/skt_record_queue.sv",
+      "rtl/skt_regfile.sv",
+      "rtl/skt_top.sv",
+      "tb/skt_tb_pkg.sv",
+      "tb/skt_tb_axil_master.sv",
+      "tb/skt_tb_lane_driver.sv",
+      "tb/skt_tb_protocol.sv",
+      "tb/skt_tb_stream_monitor.sv",
+      "tb/skt_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload",
+      "+test=burst",
+      "+test=resets",
+      "+test=reset_cdc",
+      "+test=floor_access",
+      "+test=backpressure",
+      "+test=lane_toggle",
+      "+test=init_access",
+      "+test=window",
+      "+test=gaps"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/skt_model.py",
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/skt_lane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,125 @@
+// ----------------------------------------------------------------------------
+// skt_readout.sv : credit-counted readout queue to the top
+// ----------------------------------------------------------------------------
+module skt_readout
+  import skt_pkg::*;
+(
+  input  logic            clk,
+  input  logic            rst_n,
+
+  // Slots taken and returned by the accumulators
+  input  logic            reserve_a,
+  input  logic            reserve_b,
+  input  logic            cancel_a,
+  input  logic            cancel_b,
+  output logic [2:0]      space,
+
+  // Items
+  input  logic            push_a,
+  input  logic [RD_W-1:0] item_a,
+  input  logic            push_b,
+  input  logic [RD_W-1:0] item_b,
+  input  logic            push_end,
+  input  logic            end_flush,
+  input  logic [31:0]     end_frames,
+
+  // Readout link
+  output logic            rd_valid,
+  input  logic            rd_ready,
+  output logic            rd_last,
+  output logic [RD_W-1:0] rd_data,
+  output logic            busy
+);
+
+  localparam int BUFFER_DEPTH = 4;
+  localparam int CAPACITY     = BUFFER_DEPTH + 1;
+
+  logic [RD_W:0]   entry [BUFFER_DEPTH];
+  logic [1:0]      head;
+  logic [1:0]      tail;
+  logic [2:0]      count;
+  logic [RD_W:0]   end_item;
+  logic [RD_W:0]   first_item;
+  logic [1:0]      arrivals;
+  logic            load;
+  logic            taken;
+
+  // ==========================================================================
+  // Incoming items, at most two per cycle
+  // ==========================================================================
+  assign end_item = {1'b1, end_flush, {(RD_W - 33){1'b0}}, end_frames};
+
+  always_comb begin
+    if (push_a) begin
+      first_item = {1'b0, item_a};
+    end else if (push_b) begin
+      first_item = {1'b0, item_b};
+    end else begin
+      first_item = end_item;
+    end
+  end
+
+  assign arrivals = 2'(push_a) + 2'(push_b) + 2'(push_end);
+
+  always_ff @(posedge clk) begin
+    if (arrivals != '0) begin
+      entry[tail] <= first_item;
+    end
+    if (push_a & push_b) begin
+      entry[tail + 1'b1] <= {1'b0, item_b};
+    end
+  end
+
+  // ==========================================================================
+  // Output register
+  // ==========================================================================
+  assign taken = rd_valid & rd_ready;
+  assign load  = (~rd_valid | rd_ready) & (count != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head     <= '0;
+      tail     <= '0;
+      count    <= '0;
+      rd_valid <= 1'b0;
+    end else begin
+      head     <= head + 2'(load);
+      tail     <= tail + arrivals;
+      count    <= count + 3'(arrivals) - 3'(load);
+      rd_valid <= load | (rd_valid & ~rd_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      {rd_last, rd_data} <= entry[head];
+    end
+  end
+
+  // ==========================================================================
+  // Credits
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      space <= 3'(CAPACITY);
+    end else begin
+      space <= space + 3'(cancel_a) + 3'(cancel_b) + 3'(taken)
+                     - 3'(reserve_a) - 3'(reserve_b) - 3'(push_end);
+    end
+  end
+
+  assign busy = rd_valid | (count != '0);
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  end_item_alone : assert property (@(posedge clk)
+    !rst_n || !push_end || !(push_a | push_b));
+
+  credit_in_range : assert property (@(posedge clk)
+    !rst_n || space <= 3'(CAPACITY));
+
+  buffer_in_range : assert property (@(posedge clk)
+    !rst_n || count <= 3'(BUFFER_DEPTH));
+
+endmodule

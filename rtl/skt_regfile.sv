@@ -1,0 +1,421 @@
+// ----------------------------------------------------------------------------
+// skt_regfile.sv : AXI4-Lite register file
+// ----------------------------------------------------------------------------
+module skt_regfile (
+  input  logic        axi_clk,
+  input  logic        axi_rst_n,
+
+  // AXI4-Lite slave
+  input  logic [15:0] s_axil_awaddr,
+  input  logic        s_axil_awvalid,
+  output logic        s_axil_awready,
+  // No register holds more than 27 written bits
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] s_axil_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [3:0]  s_axil_wstrb,
+  input  logic        s_axil_wvalid,
+  output logic        s_axil_wready,
+  output logic [1:0]  s_axil_bresp,
+  output logic        s_axil_bvalid,
+  input  logic        s_axil_bready,
+  input  logic [15:0] s_axil_araddr,
+  input  logic        s_axil_arvalid,
+  output logic        s_axil_arready,
+  output logic [31:0] s_axil_rdata,
+  output logic [1:0]  s_axil_rresp,
+  output logic        s_axil_rvalid,
+  input  logic        s_axil_rready,
+  output logic        irq,
+
+  // Configuration
+  output logic [7:0]  lane_enable,
+  output logic [9:0]  int_len,
+  output logic [4:0]  power_shift,
+  output logic [15:0] kurt_lo,
+  output logic [15:0] kurt_hi,
+  output logic [15:0] power_thr,
+  output logic [3:0]  limit_shift,
+  output logic [3:0]  floor_step,
+
+  // Window writes
+  output logic [7:0]  win_req,
+  output logic [7:0]  win_addr,
+  output logic [15:0] win_data,
+  input  logic [7:0]  win_ack,
+
+  // Floor and limit memory access
+  output logic        acc_req,
+  output logic        acc_write,
+  output logic        acc_limit,
+  output logic [10:0] acc_index,
+  output logic [38:0] acc_wdata,
+  input  logic        acc_ack,
+  input  logic [38:0] acc_rdata,
+
+  // Status
+  input  logic        init_done,
+  input  logic [31:0] lane_frames [8],
+  input  logic [7:0]  lane_dropped [8],
+  input  logic [7:0]  lane_parked,
+  input  logic [3:0]  drop_count,
+  input  logic [3:0]  sweep_count
+);
+
+  localparam logic [31:0] BLOCK_ID = 32'h534B_5401;
+  localparam logic [1:0]  OKAY     = 2'b00;
+  localparam logic [1:0]  SLVERR   = 2'b10;
+
+  typedef enum logic [3:0] {
+    IDLE,
+    WRITE_DECODE,
+    READ_DECODE,
+    MEM_START,
+    MEM_WAIT,
+    WIN_TOGGLE,
+    WIN_WAIT,
+    WRITE_RESP,
+    READ_RESP
+  } state_t;
+
+  logic rst_n;
+
+  skt_reset_sync u_reset_sync (
+    .clk       (axi_clk),
+    .rst_in_n  (axi_rst_n),
+    .rst_out_n (rst_n)
+  );
+
+  // Address decode
+  logic [15:0] addr;
+  logic [26:0] wdata;
+  logic [3:0]  wstrb;
+  logic        aligned;
+  logic        in_regs;
+  logic        in_window;
+  logic        in_limit;
+  logic        in_floor;
+  logic [4:0]  reg_index;
+  logic        reg_mapped;
+  logic        mapped;
+  logic [2:0]  window_lane;
+  logic        floor_word1;
+
+  assign aligned     = addr[1:0] == 2'b00;
+  assign in_regs     = addr[15:7] == '0;
+  assign in_window   = (addr[15:12] == 4'h1) | (addr[15:12] == 4'h2);
+  assign in_limit    = addr[15:13] == 3'b010;
+  assign in_floor    = addr[15:14] == 2'b10;
+  assign reg_index   = addr[6:2];
+  assign reg_mapped  = in_regs & ((reg_index <= 5'd12) | (reg_index >= 5'd16));
+  assign mapped      = aligned & (reg_mapped | in_window | in_limit | in_floor);
+  assign window_lane = 3'(addr[13:10] - 4'd4);
+  assign floor_word1 = addr[2];
+
+  // Register read
+  logic [31:0] status;
+  logic [31:0] dropped_records;
+  logic [2:0]  irq_enable;
+  logic [2:0]  irq_status;
+  logic [31:0] reg_read;
+  logic [7:0]  lanes_lost;
+
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      lanes_lost[n] = |lane_dropped[n];
+    end
+  end
+
+  assign status = {8'd0, lanes_lost, lane_parked, 7'd0, init_done};
+
+  always_comb begin
+    reg_read = '0;
+    case (reg_index)
+      5'd0:    reg_read = BLOCK_ID;
+      5'd1:    reg_read = 32'(lane_enable);
+      5'd2:    reg_read = 32'(int_len);
+      5'd3:    reg_read = 32'(power_shift);
+      5'd4:    reg_read = 32'(kurt_lo);
+      5'd5:    reg_read = 32'(kurt_hi);
+      5'd6:    reg_read = 32'(power_thr);
+      5'd7:    reg_read = 32'(limit_shift);
+      5'd8:    reg_read = 32'(floor_step);
+      5'd9:    reg_read = status;
+      5'd10:   reg_read = dropped_records;
+      5'd11:   reg_read = 32'(irq_enable);
+      5'd12:   reg_read = 32'(irq_status);
+      default: begin
+        if (reg_index[4:3] == 2'b10) begin
+          reg_read = lane_frames[reg_index[2:0]];
+        end else if (reg_index[4:3] == 2'b11) begin
+          reg_read = 32'(lane_dropped[reg_index[2:0]]);
+        end
+      end
+    endcase
+  end
+
+  // Event counts from the core
+  // Counts are followed but not added while the core initializes, because a
+  // core reset restarts them from zero. Events are registered once before
+  // use, so that the core paths stay short.
+  logic [3:0]  drop_seen;
+  logic [3:0]  sweep_seen;
+  logic [7:0]  lane_dropped_seen [8];
+  logic [3:0]  drop_new;
+  logic        lost_event;
+  logic [2:0]  irq_events;
+  logic [32:0] dropped_sum;
+
+  always_comb begin
+    lost_event = 1'b0;
+    for (int n = 0; n < 8; n++) begin
+      if ((lane_dropped[n] != lane_dropped_seen[n]) && lanes_lost[n]) begin
+        lost_event = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    drop_seen  <= drop_count;
+    sweep_seen <= sweep_count;
+    for (int n = 0; n < 8; n++) begin
+      lane_dropped_seen[n] <= lane_dropped[n];
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (!rst_n) begin
+      drop_new   <= '0;
+      irq_events <= '0;
+    end else begin
+      drop_new   <= init_done ? drop_count - drop_seen : 4'd0;
+      irq_events <= {init_done & (sweep_count != sweep_seen), lost_event,
+                     init_done & (drop_count != drop_seen)};
+    end
+  end
+
+  assign dropped_sum = {1'b0, dropped_records} + 33'(drop_new);
+
+  // Transaction control
+  // Window requests follow the acknowledges while idle, so that a reset of
+  // either side never leaves a stale request behind.
+  state_t      state;
+  logic [11:0] duty_staging;
+  logic [11:0] snapshot_duty;
+  logic [2:0]  win_lane;
+  logic        reg_write;
+
+  assign reg_write = (state == WRITE_DECODE) & mapped & (wstrb == 4'hF) & in_regs;
+
+  always_ff @(posedge axi_clk) begin
+    if (!rst_n) begin
+      state          <= IDLE;
+      s_axil_awready <= 1'b0;
+      s_axil_wready  <= 1'b0;
+      s_axil_arready <= 1'b0;
+      s_axil_bvalid  <= 1'b0;
+      s_axil_bresp   <= OKAY;
+      s_axil_rvalid  <= 1'b0;
+      s_axil_rresp   <= OKAY;
+      s_axil_rdata   <= '0;
+      acc_req        <= 1'b0;
+      acc_write      <= 1'b0;
+      acc_limit      <= 1'b0;
+      acc_index      <= '0;
+      acc_wdata      <= '0;
+      win_req        <= win_ack;
+      win_addr       <= '0;
+      win_data       <= '0;
+      win_lane       <= '0;
+      duty_staging   <= '0;
+      snapshot_duty  <= '0;
+      addr           <= '0;
+      wdata          <= '0;
+      wstrb          <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          win_req <= win_ack;
+          if (s_axil_awvalid && s_axil_wvalid) begin
+            s_axil_awready <= 1'b1;
+            s_axil_wready  <= 1'b1;
+            addr           <= s_axil_awaddr;
+            wdata          <= s_axil_wdata[26:0];
+            wstrb          <= s_axil_wstrb;
+            state          <= WRITE_DECODE;
+          end else if (s_axil_arvalid) begin
+            s_axil_arready <= 1'b1;
+            addr           <= s_axil_araddr;
+            state          <= READ_DECODE;
+          end
+        end
+
+        WRITE_DECODE: begin
+          s_axil_awready <= 1'b0;
+          s_axil_wready  <= 1'b0;
+          s_axil_bresp   <= OKAY;
+          state          <= WRITE_RESP;
+          if (!mapped || wstrb != 4'hF) begin
+            s_axil_bresp <= SLVERR;
+          end else if (in_window) begin
+            if (lane_enable[window_lane]) begin
+              s_axil_bresp <= SLVERR;
+            end else begin
+              win_addr <= addr[9:2];
+              win_data <= wdata[15:0];
+              win_lane <= window_lane;
+              state    <= WIN_TOGGLE;
+            end
+          end else if (in_limit) begin
+            acc_write <= 1'b1;
+            acc_limit <= 1'b1;
+            acc_index <= addr[12:2];
+            acc_wdata <= 39'(wdata[15:0]);
+            state     <= MEM_START;
+          end else if (in_floor) begin
+            if (floor_word1) begin
+              duty_staging <= wdata[11:0];
+            end else begin
+              acc_write <= 1'b1;
+              acc_limit <= 1'b0;
+              acc_index <= addr[13:3];
+              acc_wdata <= {wdata[26:0], duty_staging};
+              state     <= MEM_START;
+            end
+          end
+        end
+
+        READ_DECODE: begin
+          s_axil_arready <= 1'b0;
+          s_axil_rresp   <= OKAY;
+          s_axil_rdata   <= '0;
+          state          <= READ_RESP;
+          if (!mapped) begin
+            s_axil_rresp <= SLVERR;
+          end else if (in_limit) begin
+            acc_write <= 1'b0;
+            acc_limit <= 1'b1;
+            acc_index <= addr[12:2];
+            state     <= MEM_START;
+          end else if (in_floor) begin
+            if (floor_word1) begin
+              s_axil_rdata <= 32'(snapshot_duty);
+            end else begin
+              acc_write <= 1'b0;
+              acc_limit <= 1'b0;
+              acc_index <= addr[13:3];
+              state     <= MEM_START;
+            end
+          end else if (in_regs) begin
+            s_axil_rdata <= reg_read;
+          end
+        end
+
+        MEM_START: begin
+          if (!acc_ack) begin
+            acc_req <= 1'b1;
+            state   <= MEM_WAIT;
+          end
+        end
+
+        MEM_WAIT: begin
+          if (acc_ack) begin
+            acc_req <= 1'b0;
+            if (acc_write) begin
+              state <= WRITE_RESP;
+            end else begin
+              if (acc_limit) begin
+                s_axil_rdata <= 32'(acc_rdata[15:0]);
+              end else begin
+                snapshot_duty <= acc_rdata[11:0];
+                s_axil_rdata  <= 32'(acc_rdata[38:12]);
+              end
+              state <= READ_RESP;
+            end
+          end
+        end
+
+        WIN_TOGGLE: begin
+          win_req[win_lane] <= ~win_req[win_lane];
+          state             <= WIN_WAIT;
+        end
+
+        WIN_WAIT: begin
+          if (win_ack[win_lane] == win_req[win_lane]) begin
+            state <= WRITE_RESP;
+          end
+        end
+
+        WRITE_RESP: begin
+          if (!s_axil_bvalid) begin
+            s_axil_bvalid <= 1'b1;
+          end else if (s_axil_bready) begin
+            s_axil_bvalid <= 1'b0;
+            state         <= IDLE;
+          end
+        end
+
+        READ_RESP: begin
+          if (!s_axil_rvalid) begin
+            s_axil_rvalid <= 1'b1;
+          end else if (s_axil_rready) begin
+            s_axil_rvalid <= 1'b0;
+            state         <= IDLE;
+          end
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // Registers
+  always_ff @(posedge axi_clk) begin
+    if (!rst_n) begin
+      lane_enable     <= '0;
+      int_len         <= 10'd64;
+      power_shift     <= 5'd16;
+      kurt_lo         <= 16'h3000;
+      kurt_hi         <= 16'h5000;
+      power_thr       <= 16'h2000;
+      limit_shift     <= 4'd8;
+      floor_step      <= 4'd6;
+      dropped_records <= '0;
+      irq_enable      <= '0;
+      irq_status      <= '0;
+      irq             <= 1'b0;
+    end else begin
+      if (reg_write && reg_index == 5'd10) begin
+        dropped_records <= 32'(drop_new);
+      end else if (dropped_sum[32]) begin
+        dropped_records <= '1;
+      end else begin
+        dropped_records <= dropped_sum[31:0];
+      end
+
+      if (reg_write && reg_index == 5'd12) begin
+        irq_status <= (irq_status & ~wdata[2:0]) | irq_events;
+      end else begin
+        irq_status <= irq_status | irq_events;
+      end
+
+      if (reg_write) begin
+        case (reg_index)
+          5'd1:  lane_enable <= wdata[7:0];
+          5'd2:  int_len     <= (wdata[9:0] < 10'd2) ? 10'd2 : wdata[9:0];
+          5'd3:  power_shift <= wdata[4:0];
+          5'd4:  kurt_lo     <= wdata[15:0];
+          5'd5:  kurt_hi     <= wdata[15:0];
+          5'd6:  power_thr   <= wdata[15:0];
+          5'd7:  limit_shift <= wdata[3:0];
+          5'd8:  floor_step  <= wdata[3:0];
+          5'd11: irq_enable  <= wdata[2:0];
+          default: ;
+        endcase
+      end
+
+      irq <= |(irq_status & irq_enable);
+    end
+  end
+
+endmodule

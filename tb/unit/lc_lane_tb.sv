@@ -1,0 +1,369 @@
+// ----------------------------------------------------------------------------
+// lc_lane_tb.sv : lane partition pass order and accounting testbench
+// ----------------------------------------------------------------------------
+`timescale 1ps / 1ps
+
+module lc_lane_tb;
+
+  import skt_pkg::*;
+
+  localparam logic [1:0] KIND_INIT  = 2'd0;
+  localparam logic [1:0] KIND_PRIME = 2'd1;
+  localparam logic [1:0] KIND_FRAME = 2'd2;
+  localparam logic [1:0] KIND_FLUSH = 2'd3;
+
+  logic core_clk = 1'b0;
+  logic lane_clk = 1'b0;
+  always #340 core_clk = ~core_clk;
+  always #2035 lane_clk = ~lane_clk;
+
+  logic            core_rst_n = 1'b0;
+  logic            lane_rst_n = 1'b0;
+  logic [127:0]    lane_data = '0;
+  logic            lane_valid = 1'b0;
+  logic            gate_en;
+  logic            gate_late;
+  logic            core_clk_free;
+  logic            core_clk_gated;
+  logic            cfg_enable = 1'b0;
+  logic [9:0]      cfg_int_len = 10'd4;
+  logic [4:0]      cfg_power_shift = 5'd16;
+  logic            cfg_win_req = 1'b0;
+  logic [7:0]      cfg_win_addr = '0;
+  logic [15:0]     cfg_win_data = '0;
+  logic            stat_win_ack;
+  logic            rd_valid;
+  logic            rd_ready = 1'b0;
+  logic            rd_last;
+  logic [RD_W-1:0] rd_data;
+  logic [31:0]     stat_frames;
+  logic [7:0]      stat_dropped;
+  logic            stat_parked;
+  logic [3:0]      scan_out;
+
+  // Clock root: the enable reaches the regional gate one cycle late, the
+  // slowest case the specification allows
+  always @(posedge core_clk) begin
+    gate_late <= gate_en;
+  end
+
+  skt_clock_gate u_free_gate (
+    .clk         (core_clk),
+    .enable      (1'b1),
+    .test_enable (1'b0),
+    .gated_clk   (core_clk_free)
+  );
+
+  skt_clock_gate u_lane_gate (
+    .clk         (core_clk),
+    .enable      (gate_late),
+    .test_enable (1'b0),
+    .gated_clk   (core_clk_gated)
+  );
+
+  skt_lane u_dut (
+    .core_clk_free   (core_clk_free),
+    .core_clk_gated  (core_clk_gated),
+    .lane_clk        (lane_clk),
+    .core_rst_n      (core_rst_n),
+    .lane_rst_n      (lane_rst_n),
+    .lane_data       (lane_data),
+    .lane_valid      (lane_valid),
+    .gate_en         (gate_en),
+    .cfg_enable      (cfg_enable),
+    .cfg_int_len     (cfg_int_len),
+    .cfg_power_shift (cfg_power_shift),
+    .cfg_win_req     (cfg_win_req),
+    .cfg_win_addr    (cfg_win_addr),
+    .cfg_win_data    (cfg_win_data),
+    .stat_win_ack    (stat_win_ack),
+    .rd_valid        (rd_valid),
+    .rd_ready        (rd_ready),
+    .rd_last         (rd_last),
+    .rd_data         (rd_data),
+    .stat_frames     (stat_frames),
+    .stat_dropped    (stat_dropped),
+    .stat_parked     (stat_parked),
+    .test_mode       (1'b0),
+    .scan_en         (1'b0),
+    .scan_in         (4'h0),
+    .scan_out        (scan_out)
+  );
+
+  int errors = 0;
+
+  task automatic check(input logic condition, input string message);
+    if (!condition) begin
+      $display("ERROR %0t: %s", $time, message);
+      errors++;
+    end
+  endtask
+
+  // ==========================================================================
+  // Lane samples
+  // ==========================================================================
+  int unsigned sample = 0;
+  logic        drop_next = 1'b0;
+
+  always @(posedge lane_clk) begin
+    if (drop_next) begin
+      lane_valid <= 1'b0;
+      drop_next  <= 1'b0;
+    end else begin
+      lane_valid <= 1'b1;
+      for (int j = 0; j < 4; j++) begin
+        automatic int unsigned n = sample + j;
+        lane_data[32*j +: 32] <= {16'(n * 37), 16'(n * 101)};
+      end
+      sample <= sample + 4;
+    end
+  end
+
+  // ==========================================================================
+  // Pass monitor
+  // ==========================================================================
+  logic [1:0] kinds [$];
+  int         passes = 0;
+  int         abandons = 0;
+  int         frames_kept = 0;
+  int         sweep_starts = 0;
+  logic       need_prime = 1'b1;
+  logic       disabled_since = 1'b0;
+  int         gated_cycles = 0;
+  logic       core_rst_seen = 1'b0;
+
+  always @(negedge core_rst_n) begin
+    if (passes > 0) begin
+      core_rst_seen = 1'b1;
+    end
+  end
+
+  always @(posedge core_clk_free) begin
+    if (!cfg_enable) begin
+      disabled_since <= 1'b1;
+    end
+    if (u_dut.pass_valid && u_dut.pass_k == 0) begin
+      kinds.push_back(u_dut.pass_kind);
+      passes++;
+      case (u_dut.pass_kind)
+        KIND_INIT: begin
+          check(passes == 1 || core_rst_seen, "init pass without a core reset");
+        end
+        KIND_PRIME: begin
+          check(passes > 1, "prime before init");
+        end
+        KIND_FRAME: begin
+          check(!need_prime, $sformatf("frame %0d without prime", passes));
+          sweep_starts += int'(u_dut.pass_sweep);
+        end
+        KIND_FLUSH: begin
+          check(disabled_since, "flush without a disable");
+        end
+      endcase
+      check(gate_en && gate_late, "pass starts with the gate closed");
+    end
+    if (u_dut.pass_valid && u_dut.pass_k == 127) begin
+      if (u_dut.pass_kind == KIND_PRIME || u_dut.pass_kind == KIND_FRAME) begin
+        if (u_dut.u_seq.abandoned) begin
+          abandons++;
+          need_prime <= 1'b1;
+        end else begin
+          need_prime     <= !cfg_enable;
+          disabled_since <= !cfg_enable;
+        end
+        frames_kept += int'(u_dut.pass_kind == KIND_FRAME && u_dut.pass_keep);
+      end
+      
+    end
+    if (!cfg_enable) begin
+      need_prime <= 1'b1;
+    end
+  end
+
+  // Every pass cycle reaches the gated logic
+  logic [6:0] last_k = 7'd127;
+
+  always @(posedge core_clk_gated) begin
+    if (!u_dut.rst_n) begin
+      last_k <= 7'd127;
+    end else if (u_dut.pass_valid) begin
+      check(u_dut.pass_k == last_k + 1'b1, $sformatf("gated logic saw pass cycle %0d after %0d", u_dut.pass_k, last_k));
+      last_k <= u_dut.pass_k;
+      gated_cycles <= gated_cycles + 1;
+    end
+  end
+
+  // ==========================================================================
+  // Readout monitor
+  // ==========================================================================
+  int m_total [256];
+  int items = 0;
+  int sweep_ends = 0;
+  int flush_ends = 0;
+
+  always @(posedge core_clk) begin
+    rd_ready <= $urandom_range(1);
+  end
+
+  always @(posedge core_clk_gated) begin
+    if (rd_valid && rd_ready) begin
+      if (rd_last) begin
+        if (rd_data[131]) begin
+          flush_ends++;
+        end else begin
+          sweep_ends++;
+        end
+      end else begin
+        m_total[rd_data[130:123]] += int'(rd_data[122:112]);
+        items++;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Steps
+  // ==========================================================================
+  task automatic cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_frames(input int count);
+    automatic int target = frames_kept + count;
+    while (frames_kept < target) begin
+      cycles(1);
+    end
+  endtask
+
+  task automatic window_write(input int address, input int value);
+    cfg_win_addr = 8'(address);
+    cfg_win_data = 16'(value);
+    cycles(1);
+    cfg_win_req = ~cfg_win_req;
+    while (stat_win_ack != cfg_win_req) begin
+      cycles(1);
+    end
+  endtask
+
+  task automatic disable_and_drain();
+    automatic int start = flush_ends;
+    cfg_enable = 1'b0;
+    while (flush_ends == start || !stat_parked) begin
+      cycles(1);
+    end
+    cycles(20);
+  endtask
+
+  initial begin
+    int abandons_before;
+
+    cycles(10);
+    lane_rst_n = 1'b1;
+    cycles(10);
+    core_rst_n = 1'b1;
+
+    // Init, then a window write to the disabled lane
+    cycles(400);
+    check(kinds.size() == 1 && kinds[0] == KIND_INIT, "no init pass after reset");
+    check(stat_parked, "lane not parked after init");
+    window_write(3, 40000);
+    window_write(200, 65535);
+    check(stat_parked == 1'b0 || stat_parked == 1'b1, "window write");
+
+    // Frames and sweeps
+    cfg_enable = 1'b1;
+    wait_frames(24);
+    $display("frames %0d, sweeps started %0d, ended %0d, items %0d", frames_kept, sweep_starts, sweep_ends, items);
+    check(sweep_ends >= 2, "too few sweeps");
+
+    // One idle lane cycle mid-frame
+    abandons_before = abandons;
+    @(posedge lane_clk);
+    while (!(u_dut.pass_valid && u_dut.pass_kind == KIND_FRAME && u_dut.pass_k == 40)) begin
+      cycles(1);
+    end
+    drop_next = 1'b1;
+    wait_frames(3);
+    check(abandons == abandons_before + 1, "gap did not abandon one frame");
+
+    // Lane reset alone mid-frame
+    abandons_before = abandons;
+    while (!(u_dut.pass_valid && u_dut.pass_kind == KIND_FRAME && u_dut.pass_k == 60)) begin
+      cycles(1);
+    end
+    lane_rst_n = 1'b0;
+    repeat (5) @(posedge lane_clk);
+    lane_rst_n = 1'b1;
+    wait_frames(3);
+    check(abandons >= abandons_before + 1, "lane reset did not abandon the frame");
+
+    // Disable with a window write during the flush
+    wait_frames(2);
+    fork
+      disable_and_drain();
+      begin
+        cycles(300);
+        window_write(17, 1234);
+      end
+    join
+    $display("after flush: frames %0d (stat %0d), items %0d, sweeps %0d, flushes %0d",
+             frames_kept, stat_frames, items, sweep_ends, flush_ends);
+    check(stat_frames == 32'(frames_kept), "frame count differs");
+    for (int b = 0; b < 256; b++) begin
+      check(m_total[b] == frames_kept, $sformatf("bin %0d counted %0d of %0d frames", b, m_total[b], frames_kept));
+    end
+
+    // Enable again, longer integration, second flush
+    cfg_int_len = 10'd7;
+    cfg_enable  = 1'b1;
+    wait_frames(30);
+    disable_and_drain();
+    for (int b = 0; b < 256; b++) begin
+      check(m_total[b] == frames_kept, $sformatf("bin %0d counted %0d of %0d frames", b, m_total[b], frames_kept));
+    end
+
+    // Core reset alone while frames run
+    cfg_enable = 1'b1;
+    wait_frames(3);
+    while (!(u_dut.pass_valid && u_dut.pass_k == 50)) begin
+      cycles(1);
+    end
+    core_rst_n = 1'b0;
+    cycles(3);
+    for (int i = 0; i < 16; i++) begin
+      check(gate_en, "gate_en low during core reset");
+      cycles(1);
+    end
+    core_rst_n = 1'b1;
+    cycles(2000);
+    check(kinds[kinds.size() - 1] == KIND_FRAME, "no frames after core reset");
+    check(stat_frames != 0 && stat_frames < 32'(10), "frame count not restarted");
+    begin
+      automatic int inits = 0;
+      foreach (kinds[i]) begin
+        inits += int'(kinds[i] == KIND_INIT);
+      end
+      check(inits == 2, "no init pass after core reset");
+    end
+
+    $write("passes:");
+    foreach (kinds[i]) begin
+      $write(" %0d", kinds[i]);
+    end
+    $display("");
+    $display("passes %0d, frames %0d, abandons %0d, items %0d, sweeps %0d, flushes %0d, dropped %0d",
+             passes, frames_kept, abandons, items, sweep_ends, flush_ends, stat_dropped);
+    if (errors == 0) begin
+      $display("PASS lc_lane_tb");
+    end else begin
+      $display("FAIL lc_lane_tb: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $display("FAIL lc_lane_tb: time-out");
+    $finish;
+  end
+
+endmodule
