@@ -1,0 +1,68 @@
+# ----------------------------------------------------------------------------
+# skt_top_shift.sdc : top-level constraints, scan shift
+# ----------------------------------------------------------------------------
+# Units: ps and fF.
+
+# ============================================================================
+# Scan clock
+# ============================================================================
+
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+set_clock_uncertainty -setup 100 [get_clocks scan_clk]
+set_clock_uncertainty -hold    8 [get_clocks scan_clk]
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# In shift the root mux selects scan_clk, every clock gate is held open and
+# every flop shifts, so the core, AXI and lane clocks are not defined.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# ============================================================================
+# Derates
+# ============================================================================
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The memories have a typical view only, so they carry twice the margin.
+set memories [get_lib_cells {*/fakeram7_2048x39 */fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -early -cell_delay 0.90 $memories
+set_timing_derate -late  -cell_delay 1.10 $memories
+
+# ============================================================================
+# Port electrical
+# ============================================================================
+
+set_load 5 [all_outputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk scan_clk lane_clk*}]
+
+# ============================================================================
+# Ports (scan_clk)
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival scan_clk]
+
+set shift_inputs [get_ports -filter "direction == input" {lane_data* lane_valid* s_axil_* m_axis_tready scan_in*}]
+set_input_delay {*}$outside -max 4000 $shift_inputs
+set_input_delay {*}$outside -min    0 $shift_inputs
+
+set shift_outputs [all_outputs]
+set_output_delay {*}$outside -max 4000 $shift_outputs
+set_output_delay {*}$outside -min    0 $shift_outputs
+
+# ============================================================================
+# Resets
+# ============================================================================
+
+# The resets stay asynchronous in shift and keep the functional bound.
+set resets [get_ports {core_rst_n axi_rst_n lane_rst_n*}]
+set_max_delay 680 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets

@@ -1,0 +1,121 @@
+# skt_top: the top level as implemented, with the lane partition hardened
+include = "signoff/skt_top.limits.toml"
+design = "design.json"
+
+[vars]
+layout = "build/skt_top"
+lane   = "build/skt_lane"
+
+[files]
+synth = "build/skt_top/synth/skt_top.v"
+def   = "$layout/final.def"
+gds   = "$layout/skt_top.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/skt_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/skt_top_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Outside shift the scan ports are timed like the AXI4-Stream, against the
+# mean arrival of core_clk.
+
+[[timing.port]]
+name      = ["scan_en", "scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.34]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.34]
+
+# ----------------------------------------------------------------------------
+# Lane partition
+# ----------------------------------------------------------------------------
+# Hardened once and placed eight times; its views come from the lane's own
+# layout, one corner a session.
+
+[[macro]]
+name   = "skt_lane"
+lef    = "$lane/skt_lane.lef"
+gds    = "$lane/skt_lane.gds"
+lib    = { slow = "$lane/skt_lane_slow.lib", fast = "$lane/skt_lane_fast.lib" }
+report = "build/signoff/skt_lane/report.json"
+
+# ----------------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------------
+# Kit views with a typical corner only; behavioural models of our own. The
+# lane's memories are listed too, as the top's RTL holds them.
+
+[[macro]]
+name  = "fakeram7_2048x39"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_2048x39.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_2048x39.lib" }
+model = ["macros/fakeram7_2048x39.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib" }
+model = ["macros/fakeram7_128x64.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added by the layout flow; the RTL has the ports, outputs tied low"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "axi_rst_n", "lane_rst_n*"]
+modes  = ["func"]
+reason = "asynchronous resets, each released through a two-flop synchronizer in its domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "axi_rst_n", "lane_rst_n*"]
+modes  = ["shift"]
+reason = "in shift every synchronizer is clocked by scan_clk; the resets are held inactive by the tester"
