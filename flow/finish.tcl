@@ -1,0 +1,60 @@
+# ----------------------------------------------------------------------------
+# finish.tcl : fill, final database and hand-off views
+# ----------------------------------------------------------------------------
+
+set flow_view [expr {[info exists ::env(FLOW_VIEW)] ? $::env(FLOW_VIEW) : ""}]
+
+# ----------------------------------------------------------------------------
+# Final database
+# ----------------------------------------------------------------------------
+
+if {$flow_view eq ""} {
+  set flow_input route
+  set flow_clocks_propagated 1
+  source [file join [file dirname [info script]] setup.tcl]
+
+  filler_placement {DECAP*_ASAP7_75t_R FILLER*_ASAP7_75t_R}
+  global_connect
+  check_placement
+
+  flow_save final 1
+  write_verilog $flow_build/final.v
+  write_sdc $flow_build/final.sdc
+  return
+}
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+
+if {$flow_view eq "lef"} {
+  set flow_corners {slow}
+  set flow_input final
+  source [file join [file dirname [info script]] setup.tcl]
+  write_abstract_lef -bloat_occupied_layers $flow_build/$flow_level.lef
+  return
+}
+
+# ----------------------------------------------------------------------------
+# Timing view of one corner
+# ----------------------------------------------------------------------------
+
+# The view is written from the constraints without their driving cells,
+# which would otherwise be counted into every arc.
+set flow_corners [list $flow_view]
+set flow_input final
+set flow_clocks_propagated 1
+set flow_sdc $::env(FLOW_BUILD)/${::env(FLOW_LEVEL)}_views.sdc
+set source [open $::env(FLOW_SDC)]
+set target [open $flow_sdc w]
+foreach line [split [read $source] \n] {
+  if {![string match set_driving_cell* [string trim $line]]} {
+    puts $target $line
+  }
+}
+close $source
+close $target
+source [file join [file dirname [info script]] setup.tcl]
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_timing_model -library_name ${flow_level}_$flow_view $flow_build/${flow_level}_$flow_view.lib

@@ -1,0 +1,132 @@
+# ----------------------------------------------------------------------------
+# flow.mk : layout stages of the lane partition and the top
+# ----------------------------------------------------------------------------
+
+THREADS        ?= 4
+FLOW_PLATFORM  ?= $(FLOW_HOME)/platforms/asap7
+FLOW_HOOKS     ?= tools/pnr_hooks.tcl
+LAYOUT_LEVELS  := skt_lane skt_top
+
+# ============================================================================
+# Inputs of each stage
+# ============================================================================
+
+flow_common        := flow/lib.tcl flow/setup.tcl
+flow_inputs_floorplan = $(flow_common) flow/scan.tcl flow/$1/settings.tcl \
+                        flow/$1/floorplan.tcl flow/$1/pdn.tcl flow/skt_top/settings.tcl \
+                        $(if $(filter skt_top,$1),flow/skt_top/trunk.tcl) \
+                        build/$1/synth/$1.v constraints/$1_func.sdc
+flow_inputs_place     = $(flow_common) flow/scan.tcl flow/$1/settings.tcl flow/place.tcl
+flow_inputs_cts       = $(flow_common) flow/$1/settings.tcl flow/cts.tcl
+flow_inputs_route     = $(flow_common) flow/$1/settings.tcl flow/route.tcl
+flow_inputs_finish    = $(flow_common) flow/$1/settings.tcl flow/finish.tcl scripts/merge_gds.py
+
+flow_previous_place   := floorplan
+flow_previous_cts     := place
+flow_previous_route   := cts
+flow_previous_finish  := route
+
+# The top reads the lane's abstract and timing views.
+flow_views_skt_top    := build/skt_lane/finish.hash | build/skt_lane/final.odb
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stamp holds the sums of its stage's inputs and of the stage before, and
+# is rewritten only when they change, so that a stage reruns on new content
+# and not on a new file date.
+define flow_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out flow_force,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# ============================================================================
+# Stage rules
+# ============================================================================
+
+flow_environment = FLOW_LEVEL=$1 FLOW_BUILD=build/$1 FLOW_PLATFORM=$(FLOW_PLATFORM) \
+                   FLOW_NETLIST=build/$1/synth/$1.v FLOW_SDC=constraints/$1_func.sdc \
+                   FLOW_LANE=build/skt_lane FLOW_HOOKS=$(FLOW_HOOKS) FLOW_THREADS=$(THREADS)
+
+define flow_level_rules
+
+build/$1/floorplan.hash: $(call flow_inputs_floorplan,$1) flow_force $(flow_views_$1)
+	$$(flow_stamp)
+
+build/$1/floorplan.odb: build/$1/floorplan.hash
+	$(call flow_environment,$1) $$(call layout_run,flow/$1/floorplan.tcl,build/$1/floorplan.log) \
+	  || { tail -20 build/$1/floorplan.log; exit 1; }
+
+$(foreach stage,place cts route finish,$(call flow_stage_rule,$1,$(stage)))
+
+.PHONY: layout-$1 floorplan-$1 place-$1 cts-$1 route-$1
+floorplan-$1: build/$1/floorplan.odb
+place-$1: build/$1/place.odb
+cts-$1: build/$1/cts.odb
+route-$1: build/$1/route.odb
+layout-$1: build/$1/final.odb
+endef
+
+define flow_stage_rule
+build/$1/$2.hash: $(call flow_inputs_$2,$1) build/$1/$(flow_previous_$2).hash flow_force
+	$$(flow_stamp)
+
+build/$1/$(if $(filter finish,$2),final,$2).odb: build/$1/$2.hash build/$1/$(flow_previous_$2).odb
+	$(call flow_environment,$1) $$(call layout_run,flow/$2.tcl,build/$1/$2.log) \
+	  || { tail -20 build/$1/$2.log; exit 1; }
+	$(if $(filter finish,$2),$$(call flow_finish_views,$1))
+
+endef
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# Each view of the lane is written in a session of its own, one corner at a
+# time, so that no corner's delays leak into another's view.
+flow_finish_views = $(foreach view,$(if $(filter skt_lane,$1),lef slow fast), \
+	$(call flow_environment,$1) FLOW_VIEW=$(view) $(call layout_run,flow/finish.tcl,build/$1/finish_$(view).log) \
+	  || { tail -20 build/$1/finish_$(view).log; exit 1; };) \
+	klayout -zz -r scripts/merge_gds.py -rd platform=$(FLOW_PLATFORM) -rd def=build/$1/final.def \
+	  -rd top=$1 -rd out=build/$1/$1.gds $(if $(filter skt_top,$1),-rd blocks=build/skt_lane/skt_lane.gds) \
+	  > build/$1/merge_gds.log 2>&1 || { tail -20 build/$1/merge_gds.log; exit 1; }
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call flow_level_rules,$(level))))
+
+build/%.def: build/%.odb ;
+
+# ============================================================================
+# Pictures and checks
+# ============================================================================
+
+LAYOUT_IMAGE_STAGE ?= final
+
+doc/images/%_layout.png: build/%/$(LAYOUT_IMAGE_STAGE).def scripts/layout_image.tcl
+	@mkdir -p $(dir $@)
+	FLOW_DEF=$< FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) scripts/layout_image.tcl
+
+.PHONY: check-floorplan-skt_lane check-floorplan-skt_top check-floorplan-case
+check-floorplan-%: build/%/place.def
+	python3 scripts/check_floorplan.py --level $* --def $< --flow flow
+
+# The kept bad placement has one planted fault for each check, and every
+# one of them must be reported.
+floorplan_case_faults := utilization keepouts pin_sides macro_orientation scan_chains routing_layers
+
+check-floorplan-case:
+	@mkdir -p build
+	@if python3 scripts/check_floorplan.py --level skt_lane --def tests/cases/floorplan_bad_lane.def \
+	    --flow flow > build/check_floorplan_case.log 2>&1; then \
+	  cat build/check_floorplan_case.log; echo "check_floorplan passed a bad placement"; exit 1; \
+	fi
+	@for fault in $(floorplan_case_faults); do \
+	  grep -q "^FAIL $$fault:" build/check_floorplan_case.log \
+	    || { cat build/check_floorplan_case.log; echo "check_floorplan missed $$fault"; exit 1; }; \
+	done
+	@echo "check_floorplan refused the bad placement on: $(floorplan_case_faults)"
+
+.PHONY: flow_force
+flow_force:

@@ -1,0 +1,109 @@
+# ----------------------------------------------------------------------------
+# setup.tcl : libraries, corners, design and constraints of a level
+# ----------------------------------------------------------------------------
+
+set flow_dir      [file dirname [file normalize [info script]]]
+set flow_level    $::env(FLOW_LEVEL)
+set flow_build    $::env(FLOW_BUILD)
+set platform      $::env(FLOW_PLATFORM)
+set flow_threads  [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+
+source $flow_dir/lib.tcl
+source $flow_dir/$flow_level/settings.tcl
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+}
+
+set_thread_count $flow_threads
+file mkdir $flow_build/reports
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+set vt_tags       {R L SL}
+set vt_names      {RVT LVT SLVT}
+set lib_dir       $platform/lib/NLDM
+set memory_cells  {fakeregfile_64x64 fakeregfile_128x64 fakeram7_128x64
+                   fakeram7_2048x39 fakeram_256x128 fakeram_256x64}
+
+if {![info exists flow_corners]} {
+  set flow_corners {slow fast}
+}
+define_corners {*}$flow_corners
+foreach corner $flow_corners {
+  set code [dict get {slow SS fast FF} $corner]
+  foreach vt $vt_names {
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${code}_nldm_$release.lib.gz
+    }
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+  }
+
+  # The memories have a typical view only, used at both corners.
+  foreach cell $memory_cells {
+    read_liberty -corner $corner $lib_dir/$cell.lib
+  }
+  if {$flow_level eq "skt_top"} {
+    read_liberty -corner $corner $::env(FLOW_LANE)/skt_lane_$corner.lib
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+if {[info exists flow_input]} {
+  read_db $flow_build/$flow_input.odb
+} else {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach tag $vt_tags {
+    read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  foreach cell $memory_cells {
+    read_lef $platform/lef/$cell.lef
+  }
+  if {$flow_level eq "skt_top"} {
+    read_lef $::env(FLOW_LANE)/skt_lane.lef
+  }
+  read_verilog $::env(FLOW_NETLIST)
+  link_design $flow_level
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+if {![info exists flow_sdc]} {
+  set flow_sdc $::env(FLOW_SDC)
+}
+
+# Port delays count from the mean arrival of the built tree.
+if {[info exists flow_clocks_propagated]} {
+  set ::clock_tree_built 1
+}
+read_sdc $flow_sdc
+if {[info exists flow_clocks_propagated]} {
+  set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics and layers
+# ----------------------------------------------------------------------------
+
+source $platform/setRC.tcl
+
+# Clock wires are estimated on M5 rather than the platform's average.
+set_wire_rc -clock -layer M5
+
+if {[info exists flow_input]} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# ----------------------------------------------------------------------------
+# Cells
+# ----------------------------------------------------------------------------
+
+set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_* DFFLQx4_* SDF* ICG* DHL* DLL*}
+
+flow_hook setup

@@ -1,0 +1,155 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl : top outline, lanes, spine memories, pins and trunk
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. setup.tcl]
+source $flow_dir/scan.tcl
+
+set site_width    0.054
+set row_height    0.270
+set block         [flow_block]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+set lane_master  [[ord::get_db] findMaster skt_lane]
+set lane_width   [flow_microns [$lane_master getWidth]]
+set lane_height  [flow_microns [$lane_master getHeight]]
+
+set die_width   [flow_snap [expr {2 * $side_margin + $lane_count * $lane_width \
+  + ($lane_count - 2) * $lane_channel + $spine_width}] $site_width]
+set die_height  [flow_snap [expr {$south_strip + $lane_height + $north_strip}] $row_height]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
+  -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+puts [format "floorplan: die %.2f x %.2f um, aspect %.2f, lane %.2f x %.2f um" \
+  $die_width $die_height [expr {$die_width / $die_height}] $lane_width $lane_height]
+
+# ----------------------------------------------------------------------------
+# Lanes
+# ----------------------------------------------------------------------------
+
+# One row above the south strip, lane 0 at the west, all in the same
+# orientation. The spine takes the place of the channel between lanes 3 and 4.
+set lane_y  [expr {ceil($south_strip / $row_height) * $row_height}]
+set spine_x [expr {$side_margin + 4 * $lane_width + 3 * $lane_channel}]
+for {set index 0} {$index < $lane_count} {incr index} {
+  set x [expr {$side_margin + $index * ($lane_width + $lane_channel)}]
+  if {$index >= 4} {
+    set x [expr {$x - $lane_channel + $spine_width}]
+  }
+  set lane_x($index) [flow_snap $x $site_width]
+  place_macro -macro_name u_lane$index -location [list $lane_x($index) $lane_y] -orientation R0 -exact
+  [$block findInst u_lane$index] setPlacementStatus FIRM
+}
+set lane_top [expr {$lane_y + $lane_height}]
+
+# ----------------------------------------------------------------------------
+# Spine memories
+# ----------------------------------------------------------------------------
+
+# The floor memory stands on the spine's west side turned east, the limit
+# memory and the two record beats on its east side turned west, all hung
+# from the north strip so that the decision logic sits between them under
+# the north pins.
+set west_column [flow_macros_matching u_decision.u_floor_ram*]
+set east_column [concat [flow_macros_matching u_decision.u_limit_ram*] \
+  [flow_macros_matching u_record_queue.u_beat*]]
+foreach {column orient} [list $west_column MY $east_column R0] {
+  set y $lane_top
+  foreach inst $column {
+    set width  [flow_microns [[$inst getMaster] getWidth]]
+    set height [flow_microns [[$inst getMaster] getHeight]]
+    set y [flow_snap [expr {$y - $height}] $row_height]
+    if {$orient eq "MY"} {
+      set x [expr {$spine_x + $lane_channel}]
+    } else {
+      set x [expr {$spine_x + $spine_width - $lane_channel - $width}]
+    }
+    place_macro -macro_name [$inst getName] -location [list [flow_snap $x $site_width] $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    set y [expr {$y - 2 * $macro_halo}]
+  }
+}
+
+foreach inst [concat $west_column $east_column] {
+  set box [$inst getBBox]
+  set x0 [flow_microns [$box xMin]]
+  set x1 [flow_microns [$box xMax]]
+  set y0 [flow_microns [$box yMin]]
+  set y1 [flow_microns [$box yMax]]
+  if {[$inst getOrient] eq "MY"} {
+    set room [list [expr {$x1 + $macro_halo}] $y0 [expr {$x1 + $macro_halo + $pin_room_depth}] $y1]
+  } else {
+    set room [list [expr {$x0 - $macro_halo - $pin_room_depth}] $y0 [expr {$x0 - $macro_halo}] $y1]
+  }
+  create_blockage -region $room -max_density $pin_room_density
+}
+
+# ----------------------------------------------------------------------------
+# Reserved M7 bands
+# ----------------------------------------------------------------------------
+
+# A third of the M7 tracks is kept for the chip's buses crossing the block,
+# in even vertical bands at the start of every period.
+set reserved_width [expr {$reserved_period * $reserved_share}]
+set layer [[ord::get_db] getTech]
+set layer [$layer findLayer $reserved_layer]
+for {set x 0.0} {$x < $die_width} {set x [expr {$x + $reserved_period}]} {
+  set x1 [expr {min($x + $reserved_width, $die_width)}]
+  odb::dbObstruction_create $block $layer [flow_dbu $x] 0 [flow_dbu $x1] [flow_dbu $die_height]
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set centre [expr {$die_width / 2.0}]
+place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list $centre $die_height] -force_to_die_boundary
+
+set north_centre {}
+set north_other {}
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  if {[regexp {^(lane_clk|lane_rst_n|lane_data|lane_valid)(\d)} $name -> base index]} {
+    lappend south($index) $name
+  } elseif {$name eq "core_clk"} {
+    continue
+  } elseif {[string match s_axil_* $name] || [string match m_axis_* $name] || $name eq "axi_clk_out"} {
+    lappend north_centre $name
+  } else {
+    lappend north_other $name
+  }
+}
+for {set index 0} {$index < $lane_count} {incr index} {
+  set_io_pin_constraint -pin_names $south($index) \
+    -region bottom:$lane_x($index)-[expr {$lane_x($index) + $lane_width}]
+}
+set half_span [expr {$north_pin_span / 2.0}]
+set_io_pin_constraint -pin_names $north_centre -region top:[expr {$centre - $half_span}]-[expr {$centre + $half_span}]
+set_io_pin_constraint -pin_names $north_other -region top:*
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -exclude left:* -exclude right:*
+
+# ----------------------------------------------------------------------------
+# Rows, taps and trunk
+# ----------------------------------------------------------------------------
+
+tapcell -distance $tap_distance \
+  -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+source $flow_dir/skt_top/trunk.tcl
+flow_hook floorplan
+
+# ----------------------------------------------------------------------------
+# Scan flops and power grid
+# ----------------------------------------------------------------------------
+
+scan_swap_flops
+source $flow_dir/skt_top/pdn.tcl
+
+flow_save floorplan 1

@@ -1,0 +1,41 @@
+# ----------------------------------------------------------------------------
+# settings.tcl : die and flow settings of the top level
+# ----------------------------------------------------------------------------
+
+# Die
+set die_aspect            3.0
+set lane_count            8
+set lane_channel          12.0
+set south_strip           8.0
+set north_strip           20.0
+set side_margin           6.0
+set spine_width           96.0
+set core_margin           1.08
+set macro_halo            2.0
+set pin_room_depth        4.0
+set pin_room_density      50
+set tap_distance          25
+set north_pin_span        200.0
+
+# Layers
+set signal_layers         M2-M7
+set clock_layers          M4-M7
+set top_routing_layer     M7
+set pin_layer_vertical    M5
+set pin_layer_horizontal  M4
+set supply_pin_layer      M7
+set reserved_layer        M7
+set reserved_period       30.0
+set reserved_share        0.3333
+
+# Scan
+set scan_chains           4
+set scan_chain_limit      3500
+set scan_band_height      5.4
+set scan_enable_fanout    24
+
+# Placement
+set place_density         0.60
+
+# Power
+set ir_drop_share_pct     2.0

@@ -1,0 +1,321 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# check_floorplan.py : placed layout against the floorplan and scan settings
+# ----------------------------------------------------------------------------
+import argparse
+import os
+import re
+import sys
+
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+LEF_FILES = ["asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
+             "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeregfile_64x64.lef", "fakeregfile_128x64.lef",
+             "fakeram7_128x64.lef", "fakeram7_2048x39.lef", "fakeram_256x128.lef", "fakeram_256x64.lef"]
+LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+INGEST = ("lane_clk", "lane_rst_n", "lane_data", "lane_valid")
+CENTRE_PINS = ("core_clk_free", "core_clk_gated", "gate_en")
+NORTH_CENTRE_TOP = ("core_clk", "s_axil_", "m_axis_")
+
+
+# Settings
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
+        if match:
+            value = match.group(2)
+            try:
+                value = float(value)
+            except ValueError:
+                pass
+            settings[match.group(1)] = value
+    return settings
+
+
+# LEF sizes and classes
+def read_masters(extra_lefs):
+    masters = {}
+    paths = [os.path.join(PLATFORM, "lef", name) for name in LEF_FILES] + extra_lefs
+    for path in paths:
+        name = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+                masters[name] = {"class": "CORE", "size": (0.0, 0.0)}
+            elif name and words[:1] == ["CLASS"]:
+                masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+            elif name and words[:1] == ["SIZE"]:
+                masters[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[:1] == ["END"] and words[1:2] == [name]:
+                name = None
+    return masters
+
+
+# DEF sections
+def read_def(path):
+    text = open(path).read()
+    design = {"components": {}, "pins": {}, "rows": [], "nets": {}, "special_layers": set(),
+              "wire_layers": set()}
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    design["units"] = units
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = tuple(int(value) / units for value in die.groups())
+    for row in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, _, count_x, count_y, step_x, step_y = row.groups()
+        design["rows"].append((int(x) / units, int(y) / units,
+                               (int(x) + int(count_x) * int(step_x)) / units))
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    for entry in section.group(1).split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+                          entry, re.S)
+        if match:
+            name, master, _, x, y, orient = match.groups()
+            design["components"][name.replace("\\", "")] = (master, int(x) / units, int(y) / units, orient)
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    for entry in section.group(1).split(";\n"):
+        name = re.search(r"-\s+(\S+)", entry)
+        if not name:
+            continue
+        layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", entry)
+        use = re.search(r"\+ USE (\S+)", entry)
+        if layer and place:
+            design["pins"][name.group(1).replace("\\", "")] = {
+                "layer": layer.group(1),
+                "x": int(place.group(1)) / units, "y": int(place.group(2)) / units,
+                "use": use.group(1) if use else "SIGNAL"}
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    if section:
+        design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", section.group(1)))
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    for entry in section.group(1).split(";\n"):
+        name = re.search(r"-\s+(\S+)", entry)
+        if not name:
+            continue
+        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])
+        design["nets"][name.group(1)] = [(inst.replace("\\", ""), pin) for inst, pin in pins]
+        design["wire_layers"].update(re.findall(r"(?:ROUTED|NEW) (M\d+)", entry))
+    return design
+
+
+class Report:
+    def __init__(self):
+        self.failed = []
+
+    def check(self, name, passed, detail):
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+        if not passed:
+            self.failed.append(name)
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def box_of(component, masters):
+    master, x, y, orient = component
+    width, height = masters[master]["size"]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+def check_utilization(design, masters, settings, report):
+    core = (min(row[0] for row in design["rows"]), min(row[1] for row in design["rows"]),
+            max(row[2] for row in design["rows"]), max(row[1] for row in design["rows"]) + 0.27)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    used = 0.0
+    for component in design["components"].values():
+        master = component[0]
+        if master.startswith(("FILLER", "DECAP")):
+            continue
+        width, height = masters[master]["size"]
+        used += width * height
+    utilization = used / core_area
+    target = settings["utilization"]
+    report.check("utilization", target - 0.02 <= utilization <= target + 0.10,
+                 f"{utilization:.3f} of the core, started at {target:.2f}, placed up to {target + 0.10:.2f}")
+
+
+def check_keepouts(design, masters, settings, report):
+    halo = settings["macro_halo"]
+    macros = {name: c for name, c in design["components"].items() if masters[c[0]]["class"].startswith("BLOCK")}
+    cells = [(name, box_of(c, masters)) for name, c in design["components"].items()
+             if not masters[c[0]]["class"].startswith("BLOCK")]
+    intruders = []
+    for name, component in macros.items():
+        box = box_of(component, masters)
+        keepout = (box[0] - halo + 0.01, box[1] - halo + 0.01, box[2] + halo - 0.01, box[3] + halo - 0.01)
+        intruders += [cell for cell, cell_box in cells if overlaps(cell_box, keepout)]
+    report.check("keepouts", not intruders,
+                 f"{len(intruders)} cells within {halo} um of a macro" + (f", such as {intruders[0]}" if intruders else ""))
+
+
+def check_pins(design, settings, level, report):
+    west, south, east, north = design["die"]
+    tolerance = 0.5
+    wrong = []
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        on_south = pin["y"] <= south + tolerance
+        on_north = pin["y"] >= north - tolerance
+        base = re.sub(r"\[\d+\]$", "", name)
+        if level == "skt_lane":
+            if base in INGEST:
+                good = on_south
+            elif base in CENTRE_PINS:
+                good = on_north and abs(pin["x"] - (west + east) / 2) <= settings["clock_pin_keepout"]
+            else:
+                good = on_north
+        else:
+            lane = re.match(r"(lane_clk|lane_rst_n|lane_data|lane_valid)(\d)$", base)
+            if lane:
+                good = on_south and lane_span_contains(design, int(lane.group(2)), pin["x"])
+            elif base.startswith(NORTH_CENTRE_TOP):
+                good = on_north and abs(pin["x"] - (west + east) / 2) <= settings["north_pin_span"] / 2
+            else:
+                good = on_north
+        if not good:
+            wrong.append(name)
+    report.check("pin_sides", not wrong and design["pins"],
+                 f"{len(wrong)} of {len(design['pins'])} pins off their edge" + (f", such as {wrong[0]}" if wrong else ""))
+
+
+def lane_span_contains(design, index, x):
+    component = design["components"].get(f"u_lane{index}")
+    if component is None:
+        return False
+    return component[1] <= x <= component[1] + LANE_WIDTH[0]
+
+
+LANE_WIDTH = [0.0]
+
+
+def check_macros(design, masters, level, report):
+    west, south, east, north = design["die"]
+    centre = (west + east) / 2
+    wrong = []
+    order = {}
+    for name, component in design["components"].items():
+        master, x, y, orient = component
+        if not masters[master]["class"].startswith("BLOCK"):
+            continue
+        if master == "skt_lane":
+            if orient != "N":
+                wrong.append(name)
+            continue
+        box = box_of(component, masters)
+        # Pins on the left edge: R0 faces west, MY faces east.
+        facing_east = orient in ("FN", "S")
+        if ((box[0] + box[2]) / 2 < centre) != facing_east:
+            wrong.append(name)
+        for unit in ("u_overlap", "u_window", "u_fft", "u_accum"):
+            if name.startswith(unit):
+                order.setdefault(unit, []).append((box[1] + box[3]) / 2)
+    report.check("macro_orientation", not wrong,
+                 f"{len(wrong)} macros with pins turned from the logic" + (f", such as {wrong[0]}" if wrong else ""))
+    if level == "skt_lane":
+        flow = [max(order.get("u_overlap", [0]) + order.get("u_window", [0])),
+                min(order.get("u_fft", [0])), max(order.get("u_fft", [0])), min(order.get("u_accum", [0]))]
+        report.check("macro_data_flow", all(unit in order for unit in ("u_overlap", "u_window", "u_fft", "u_accum"))
+                     and flow[0] < flow[1] and flow[2] < flow[3],
+                     "overlap and window below the FFT delays, accumulators at the north")
+
+
+def check_scan(design, settings, report):
+    nets = design["nets"]
+    components = design["components"]
+    readers = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            readers.setdefault(net, []).append((inst, pin))
+    output_net = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            if pin in ("QN", "Q", "Y") and inst != "PIN":
+                output_net[inst] = net
+    scan_flops = {name for name, c in components.items() if c[0].startswith("SDFH")}
+    lengths = []
+    seen = set()
+    for chain in range(int(settings["scan_chains"])):
+        net = next((n for n, pins in nets.items() if ("PIN", f"scan_in[{chain}]") in pins), None)
+        length = 0
+        ended = False
+        while net is not None:
+            # Repair may put buffers, inverters and the lockup latch between
+            # two flops, so the next scan input is searched through these.
+            frontier = [net]
+            following = None
+            for _ in range(8):
+                found = [inst for n in frontier for inst, pin in readers.get(n, [])
+                         if pin == "SI" and inst not in seen]
+                if found or any(("PIN", f"scan_out[{chain}]") in nets.get(n, []) for n in frontier):
+                    following = found[0] if found else None
+                    break
+                frontier = [output_net[inst] for n in frontier for inst, pin in readers.get(n, [])
+                            if inst in components and inst in output_net
+                            and components[inst][0].startswith(("BUF", "INV", "CKINV", "HB", "DLL"))
+                            and pin in ("A", "D")]
+            if following is None:
+                ended = any(("PIN", f"scan_out[{chain}]") in nets.get(n, []) for n in frontier)
+                break
+            seen.add(following)
+            length += 1
+            net = output_net.get(following)
+        lengths.append(length if ended else -1)
+    complete = all(length > 0 for length in lengths) and seen == scan_flops
+    report.check("scan_chains", complete,
+                 f"{sum(1 for length in lengths if length > 0)} of {int(settings['scan_chains'])} chains"
+                 f" from scan_in to scan_out, {len(seen)} of {len(scan_flops)} scan flops on them")
+    longest = max(lengths) if lengths else 0
+    report.check("scan_length", 0 < longest <= settings["scan_chain_limit"],
+                 f"longest chain {longest} flops, limit {int(settings['scan_chain_limit'])}")
+
+
+def check_layers(design, settings, level, report):
+    expected = {"skt_lane": "M6", "skt_top": "M7"}[level]
+    top = settings["top_routing_layer"]
+    allowed = LAYERS[:LAYERS.index(expected) + 1]
+    used = {pin["layer"] for pin in design["pins"].values()} | design["special_layers"] | design["wire_layers"]
+    beyond = sorted(used - set(allowed))
+    supply = {pin["layer"] for pin in design["pins"].values() if pin["use"] in ("POWER", "GROUND")}
+    report.check("routing_layers", top == expected and not beyond and supply <= {settings["supply_pin_layer"]},
+                 f"flow top layer {top} (M1-{expected} required), layers beyond: {beyond or 'none'},"
+                 f" supply pins on {sorted(supply) or 'none'}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check a placed layout against the floorplan settings.")
+    parser.add_argument("--level", required=True, choices=["skt_lane", "skt_top"])
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--flow", default="flow")
+    parser.add_argument("--lef", action="append", default=[])
+    arguments = parser.parse_args()
+
+    settings = read_settings(os.path.join(arguments.flow, arguments.level, "settings.tcl"))
+    masters = read_masters(arguments.lef)
+    design = read_def(arguments.def_file)
+    if "skt_lane" in masters:
+        LANE_WIDTH[0] = masters["skt_lane"]["size"][0]
+    report = Report()
+    try:
+        check_utilization(design, masters, settings, report)
+        check_keepouts(design, masters, settings, report)
+        check_pins(design, settings, arguments.level, report)
+        check_macros(design, masters, arguments.level, report)
+        check_scan(design, settings, report)
+        check_layers(design, settings, arguments.level, report)
+    except (KeyError, ValueError, AttributeError) as error:
+        report.check("readable", False, f"{type(error).__name__}: {error}")
+    print(f"{'FAIL' if report.failed else 'PASS'}: {len(report.failed)} of the checks failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
