@@ -100,6 +100,7 @@ module skt_accum
   logic [PATHS-1:0]    grant;
 
   logic [127:0]        flags [PATHS];
+  logic [PATHS-1:0]    flag_read;
   logic                all_set;
   logic                granted_q;
   logic                marker;
@@ -210,8 +211,8 @@ module skt_accum
 
   always_comb begin
     for (int i = 0; i < PATHS; i++) begin
-      bank_rd[i] = s0_frame | (s0_flush & (flush_start | ~flags[i][s0_bin]));
-      need[i]    = (s0_frame & (s0_clear | ~flags[i][s0_bin])) | (s0_flush & bank_rd[i]);
+      bank_rd[i] = s0_frame | (s0_flush & (flush_start | ~flag_read[i]));
+      need[i]    = (s0_frame & (s0_clear | ~flag_read[i])) | (s0_flush & bank_rd[i]);
     end
     grant[0] = need[0] & room_one;
     grant[1] = need[1] & (grant[0] ? room_two : room_one);
@@ -239,6 +240,23 @@ module skt_accum
         if (grant[i]) begin
           flags[i][s0_bin] <= 1'b1;
         end
+      end
+    end
+  end
+
+  // The flag of the input stage's bin is selected from pw_bin a cycle early,
+  // with this cycle's update forwarded, so the 128-way select stays off the
+  // grant and credit path.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < PATHS; i++) begin
+      if (!rst_n) begin
+        flag_read[i] <= 1'b1;
+      end else if (flush_set) begin
+        flag_read[i] <= 1'b1;
+      end else if (s0_clear | flush_start) begin
+        flag_read[i] <= grant[i] & (pw_bin == s0_bin);
+      end else begin
+        flag_read[i] <= flags[i][pw_bin] | (grant[i] & (pw_bin == s0_bin));
       end
     end
   end
@@ -469,6 +487,53 @@ module skt_accum
   // ==========================================================================
   // Checks
   // ==========================================================================
+  // kept_q is taken in pass cycle 127, so the first power output of a pass
+  // must reach the input stage after that cycle and before the next pass can
+  // overwrite it. Starts wait in a queue of two, which is enough for any
+  // latency below 256 cycles.
+  logic             pass_start;
+  logic             first_seen;
+  logic [8:0]       pass_age [2];
+  logic [1:0]       pass_open;
+
+  assign pass_start = pass_valid & (pass_k == '0);
+  assign first_seen = pw_valid & pw_first;
+
+  always_ff @(posedge clk) begin
+    logic [8:0] age [2];
+    logic [1:0] open;
+
+    for (int i = 0; i < 2; i++) begin
+      age[i] = pass_age[i] + 9'(pass_age[i] != 9'd256);
+    end
+    open = pass_open;
+
+    if (first_seen) begin
+      age[0] = age[1];
+      open   = {1'b0, open[1]};
+    end
+    if (pass_start & open[0]) begin
+      age[1]  = 9'd1;
+      open[1] = 1'b1;
+    end else if (pass_start) begin
+      age[0]  = 9'd1;
+      open[0] = 1'b1;
+    end
+
+    pass_age <= age;
+    if (!rst_n) begin
+      pass_open <= '0;
+    end else begin
+      pass_open <= open;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    power_latency : assert (!rst_n || !first_seen
+                            || (pass_open[0] && (pass_age[0] >= 9'd129) && (pass_age[0] <= 9'd255)));
+    pass_overflow : assert (!rst_n || !pass_start || first_seen || !pass_open[1]);
+  end
+
   bank_read_after_write : assert property (@(posedge clk)
     !rst_n || !(|bank_rd) || !(((tag[0].init | tag[0].frame | tag[0].flush) & (tag[0].bin == s0_bin))
                   | ((tag[1].init | tag[1].frame | tag[1].flush) & (tag[1].bin == s0_bin))

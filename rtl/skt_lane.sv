@@ -47,6 +47,13 @@ module skt_lane
 
   logic                   rst_n;
 
+  logic                   cfg_enable_q;
+  logic [INT_LEN_W-1:0]   cfg_int_len_q;
+  logic [SHIFT_W-1:0]     cfg_power_shift_q;
+  logic                   cfg_win_req_q;
+  logic [7:0]             cfg_win_addr_q;
+  logic [COEF_W-1:0]      cfg_win_data_q;
+
   logic [5:0]             fifo_count;
   logic [127:0]           fifo_word;
   logic                   fifo_gap;
@@ -133,6 +140,21 @@ module skt_lane
   );
 
   // ==========================================================================
+  // Configuration
+  // ==========================================================================
+  // Every setting is taken into a flop at the boundary, because the wires
+  // from the register file are long. The window address and data follow the
+  // request toggle by the same cycle, so the handshake sees them together.
+  always_ff @(posedge core_clk_free) begin
+    cfg_enable_q      <= cfg_enable;
+    cfg_int_len_q     <= cfg_int_len;
+    cfg_power_shift_q <= cfg_power_shift;
+    cfg_win_req_q     <= cfg_win_req;
+    cfg_win_addr_q    <= cfg_win_addr;
+    cfg_win_data_q    <= cfg_win_data;
+  end
+
+  // ==========================================================================
   // Ingest
   // ==========================================================================
   skt_ingest_fifo u_fifo (
@@ -156,11 +178,11 @@ module skt_lane
   skt_frame_seq u_seq (
     .clk          (core_clk_free),
     .rst_n        (rst_n),
-    .cfg_enable   (cfg_enable),
-    .cfg_int_len  (cfg_int_len),
-    .cfg_win_req  (cfg_win_req),
-    .cfg_win_addr (cfg_win_addr),
-    .cfg_win_data (cfg_win_data),
+    .cfg_enable   (cfg_enable_q),
+    .cfg_int_len  (cfg_int_len_q),
+    .cfg_win_req  (cfg_win_req_q),
+    .cfg_win_addr (cfg_win_addr_q),
+    .cfg_win_data (cfg_win_data_q),
     .stat_win_ack (stat_win_ack),
     .rd_count     (fifo_count),
     .rd_word      (fifo_word),
@@ -262,7 +284,7 @@ module skt_lane
   skt_power u_power (
     .clk             (core_clk_gated),
     .rst_n           (rst_n),
-    .cfg_power_shift (cfg_power_shift),
+    .cfg_power_shift (cfg_power_shift_q),
     .fft_valid       (fft_valid),
     .fft_kind        (fft_kind),
     .fft_keep        (fft_keep),
