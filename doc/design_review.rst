@@ -37,9 +37,9 @@ following table.
        hung.
      - serious
      - The arbiter gives up the next decision slot to a waiting floor or
-       limit access, at most one in 17, and the access completes within 40
-       core cycles (Specification, section 4.2, and Interface
-       specification, section 5).
+       limit access, at most one in 17, and the access is answered within
+       64 core cycles (Specification, section 4.2, and Interface
+       specification, sections 5 and 6).
      - test=floor_access
    * - R2
      - An AXI4-Lite write to a lane-bin between the pipeline's read and its

@@ -200,8 +200,9 @@ Floor read against the pipeline               The snapshot is taken before the p
                                               after its write-back, never between.
 Limit write against the pipeline              A decision uses the limit held when the pipeline reads it;
                                               order against a decision in flight is free.
-Memory access while the pipeline is full      The access takes the next slot given up by the arbiter and
-                                              completes within 40 core cycles.
+Memory access while the pipeline is full      The access takes the next slot given up by the arbiter, and
+                                              its response follows the address handshake within 64 core
+                                              cycles (section 6).
 Memory access before initialization ends      Held without a response until initialization has finished,
                                               then performed as above.
 Window write to an enabled lane               SLVERR, no write.
@@ -212,3 +213,22 @@ Lane disabled during a frame                  The frame completes and is accumul
                                               flushes.
 Lane enabled during its flush                 The flush completes, then the lane primes.
 ============================================  ==============================================================
+
+6 Memory access time
+====================
+
+A register-file access to the floor or limit memory passes the following
+steps, with their longest durations in core cycles.
+
+==============================================  ======
+Step                                            Cycles
+==============================================  ======
+Request crossing into the core clock domain     4
+Write-back of the same lane-bin in flight       16
+Wait for a slot given up by the arbiter         34
+Memory read or write through its wrapper        4
+Response crossing back to axi_clk               4
+==============================================  ======
+
+The sum, 62 core cycles, is rounded to a bound of 64 core cycles from the
+address handshake to the response.

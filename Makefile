@@ -1,0 +1,209 @@
+# ----------------------------------------------------------------------------
+# Makefile : synthesis, layout, tests and sign-off of Kampen-SKT
+# ----------------------------------------------------------------------------
+
+SHELL          := /bin/bash
+.SHELLFLAGS    := -eo pipefail -c
+.DEFAULT_GOAL  := test
+
+# Each step runs up to THREADS threads of its own, so steps run one at a time.
+.NOTPARALLEL:
+
+THREADS        ?= 4
+FLOW_HOME      ?= /opt/orfs/flow
+PDK_ROOT       ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+include tools/tools.mk
+include flow/flow.mk
+
+# ============================================================================
+# Levels
+# ============================================================================
+
+LEVELS              := skt_lane skt_top
+
+DESIGN_skt_lane     := designs/skt_lane.json
+DESIGN_skt_top      := design.json
+
+MACROS_skt_lane     := fakeregfile_64x64 fakeregfile_128x64 fakeram7_128x64
+MACROS_skt_top      := fakeram7_2048x39 fakeram_256x128 fakeram_256x64
+
+# The top is synthesized with the hardened lanes as black boxes.
+BOXES_skt_lane      :=
+BOXES_skt_top       := skt_lane
+
+# Threshold flavours offered to synthesis (R, L, SL).
+VT_skt_lane         ?= R L
+VT_skt_top          ?= R L
+
+# Fields of a design description, as a Python expression in d, lists joined by spaces
+json_field   = $(shell python3 -c 'import json,sys; v = eval(sys.argv[2], {"d": json.load(open(sys.argv[1]))}); print(" ".join(map(str, v)) if isinstance(v, list) else v)' $1 '$2')
+RTL_skt_lane        := $(call json_field,$(DESIGN_skt_lane),d["files"])
+RTL_skt_top         := $(call json_field,$(DESIGN_skt_top),d["files"])
+CLOCKS_skt_lane     := $(call json_field,$(DESIGN_skt_lane),[c["port"] for c in d["clocks"]])
+CLOCKS_skt_top      := $(call json_field,$(DESIGN_skt_top),[c["port"] for c in d["clocks"]])
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stamp lists the sums of its inputs and the settings in $2, and is
+# rewritten only when they change, so that a stage reruns on new content and
+# not on a new file date.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo "settings: $2"; sha256sum $1; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+define synth_rules
+build/$1/synth/inputs.sha: $$(RTL_$1) constraints/$1_func.sdc tools/synth.tcl FORCE
+	$$(call content_stamp,$$(filter-out FORCE,$$^),$$(SYNTH_VERSION) $(MACROS_$1) / $(BOXES_$1) / $(VT_$1))
+
+build/$1/synth/rtl.f: build/$1/synth/inputs.sha
+	printf '%s\n' $$(RTL_$1) > $$@
+
+build/$1/synth/$1.v: build/$1/synth/inputs.sha build/$1/synth/rtl.f
+	$$(call synthesize,$1,build/$1/synth/rtl.f,constraints/$1_func.sdc,$(MACROS_$1),$(BOXES_$1),$(VT_$1))
+	$$(call synth_summary,$1) | tee build/$1/synth/summary.txt
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+.PHONY: synth synth-lane synth-top
+synth-lane: build/skt_lane/synth/skt_lane.v
+synth-top: build/skt_top/synth/skt_top.v
+synth: synth-lane synth-top
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+# The last netlist that the flow wrote for a level, else the synthesized one.
+last_netlist = $$(ls -t $(wildcard build/$1/final.v build/$1/route.v build/$1/cts.v build/$1/place.v) \
+	build/$1/synth/$1.v 2>/dev/null | head -1)
+
+define equiv_rules
+.PHONY: equiv-$1
+equiv-$1: build/$1/synth/$1.v
+	$$(call prove,$1,$$(call last_netlist,$1),build/$1/synth/rtl.f,$(MACROS_$1),$(BOXES_$1),$(CLOCKS_$1))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
+
+.PHONY: equiv
+equiv: equiv-skt_lane equiv-skt_top
+
+# ============================================================================
+# Testbench
+# ============================================================================
+
+BENCH_TOP      := $(call json_field,design.json,d["bench"]["top"])
+BENCH_FILES    := $(call json_field,design.json,d["bench"]["files"])
+BENCH_RUNS     := $(shell python3 -c 'import json; [print(r.replace(" ", ",")) for r in json.load(open("design.json"))["bench"]["plusargs"]]')
+BENCH_PERIOD   := $(call json_field,design.json,d["clocks"][0]["period_ns"])
+# Memories and the kit cells that the RTL instantiates need models here.
+MACRO_MODELS   := $(wildcard macros/*.v) $(wildcard tb/cells/*.v)
+
+build/bench/inputs.sha: design.json $(RTL_skt_top) $(BENCH_FILES) $(MACRO_MODELS) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),$(BENCH_TOP))
+
+build/bench/$(BENCH_TOP): build/bench/inputs.sha
+	verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module $(BENCH_TOP) \
+	  -Mdir build/bench/obj -o ../$(BENCH_TOP) $(MACRO_MODELS) $(RTL_skt_top) $(BENCH_FILES) \
+	  > build/bench/build.log 2>&1 || { tail -30 build/bench/build.log; exit 1; }
+
+# Every run of the bench, as sign-off runs it; each must end with BENCH PASS.
+# Verilator's own closing lines start with "- " and are skipped.
+.PHONY: bench
+bench: build/bench/$(BENCH_TOP)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=build/bench/run$${run//[+=,]/_}.log; \
+	  build/bench/$(BENCH_TOP) $${run//,/ } +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || true; \
+	  if [[ "$$(grep -v "^- " $$log | tail -1)" == "BENCH PASS" ]] && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "pass  $$run"; else echo "FAIL  $$run ($$log)"; failed=1; fi; \
+	done; \
+	exit $$failed
+
+# ============================================================================
+# Reference model
+# ============================================================================
+
+.PHONY: model
+model:
+	cd model && python3 -m pytest -q -p no:cacheprovider
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+SIGNOFF_JOBS   := -j $(THREADS)
+
+# Mutants need a passing testbench: with no mutant on, every run must pass.
+define function_rules
+.PHONY: function-$1 mutants-$1
+function-$1:
+	signoff run signoff/$1.toml --only lock,design,bench $(SIGNOFF_JOBS) --out build/signoff/$1.function
+
+mutants-$1:
+	@python3 -c 'import json,sys; sys.exit(json.load(open(sys.argv[1]))["checks"]["bench"]["status"] != "pass")' \
+	  build/signoff/$1.function/report.json 2>/dev/null \
+	  || { echo "mutants of $1 not run: the testbench of $1 has not passed"; exit 1; }
+	signoff run signoff/$1.toml --only mutants $(SIGNOFF_JOBS) --out build/signoff/$1.mutants
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call function_rules,$(level))))
+
+# Constraints and taps on the placed DEF, else on the synthesized netlist.
+early_input = $$(ls build/$1/place.def 2>/dev/null || echo build/$1/synth/$1.v)
+
+define early_rules
+.PHONY: early-$1
+early-$1: build/$1/synth/$1.v
+	signoff run signoff/$1.toml --early $$(call early_input,$1) $(SIGNOFF_JOBS)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
+
+# The whole sign-off of both levels, from the layout up; the lane comes first
+# because the top reads its run.
+.PHONY: signoff
+signoff: layout-skt_lane layout-skt_top check-floorplan-skt_lane check-floorplan-skt_top
+	signoff run signoff/skt_lane.toml $(SIGNOFF_JOBS)
+	signoff run signoff/skt_top.toml $(SIGNOFF_JOBS)
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+CI_STEPS := model \
+            function-skt_lane function-skt_top \
+            mutants-skt_top \
+            layout-skt_lane early-skt_lane equiv-skt_lane check-floorplan-skt_lane \
+            layout-skt_top early-skt_top equiv-skt_top check-floorplan-skt_top \
+            check-floorplan-case
+
+# Each step runs whatever failed before it; the summary line comes last.
+.PHONY: test ci
+test ci:
+	@mkdir -p build/ci
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "pass  $$step ($$((SECONDS - start)) s)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$step ($$((SECONDS - start)) s)"; tail -15 build/ci/$$step.log | sed 's/^/      /'; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[[ $$failed -eq 0 ]]
