@@ -172,14 +172,17 @@ A reset of one domain alone has the following effects on the others.
   every limit to 0xFFFF and every floor entry to unseeded with a duty count
   of 0, and each lane zeroes its accumulators and sets its window to 65535.
   Register-file accesses to the floor and limit memories are held without a
-  response until the initialization has finished (STATUS bit 0); other
-  registers answer at once. Records in the queue are lost.
+  response until the initialization has finished (STATUS bit 0). The
+  register file serves one access at a time, so an access to another
+  register waits behind a held one; software should read STATUS bit 0
+  before its first memory access. Records in the queue are lost.
 * ``axi_rst_n``: every register returns to its reset value, so all lanes are
   disabled and flush, and AXI4-Lite ports accept nothing until the release.
   Memories keep their contents.
 * ``lane_rst_nN``: both sides of lane N's ingest FIFO are held empty, lane
   words are ignored, and a frame in progress is abandoned as at a gap. The
-  lane primes again after the release. Other lanes are not affected.
+  lane primes again after the release. LANE_DROPPED of lane N and its bit in
+  STATUS return to zero. Other lanes are not affected.
 
 While a lane's core logic is in reset its ``gate_en`` is 1, so that its gated
 logic receives clocks and sees the reset.

@@ -277,11 +277,16 @@ flush      no input and no add: hands every bin with M > 0 to the readout
 A priming or frame pass starts when the ingest FIFO holds at least 16
 words (``FIFO_START``) and the lane is enabled and not flushing. It is a
 priming pass when the lane is not primed or when its first word follows a
-gap. A pass that meets a gap (section 2.2) after its first word, or finds
-the FIFO empty when it needs a word, is abandoned: the rest of the pass runs
-on zeros and is not accumulated, and the next pass is a priming pass that
-starts with the first word after the gap. A gap after a frame's 32nd word
-leaves that frame complete. While the lane is disabled and no pass runs, the
+gap. A pass that meets a gap word (section 2.2) after its first word is
+abandoned: it feeds zeros to the transform and accumulates nothing, but it
+still takes words from the FIFO on its usual schedule, up to its 32nd word,
+and discards them, so that the FIFO cannot overflow behind it. A pass that
+finds the FIFO empty when it needs a word is abandoned the same way but takes
+no more words. In both cases the next pass primes, starting with the first
+word left in the FIFO. With a gap met at word ``j`` of a pass at full rate,
+words ``j`` to 31 of that pass are discarded, so the new sequence starts
+``32 - j`` words after the gap. A gap after a frame's 32nd word leaves that
+frame complete. While the lane is disabled and no pass runs, the
 sequencer discards the FIFO's words; they are not counted as lost.
 
 The lane counts accumulated frames. When the count since the last sweep start

@@ -469,7 +469,9 @@ def lane_passes(stream, enable_periods=None):
 
     A pass may start only at a word whose stream position lies in an enable
     period, and a started pass runs to its 32nd word even past a disable.
-    A lane reset or a word lost to a full FIFO is entered as a GAP.
+    A lane reset or a word lost to a full FIFO is entered as a GAP. A pass
+    that meets a GAP is abandoned and still takes, and discards, the words up
+    to its 32nd; the stream is taken to arrive at full rate.
     """
     passes = []
     primed = False
@@ -477,12 +479,18 @@ def lane_passes(stream, enable_periods=None):
     kind = None
     start = 0
     taken = []
+    discard = 0
     for position, word in enumerate(stream):
         if word is GAP:
             if kind is not None:
                 passes.append(Pass("abandoned", start, taken))
+                discard = HALF // SAMPLES_PER_WORD - len(taken) // SAMPLES_PER_WORD
             kind = None
             primed = False
+            continue
+
+        if discard > 0:
+            discard -= 1
             continue
 
         if kind is None:

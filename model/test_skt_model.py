@@ -485,9 +485,10 @@ def test_priming_and_overlap():
 def test_gap_abandons_frame_and_primes_again():
     stream = numbered_words(0, 40) + [skt.GAP] + numbered_words(40, 96)
     passes = skt.lane_passes(stream)
+    # words 40 to 63 go with the abandoned pass, priming restarts at word 64
     assert [(p.kind, p.position) for p in passes] == [
-        ("prime", 0), ("abandoned", 32), ("prime", 41), ("frame", 73), ("frame", 105)]
-    assert sample_numbers(passes[3].samples) == list(range(160, 416))
+        ("prime", 0), ("abandoned", 32), ("prime", 65), ("frame", 97)]
+    assert sample_numbers(passes[3].samples) == list(range(256, 512))
 
 
 def test_gap_after_last_word_keeps_frame():
@@ -498,10 +499,10 @@ def test_gap_after_last_word_keeps_frame():
 
 
 def test_gap_during_priming_restarts_it():
-    stream = numbered_words(0, 10) + [skt.GAP] + numbered_words(10, 64)
+    stream = numbered_words(0, 10) + [skt.GAP] + numbered_words(10, 96)
     frames = skt.lane_frames(stream)
     assert len(frames) == 1
-    assert sample_numbers(frames[0].samples) == list(range(40, 296))
+    assert sample_numbers(frames[0].samples) == list(range(128, 384))
 
 
 def test_disable_completes_frame_and_enable_primes():
