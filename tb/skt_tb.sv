@@ -1,0 +1,1493 @@
+// ----------------------------------------------------------------------------
+// skt_tb.sv : self-checking top-level testbench of skt_top
+// ----------------------------------------------------------------------------
+`timescale 1ns/1ps
+module skt_tb;
+
+  import skt_tb_pkg::*;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+  localparam logic [15:0] ID              = 16'h0000;
+  localparam logic [15:0] LANE_ENABLE     = 16'h0004;
+  localparam logic [15:0] INT_LEN         = 16'h0008;
+  localparam logic [15:0] POWER_SHIFT     = 16'h000C;
+  localparam logic [15:0] KURT_LO         = 16'h0010;
+  localparam logic [15:0] KURT_HI         = 16'h0014;
+  localparam logic [15:0] POWER_THR       = 16'h0018;
+  localparam logic [15:0] LIMIT_SHIFT     = 16'h001C;
+  localparam logic [15:0] FLOOR_STEP      = 16'h0020;
+  localparam logic [15:0] STATUS          = 16'h0024;
+  localparam logic [15:0] DROPPED_RECORDS = 16'h0028;
+  localparam logic [15:0] IRQ_ENABLE      = 16'h002C;
+  localparam logic [15:0] IRQ_STATUS      = 16'h0030;
+  localparam logic [15:0] LANE_FRAMES     = 16'h0040;
+  localparam logic [15:0] LANE_DROPPED    = 16'h0060;
+  localparam logic [15:0] WINDOW          = 16'h1000;
+  localparam logic [15:0] LIMIT           = 16'h4000;
+  localparam logic [15:0] FLOOR           = 16'h8000;
+
+  localparam logic [1:0]  OKAY            = 2'b00;
+  localparam logic [1:0]  SLVERR          = 2'b10;
+
+  localparam int          LANE_PERIOD_PS  = 4069;
+  localparam int          MEMORY_BOUND    = 40;
+
+  // ==========================================================================
+  // Clocks, resets and ports
+  // ==========================================================================
+  real         period_ns = 0.68;
+  string       test_name;
+  longint      core_cycle;
+  longint      watchdog_cycles;
+
+  logic        core_clk = 1'b0;
+  logic        core_rst_n;
+  logic        axi_rst_n;
+  logic [7:0]  lane_rst_n;
+  logic        scan_clk = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [35:0] scan_in = '0;
+  wire  [35:0] scan_out;
+
+  wire         axi_clk_out;
+  wire  [15:0] s_axil_awaddr;
+  wire         s_axil_awvalid;
+  wire         s_axil_awready;
+  wire  [31:0] s_axil_wdata;
+  wire  [3:0]  s_axil_wstrb;
+  wire         s_axil_wvalid;
+  wire         s_axil_wready;
+  wire  [1:0]  s_axil_bresp;
+  wire         s_axil_bvalid;
+  wire         s_axil_bready;
+  wire  [15:0] s_axil_araddr;
+  wire         s_axil_arvalid;
+  wire         s_axil_arready;
+  wire  [31:0] s_axil_rdata;
+  wire  [1:0]  s_axil_rresp;
+  wire         s_axil_rvalid;
+  wire         s_axil_rready;
+  wire         irq;
+  wire  [63:0] m_axis_tdata;
+  wire         m_axis_tvalid;
+  wire         m_axis_tready;
+  wire         m_axis_tlast;
+
+  wire  [7:0]   lane_clk;
+  wire  [127:0] lane_data [8];
+  wire  [7:0]   lane_valid;
+
+  // lane stimulus controls
+  bit          lane_run [8];
+  bit          lane_accept [8];
+  int          lane_period [8];
+  int          lane_phase [8];
+  int          lane_drift [8];
+  int          lane_noise [8];
+  int          lane_tone_bin [8];
+  int          lane_tone_amp [8];
+  longint      lane_cycles [8];
+  longint      lane_words [8];
+
+  int          ready_mode;
+  int          axil_ready_delay;
+  longint      stream_beats;
+  longint      stream_stalls;
+
+  // Resets fall at time 0, so asynchronous reset flops see an edge
+  initial begin
+    core_rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    lane_rst_n = '0;
+  end
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.68;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  always @(posedge core_clk) core_cycle <= core_cycle + 1;
+
+  // ==========================================================================
+  // Design and testbench parts
+  // ==========================================================================
+  skt_top dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .axi_rst_n      (axi_rst_n),
+    .axi_clk_out    (axi_clk_out),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .irq            (irq),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .m_axis_tlast   (m_axis_tlast),
+    .lane_clk0      (lane_clk[0]),
+    .lane_clk1      (lane_clk[1]),
+    .lane_clk2      (lane_clk[2]),
+    .lane_clk3      (lane_clk[3]),
+    .lane_clk4      (lane_clk[4]),
+    .lane_clk5      (lane_clk[5]),
+    .lane_clk6      (lane_clk[6]),
+    .lane_clk7      (lane_clk[7]),
+    .lane_rst_n0    (lane_rst_n[0]),
+    .lane_rst_n1    (lane_rst_n[1]),
+    .lane_rst_n2    (lane_rst_n[2]),
+    .lane_rst_n3    (lane_rst_n[3]),
+    .lane_rst_n4    (lane_rst_n[4]),
+    .lane_rst_n5    (lane_rst_n[5]),
+    .lane_rst_n6    (lane_rst_n[6]),
+    .lane_rst_n7    (lane_rst_n[7]),
+    .lane_data0     (lane_data[0]),
+    .lane_data1     (lane_data[1]),
+    .lane_data2     (lane_data[2]),
+    .lane_data3     (lane_data[3]),
+    .lane_data4     (lane_data[4]),
+    .lane_data5     (lane_data[5]),
+    .lane_data6     (lane_data[6]),
+    .lane_data7     (lane_data[7]),
+    .lane_valid0    (lane_valid[0]),
+    .lane_valid1    (lane_valid[1]),
+    .lane_valid2    (lane_valid[2]),
+    .lane_valid3    (lane_valid[3]),
+    .lane_valid4    (lane_valid[4]),
+    .lane_valid5    (lane_valid[5]),
+    .lane_valid6    (lane_valid[6]),
+    .lane_valid7    (lane_valid[7]),
+    .scan_clk       (scan_clk),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  skt_tb_axil_master axil (
+    .core_clk        (core_clk),
+    .aclk            (axi_clk_out),
+    .period_ns       (period_ns),
+    .ready_delay_max (axil_ready_delay),
+    .awaddr          (s_axil_awaddr),
+    .awvalid         (s_axil_awvalid),
+    .awready         (s_axil_awready),
+    .wdata           (s_axil_wdata),
+    .wstrb           (s_axil_wstrb),
+    .wvalid          (s_axil_wvalid),
+    .wready          (s_axil_wready),
+    .bresp           (s_axil_bresp),
+    .bvalid          (s_axil_bvalid),
+    .bready          (s_axil_bready),
+    .araddr          (s_axil_araddr),
+    .arvalid         (s_axil_arvalid),
+    .arready         (s_axil_arready),
+    .rdata           (s_axil_rdata),
+    .rresp           (s_axil_rresp),
+    .rvalid          (s_axil_rvalid),
+    .rready          (s_axil_rready)
+  );
+
+  skt_tb_stream_monitor stream (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .ready_mode   (ready_mode),
+    .tdata        (m_axis_tdata),
+    .tvalid       (m_axis_tvalid),
+    .tlast        (m_axis_tlast),
+    .tready       (m_axis_tready),
+    .beats        (stream_beats),
+    .stall_cycles (stream_stalls)
+  );
+
+  skt_tb_protocol protocol (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .axi_rst_n   (axi_rst_n),
+    .axi_clk_out (axi_clk_out),
+    .awvalid     (s_axil_awvalid),
+    .awready     (s_axil_awready),
+    .wvalid      (s_axil_wvalid),
+    .wready      (s_axil_wready),
+    .bresp       (s_axil_bresp),
+    .bvalid      (s_axil_bvalid),
+    .bready      (s_axil_bready),
+    .arvalid     (s_axil_arvalid),
+    .arready     (s_axil_arready),
+    .rdata       (s_axil_rdata),
+    .rresp       (s_axil_rresp),
+    .rvalid      (s_axil_rvalid),
+    .rready      (s_axil_rready),
+    .irq         (irq),
+    .tdata       (m_axis_tdata),
+    .tvalid      (m_axis_tvalid),
+    .tready      (m_axis_tready),
+    .tlast       (m_axis_tlast),
+    .period_ns   (period_ns)
+  );
+
+  // One more word in the first lane cycle after a release, then a gap
+  bit stop_after_edge [8];
+  for (genvar l = 0; l < 8; l++) begin : g_stop
+    always @(posedge lane_clk[l]) begin
+      if (stop_after_edge[l]) begin
+        #(0.1);
+        lane_run[l] = 0;
+        stop_after_edge[l] = 0;
+      end
+    end
+  end
+
+  for (genvar l = 0; l < 8; l++) begin : g_lane
+    skt_tb_lane_driver #(.LANE(l)) driver (
+      .run             (lane_run[l]),
+      .accept          (lane_accept[l]),
+      .period_ps       (lane_period[l]),
+      .phase_ps        (lane_phase[l]),
+      .drift_every     (lane_drift[l]),
+      .noise_amplitude (lane_noise[l]),
+      .tone_bin        (lane_tone_bin[l]),
+      .tone_amplitude  (lane_tone_amp[l]),
+      .lane_clk        (lane_clk[l]),
+      .lane_data       (lane_data[l]),
+      .lane_valid      (lane_valid[l]),
+      .cycles          (lane_cycles[l]),
+      .words_sent      (lane_words[l])
+    );
+  end
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+  rng          stimulus;
+  logic [7:0]  lane_mask;
+  int unsigned int_len;
+  logic [11:0] staged_duty;
+  bit          traffic;
+
+  function automatic int cycles_between(realtime from, realtime to);
+    return $rtoi((to - from) / period_ns + 0.5);
+  endfunction
+
+  // Follow the configuration in the model
+  function automatic void note_write(logic [15:0] addr, logic [31:0] data);
+    int index;
+    case (addr)
+      INT_LEN:     int_len = (data[9:0] < 2) ? 2 : data[9:0];
+      POWER_SHIFT: for (int l = 0; l < 8; l++) chk.lanes[l].power_shift = data[4:0];
+      KURT_LO:     chk.cfg.kurt_lo = data[15:0];
+      KURT_HI:     chk.cfg.kurt_hi = data[15:0];
+      POWER_THR:   chk.cfg.power_thr = data[15:0];
+      LIMIT_SHIFT: chk.cfg.limit_shift = data[3:0];
+      FLOOR_STEP:  chk.cfg.floor_step = data[3:0];
+      default: begin
+        if (addr >= WINDOW && addr < 16'h3000) begin
+          chk.lanes[(addr - WINDOW) / 16'h400].window[((addr - WINDOW) % 16'h400) / 4] = data[15:0];
+        end else if (addr >= LIMIT && addr < 16'h6000) begin
+          chk.set_limit((addr - LIMIT) / 4, data[15:0], traffic);
+        end else if (addr >= FLOOR && addr < 16'hC000) begin
+          index = (addr - FLOOR) / 8;
+          if (addr[2]) staged_duty = data[11:0];
+          else begin
+            entry_t e;
+            e.seeded = data[26];
+            e.floor = data[25:0];
+            e.duty = staged_duty;
+            if (traffic) chk.floor_written(index, e);
+            else begin
+              chk.mirror[index] = e;
+              chk.known[index] = 1;
+              chk.write_pending[index] = 0;
+            end
+          end
+        end
+      end
+    endcase
+  endfunction
+
+  task automatic write_resp(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                            output logic [1:0] resp, output int cycles);
+    realtime presented;
+    realtime answered;
+    axil.write(addr, data, strb, resp, presented, answered);
+    cycles = cycles_between(presented, answered);
+  endtask
+
+  task automatic read_resp(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp,
+                           output int cycles);
+    realtime presented;
+    realtime answered;
+    axil.read(addr, data, resp, presented, answered);
+    cycles = cycles_between(presented, answered);
+  endtask
+
+  task automatic wr(input logic [15:0] addr, input logic [31:0] data);
+    logic [1:0] resp;
+    int cycles;
+    write_resp(addr, data, 4'hF, resp, cycles);
+    if (resp != OKAY) bench_fail($sformatf("write 0x%04h = 0x%08h answered %0d", addr, data, resp));
+    note_write(addr, data);
+  endtask
+
+  task automatic rd(input logic [15:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    int cycles;
+    read_resp(addr, data, resp, cycles);
+    if (resp != OKAY) bench_fail($sformatf("read 0x%04h answered %0d", addr, resp));
+  endtask
+
+  task automatic expect_read(input logic [15:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    rd(addr, data);
+    if (data !== expected) bench_fail($sformatf("%s: 0x%04h reads 0x%08h, expected 0x%08h", what, addr, data, expected));
+  endtask
+
+  task automatic expect_write_resp(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                                   input logic [1:0] expected, input string what);
+    logic [1:0] resp;
+    int cycles;
+    write_resp(addr, data, strb, resp, cycles);
+    if (resp != expected) bench_fail($sformatf("%s: write 0x%04h strobe %h answered %0d, expected %0d", what, addr, strb, resp, expected));
+    if (resp == OKAY) note_write(addr, data);
+  endtask
+
+  task automatic expect_read_resp(input logic [15:0] addr, input logic [1:0] expected, input string what);
+    logic [31:0] data;
+    logic [1:0] resp;
+    int cycles;
+    read_resp(addr, data, resp, cycles);
+    if (resp != expected || (resp == SLVERR && data != 0))
+      bench_fail($sformatf("%s: read 0x%04h answered %0d data 0x%08h, expected response %0d", what, addr, resp, data, expected));
+  endtask
+
+  function automatic logic [15:0] floor_address(int lane, int bin, int word);
+    return FLOOR + 16'((lane * 256 + bin) * 8 + word * 4);
+  endfunction
+
+  function automatic logic [15:0] limit_address(int lane, int bin);
+    return LIMIT + 16'((lane * 256 + bin) * 4);
+  endfunction
+
+  task automatic read_entry(input int lane, input int bin, output entry_t e);
+    logic [31:0] word0;
+    logic [31:0] word1;
+    rd(floor_address(lane, bin, 0), word0);
+    rd(floor_address(lane, bin, 1), word1);
+    if (word0[31:27] != 0 || word1[31:12] != 0)
+      bench_fail($sformatf("floor entry lane %0d bin %0d has unlisted bits set: %h %h", lane, bin, word0, word1));
+    e.seeded = word0[26];
+    e.floor = word0[25:0];
+    e.duty = word1[11:0];
+  endtask
+
+  task automatic write_entry(input int lane, input int bin, input entry_t e);
+    wr(floor_address(lane, bin, 1), e.duty);
+    wr(floor_address(lane, bin, 0), {5'b0, e.seeded, e.floor[25:0]});
+  endtask
+
+  // ==========================================================================
+  // Sequencing tasks
+  // ==========================================================================
+  task automatic cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_init();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      rd(STATUS, status);
+      polls++;
+      if (polls > 4000) bench_fail("memory initialization never reports done");
+    end while (!status[0]);
+  endtask
+
+  task automatic power_on();
+    core_rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    lane_rst_n = '0;
+    cycles(30);
+    lane_rst_n = '1;
+    core_rst_n = 1'b1;
+    cycles(10);
+    axi_rst_n = 1'b1;
+    wait_init();
+  endtask
+
+  // Thresholds that judge every integration non-noise, so every bin with
+  // two or more frames gives a record
+  task automatic every_bin_occupied();
+    wr(KURT_LO, 32'h5000);
+    wr(KURT_HI, 32'h3000);
+  endtask
+
+  // Limit 0 flags every bin with power, partial ones included
+  task automatic limits_zero(input logic [7:0] mask);
+    for (int l = 0; l < 8; l++) begin
+      if (mask[l]) begin
+        for (int b = 0; b < 256; b++) wr(limit_address(l, b), 0);
+        chk.accounting[l] = 1;
+      end
+    end
+  endtask
+
+  // Words start after the enable has reached the lane, so the first word primes
+  task automatic start_lanes(input logic [7:0] mask);
+    cycles(24);
+    for (int l = 0; l < 8; l++) begin
+      if (mask[l]) begin
+        lane_accept[l] = 1;
+        lane_run[l] = 1;
+      end
+    end
+  endtask
+
+  task automatic enable_lanes(input logic [7:0] mask);
+    lane_mask = lane_mask | mask;
+    wr(LANE_ENABLE, lane_mask);
+    start_lanes(mask);
+  endtask
+
+  // Stop after the last word of a frame, so no partial frame is left behind
+  task automatic stop_lanes(input logic [7:0] mask);
+    bit waiting;
+    int guard;
+    guard = 0;
+    do begin
+      @(negedge core_clk);
+      waiting = 0;
+      for (int l = 0; l < 8; l++) begin
+        if (mask[l] && lane_run[l]) begin
+          if (chk.lanes[l].pending.size() == 32 && lane_clk[l] == 1'b0) lane_run[l] = 0;
+          else waiting = 1;
+        end
+      end
+      guard++;
+      if (guard > 200000) bench_fail("lanes never reach a frame boundary");
+    end while (waiting);
+  endtask
+
+  task automatic wait_flush(input logic [7:0] mask, input int flush_count [8]);
+    int guard;
+    bit waiting;
+    guard = 0;
+    do begin
+      cycles(16);
+      waiting = 0;
+      for (int l = 0; l < 8; l++) if (mask[l] && chk.flush_eos[l] == flush_count[l]) waiting = 1;
+      guard += 16;
+      if (guard > 60000) bench_fail($sformatf("flush of lanes %b never ends", mask));
+    end while (waiting);
+  endtask
+
+  task automatic disable_lanes(input logic [7:0] mask);
+    int flush_count [8];
+    stop_lanes(mask);
+    for (int l = 0; l < 8; l++) begin
+      flush_count[l] = chk.flush_eos[l];
+      if (mask[l] && lane_mask[l]) chk.flushing[l] = 1;
+    end
+    lane_mask = lane_mask & ~mask;
+    wr(LANE_ENABLE, lane_mask);
+    wait_flush(mask, flush_count);
+  endtask
+
+  task automatic wait_sweeps(input logic [7:0] mask, input int count);
+    int target [8];
+    int guard;
+    bit waiting;
+    for (int l = 0; l < 8; l++) target[l] = chk.normal_eos[l] + count;
+    guard = 0;
+    do begin
+      cycles(32);
+      waiting = 0;
+      for (int l = 0; l < 8; l++) if (mask[l] && chk.normal_eos[l] < target[l]) waiting = 1;
+      guard += 32;
+      if (guard > watchdog_cycles) bench_fail($sformatf("lanes %b never finish %0d sweeps", mask, count));
+    end while (waiting);
+  endtask
+
+  task automatic check_counters(input logic [7:0] mask);
+    logic [31:0] data;
+    for (int l = 0; l < 8; l++) begin
+      if (mask[l]) begin
+        expect_read(LANE_FRAMES + 16'(4 * l), chk.lanes[l].frames, $sformatf("LANE_FRAMES %0d", l));
+      end
+    end
+  endtask
+
+  task automatic check_parked();
+    logic [31:0] status;
+    cycles(64);
+    rd(STATUS, status);
+    if (status[15:8] != 8'hFF) bench_fail($sformatf("STATUS 0x%08h: lanes not parked after their flush", status));
+  endtask
+
+  task automatic finish(input string summary);
+    $display("[%0t] %s", $time, summary);
+    $display("FIGURE cycles %0d", core_cycle);
+    if (failed) $fatal(1, "BENCH FAIL");
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+  // --------------------------------------------------------------------------
+  // workload
+  // --------------------------------------------------------------------------
+  task automatic test_workload();
+    logic [31:0] data;
+    longint dropped;
+    watchdog_cycles = 250000;
+    power_on();
+    wr(INT_LEN, 24);
+    limits_zero(8'hFF);
+    traffic = 1;
+    enable_lanes(8'hFF);
+    wait_sweeps(8'hFF, 3);
+    disable_lanes(8'hFF);
+    traffic = 0;
+
+    dropped = 0;
+    for (int l = 0; l < 8; l++) begin
+      rd(LANE_DROPPED + 16'(4 * l), data);
+      dropped += data[7:0];
+    end
+    $display("FIGURE dropped_samples %0d", 4 * dropped);
+    if (dropped != 0) bench_fail($sformatf("%0d ingest words lost at the nominal lane rate", dropped));
+    expect_read(DROPPED_RECORDS, 0, "DROPPED_RECORDS");
+    if (chk.dropped_fields != 0) bench_fail("end-of-sweep records report dropped records");
+    check_counters(8'hFF);
+    check_parked();
+    finish($sformatf("workload: %0d records checked", chk.records));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // burst
+  // --------------------------------------------------------------------------
+  task automatic test_burst();
+    logic [31:0] data;
+    logic [31:0] previous;
+    realtime first_time;
+    realtime last_time;
+    int first_frames;
+    int last_frames;
+    logic [1:0] resp;
+    realtime presented;
+    realtime answered;
+    real per_transform;
+    int transform_cycles;
+    watchdog_cycles = 100000;
+    power_on();
+    every_bin_occupied();
+    wr(INT_LEN, 4);
+    limits_zero(8'h02);
+    traffic = 1;
+    lane_mask = lane_mask | 8'h02;
+    wr(LANE_ENABLE, lane_mask);
+    cycles(24);
+
+    // Fill the FIFO well above the start threshold, then feed a little
+    // faster than one word every four core cycles
+    lane_period[1] = $rtoi(period_ns * 1000.0 * 3.6);
+    lane_accept[1] = 1;
+    lane_run[1] = 1;
+    while (chk.lanes[1].words < 34) @(posedge core_clk);
+    lane_period[1] = $rtoi(period_ns * 1000.0 * 3.97);
+
+    // Frame counter edges seen at the port
+    first_frames = -1;
+    previous = 0;
+    forever begin
+      axil.read(LANE_FRAMES + 16'd4, data, resp, presented, answered);
+      if (resp != OKAY) bench_fail("LANE_FRAMES read failed");
+      if (data != previous && data >= 3 && first_frames < 0) begin
+        first_frames = data;
+        first_time = answered;
+      end else if (data != previous && first_frames >= 0 && data >= first_frames + 16) begin
+        last_frames = data;
+        last_time = answered;
+        break;
+      end
+      previous = data;
+    end
+    per_transform = (last_time - first_time) / period_ns / real'(last_frames - first_frames);
+    transform_cycles = $rtoi(per_transform + 0.5);
+    $display("FIGURE transform_cycles %0d", transform_cycles);
+    $display("[%0t] frames %0d to %0d in %.1f core cycles", $time, first_frames, last_frames,
+             (last_time - first_time) / period_ns);
+
+    expect_read(LANE_DROPPED + 16'd4, 0, "LANE_DROPPED 1 while bursting");
+    disable_lanes(8'h02);
+    traffic = 0;
+    if (transform_cycles > 129 || transform_cycles < 127)
+      bench_fail($sformatf("one transform every %0d core cycles, the specification gives 128", transform_cycles));
+    check_counters(8'h02);
+    finish($sformatf("burst: %0d records checked", chk.records));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // resets
+  // --------------------------------------------------------------------------
+  task automatic expect_reset_values(input string when);
+    expect_read(ID, 32'h534B5401, when);
+    expect_read(LANE_ENABLE, 0, when);
+    expect_read(INT_LEN, 64, when);
+    expect_read(POWER_SHIFT, 16, when);
+    expect_read(KURT_LO, 32'h3000, when);
+    expect_read(KURT_HI, 32'h5000, when);
+    expect_read(POWER_THR, 32'h2000, when);
+    expect_read(LIMIT_SHIFT, 8, when);
+    expect_read(FLOOR_STEP, 6, when);
+    expect_read(DROPPED_RECORDS, 0, when);
+    expect_read(IRQ_ENABLE, 0, when);
+    expect_read(IRQ_STATUS, 0, when);
+  endtask
+
+  function automatic void config_reset();
+    int_len = 64;
+    lane_mask = '0;
+    chk.cfg.kurt_lo = 'h3000;
+    chk.cfg.kurt_hi = 'h5000;
+    chk.cfg.power_thr = 'h2000;
+    chk.cfg.limit_shift = 8;
+    chk.cfg.floor_step = 6;
+    for (int l = 0; l < 8; l++) chk.lanes[l].power_shift = 16;
+  endfunction
+
+  // Memory access held over initialization, checked against STATUS polls.
+  // The first read goes alone, because a write presented with it is served
+  // first and this one is held.
+  task automatic held_access(input logic [15:0] limit_addr, input logic [31:0] limit_value,
+                             input int expected_int_len, input realtime released);
+    realtime last_busy;
+    realtime write_presented;
+    realtime write_answered;
+    logic [31:0] data;
+    logic [1:0] resp;
+    realtime presented;
+    realtime answered;
+    last_busy = -1.0;
+    axil.read(INT_LEN, data, resp, presented, answered);
+    if (resp != OKAY || data != expected_int_len)
+      bench_fail($sformatf("INT_LEN after reset reads 0x%08h resp %0d", data, resp));
+    if (cycles_between(presented, answered) > 16)
+      bench_fail($sformatf("INT_LEN read after reset took %0d core cycles", cycles_between(presented, answered)));
+    fork
+      begin
+        axil.write(limit_addr, limit_value, 4'hF, resp, write_presented, write_answered);
+        if (resp != OKAY) bench_fail("limit write during initialization answered SLVERR");
+      end
+      begin
+        repeat (3) @(negedge axi_clk_out);
+        do begin
+          axil.read(STATUS, data, resp, presented, answered);
+          if (!data[0]) last_busy = answered;
+        end while (!data[0]);
+      end
+    join
+    if (cycles_between(released, write_answered) < 2048)
+      bench_fail($sformatf("limit write answered %0d core cycles after the reset, before 2048 floor entries can be written",
+                           cycles_between(released, write_answered)));
+    if (last_busy >= 0.0 && write_answered < last_busy - 8.0 * period_ns)
+      bench_fail($sformatf("limit write answered at %.2f ns, STATUS showed initialization running at %.2f ns",
+                           write_answered, last_busy));
+    $display("[%0t] memory write held until %.2f ns, %0d core cycles after the reset; STATUS %s",
+             $time, write_answered, cycles_between(released, write_answered),
+             (last_busy >= 0.0) ? $sformatf("showed initialization running until %.2f ns", last_busy)
+                                : "was not answered while the write was held");
+  endtask
+
+  // Stream stays silent from a core reset until frames run again
+  longint beats_at_reset;
+
+  task automatic reset_core_alone();
+    realtime asserted;
+    realtime released;
+    int axi_edges;
+    entry_t e;
+    cycles(stimulus.range(50, 400));
+    #(period_ns / 4.0);
+    lane_accept[0] = 0;
+    lane_accept[5] = 0;
+    core_rst_n = 1'b0;
+    asserted = $realtime;
+    chk.core_reset();
+    axi_edges = 0;
+    fork
+      begin
+        #(3.0 * period_ns + 0.01);
+        while (!core_rst_n) begin
+          @(posedge axi_clk_out or posedge core_rst_n);
+          if (!core_rst_n) axi_edges++;
+        end
+      end
+      cycles(16);
+    join_any
+    core_rst_n = 1'b1;
+    released = $realtime;
+    lane_run[0] = 0;
+    lane_run[5] = 0;
+    beats_at_reset = stream_beats;
+    cycles(2);
+    if (axi_edges != 0) bench_fail($sformatf("axi_clk_out kept running %0d edges into core_rst_n", axi_edges));
+    $display("[%0t] core_rst_n alone, %.2f to %.2f ns", $time, asserted, released);
+
+    held_access(limit_address(0, 7), 0, int_len, released);
+    if ($realtime - released > 10000.0 * period_ns) bench_fail("axi_clk_out did not restart");
+    chk.set_limit(7, 0, 0);
+    expect_read(limit_address(0, 7), 0, "limit written while initialization ran");
+    expect_read(limit_address(5, 9), 32'hFFFF, "limit after core reset");
+    read_entry(0, 3, e);
+    if (e.seeded || e.floor != 0 || e.duty != 0) bench_fail($sformatf("floor entry after core reset: %s", entry_text(e)));
+    check_counters(8'hFF);
+    if (stream_beats != beats_at_reset) bench_fail("records left the queue after core_rst_n");
+    limits_zero(8'h21);
+    start_lanes(8'h21);
+    wait_sweeps(8'h21, 1);
+  endtask
+
+  task automatic reset_axi_alone();
+    int flush_count [8];
+    entry_t e;
+    stop_lanes(8'h21);
+    for (int l = 0; l < 8; l++) flush_count[l] = chk.flush_eos[l];
+    chk.flushing[0] = 1;
+    chk.flushing[5] = 1;
+    axi_rst_n = 1'b0;
+    config_reset();
+    cycles(8);
+    axi_rst_n = 1'b1;
+    $display("[%0t] axi_rst_n alone", $time);
+    expect_reset_values("register after axi_rst_n");
+    wait_flush(8'h21, flush_count);
+    expect_read(limit_address(0, 7), 0, "limit kept over axi_rst_n");
+    read_entry(5, 9, e);
+    if (e != chk.mirror[5 * 256 + 9]) bench_fail($sformatf("floor entry over axi_rst_n: %s, expected %s",
+                                                          entry_text(e), entry_text(chk.mirror[5 * 256 + 9])));
+    wr(INT_LEN, 8);
+    enable_lanes(8'h21);
+    wait_sweeps(8'h21, 1);
+  endtask
+
+  // Lane FIFO reset; frames whose words were all sent may or may not have
+  // been taken, so the lane's own count decides, read while it is idle
+  task automatic lane_reset_once(input int lane, input real offset_ns);
+    int frames_sent;
+    logic [31:0] counted;
+    longint start_cycle;
+    @(posedge lane_clk[lane]);
+    #(offset_ns);
+    lane_accept[lane] = 0;
+    chk.lanes[lane].abandon();
+    frames_sent = chk.lanes[lane].frames;
+    lane_rst_n[lane] = 1'b0;
+    start_cycle = core_cycle;
+    repeat (4) @(posedge lane_clk[lane]);
+    while (core_cycle < start_cycle + 16) @(posedge core_clk);
+    #(0.05);
+    lane_rst_n[lane] = 1'b1;
+
+    // one word in the first lane cycle after the release, then a gap
+    @(posedge lane_clk[lane]);
+    #(0.1);
+    lane_run[lane] = 0;
+    while (core_cycle < start_cycle + 260) @(posedge core_clk);
+    rd(LANE_FRAMES + 16'(4 * lane), counted);
+    if (int'(counted) > frames_sent || int'(counted) < frames_sent - 1)
+      bench_fail($sformatf("lane %0d counts %0d frames after its reset, %0d were complete", lane, counted, frames_sent));
+    chk.lanes[lane].truncate(counted);
+    expect_read(LANE_DROPPED + 16'(4 * lane), 0, "LANE_DROPPED after lane reset");
+    lane_accept[lane] = 1;
+    lane_run[lane] = 1;
+  endtask
+
+  task automatic reset_all();
+    realtime asserted;
+    entry_t e;
+    cycles(stimulus.range(50, 300));
+    #(period_ns / 3.0);
+    for (int l = 0; l < 8; l++) lane_accept[l] = 0;
+    core_rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    lane_rst_n = '0;
+    chk.core_reset();
+    config_reset();
+    cycles(26);
+    core_rst_n = 1'b1;
+    lane_rst_n = '1;
+    for (int l = 0; l < 8; l++) stop_after_edge[l] = 1;
+    cycles(8);
+    axi_rst_n = 1'b1;
+    $display("[%0t] all resets together", $time);
+    expect_read(ID, 32'h534B5401, "ID after all resets");
+    read_entry(7, 255, e);
+    if (e.seeded || e.floor != 0 || e.duty != 0) bench_fail($sformatf("floor entry after all resets: %s", entry_text(e)));
+    expect_read(limit_address(7, 255), 32'hFFFF, "limit after all resets");
+    expect_reset_values("register after all resets");
+    check_counters(8'hFF);
+    for (int l = 0; l < 8; l++) expect_read(LANE_DROPPED + 16'(4 * l), 0, "LANE_DROPPED after all resets");
+
+    every_bin_occupied();
+    wr(INT_LEN, 4);
+    enable_lanes(8'h21);
+    wait_sweeps(8'h21, 1);
+  endtask
+
+  task automatic test_resets();
+    watchdog_cycles = 300000;
+    power_on();
+    wr(INT_LEN, 8);
+    limits_zero(8'h21);
+    traffic = 1;
+    enable_lanes(8'h21);
+    wait_sweeps(8'h21, 1);
+
+    reset_core_alone();
+    reset_axi_alone();
+    cycles(stimulus.range(100, 600));
+    lane_reset_once(0, 1.3);
+    wait_sweeps(8'h21, 2);
+    reset_all();
+    disable_lanes(8'h21);
+    check_counters(8'h21);
+    check_parked();
+    finish($sformatf("resets: %0d records checked", chk.records));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_cdc
+  // --------------------------------------------------------------------------
+  task automatic test_reset_cdc();
+    real lane_period_ns;
+    logic [31:0] data;
+    watchdog_cycles = 400000;
+    lane_period_ns = LANE_PERIOD_PS / 1000.0;
+    power_on();
+    every_bin_occupied();
+    wr(INT_LEN, 2);
+    traffic = 1;
+    enable_lanes(8'h04);
+    cycles(stimulus.range(200, 2000));
+
+    for (int step = 0; step < 12; step++) begin
+      lane_reset_once(2, lane_period_ns * step / 12.0);
+      cycles(stimulus.range(0, 300));
+      wait_sweeps(8'h04, 1);
+      cycles(stimulus.range(0, 600));
+    end
+
+    for (int step = 0; step < 8; step++) begin
+      @(posedge lane_clk[2]);
+      #(lane_period_ns * step / 8.0);
+      lane_accept[2] = 0;
+      core_rst_n = 1'b0;
+      chk.core_reset();
+      cycles(16);
+      core_rst_n = 1'b1;
+      lane_run[2] = 0;
+      wait_init();
+      check_counters(8'h04);
+      start_lanes(8'h04);
+      wait_sweeps(8'h04, 1);
+      cycles(stimulus.range(0, 600));
+    end
+
+    disable_lanes(8'h04);
+    check_counters(8'h04);
+    expect_read(LANE_DROPPED + 16'd8, 0, "LANE_DROPPED 2");
+    finish($sformatf("reset_cdc: %0d records checked", chk.records));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // floor_access
+  // --------------------------------------------------------------------------
+  // The model learns of a memory write before it is issued, since the
+  // decision that reads it may leave the queue before the response.
+  task automatic memory_write(input logic [15:0] addr, input logic [31:0] data);
+    logic [1:0] resp;
+    int latency;
+    note_write(addr, data);
+    write_resp(addr, data, 4'hF, resp, latency);
+    if (resp != OKAY) bench_fail($sformatf("write 0x%04h answered %0d", addr, resp));
+    if (latency > MEMORY_BOUND)
+      bench_fail($sformatf("write 0x%04h answered after %0d core cycles, bound %0d", addr, latency, MEMORY_BOUND));
+    worst_latency = (latency > worst_latency) ? latency : worst_latency;
+  endtask
+
+  task automatic memory_read(input logic [15:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    int latency;
+    read_resp(addr, data, resp, latency);
+    if (resp != OKAY) bench_fail($sformatf("read 0x%04h answered %0d", addr, resp));
+    if (latency > MEMORY_BOUND)
+      bench_fail($sformatf("read 0x%04h answered after %0d core cycles, bound %0d", addr, latency, MEMORY_BOUND));
+    worst_latency = (latency > worst_latency) ? latency : worst_latency;
+  endtask
+
+  int worst_latency;
+
+  function automatic int in_flight_bin(int lane);
+    int deltas [5] = '{1, 2, 3, 128, 129};
+    return (chk.last_bin[lane] + deltas[stimulus.range(0, 4)]) % 256;
+  endfunction
+
+  task automatic test_floor_access();
+    int floor_reads [$];
+    entry_t floor_values [$];
+    int limit_reads [$];
+    int unsigned limit_values [$];
+    int unsigned limit_seen [int][$];
+    int floor_targets [$];
+    int limit_targets [$];
+    watchdog_cycles = 300000;
+    power_on();
+    every_bin_occupied();
+    wr(INT_LEN, 8);
+    traffic = 1;
+    enable_lanes(8'hFF);
+    wait_sweeps(8'hFF, 1);
+
+    fork
+      repeat (24) begin
+        int l;
+        int b;
+        int index;
+        l = stimulus.range(0, 7);
+        b = in_flight_bin(l);
+        index = l * 256 + b;
+        if (stimulus.range(0, 1) == 0) begin
+          entry_t e;
+          e.seeded = stimulus.range(0, 1);
+          e.floor = stimulus.range(0, 32'h003F_FFFF);
+          e.duty = stimulus.range(0, 3000);
+          memory_write(floor_address(l, b, 1), e.duty);
+          memory_write(floor_address(l, b, 0), {5'b0, e.seeded, e.floor[25:0]});
+          floor_targets.push_back(index);
+        end else begin
+          int unsigned value;
+          value = stimulus.range(400, 1000);
+          limit_seen[index].push_back(value);
+          memory_write(limit_address(l, b), value);
+          limit_targets.push_back(index);
+        end
+      end
+      repeat (24) begin
+        int l;
+        int b;
+        int index;
+        logic [31:0] word0;
+        logic [31:0] word1;
+        entry_t e;
+        l = stimulus.range(0, 7);
+        b = in_flight_bin(l);
+        index = l * 256 + b;
+        if (stimulus.range(0, 1) == 0) begin
+          chk.watch(index);
+          memory_read(floor_address(l, b, 0), word0);
+          memory_read(floor_address(l, b, 1), word1);
+          e.seeded = word0[26];
+          e.floor = word0[25:0];
+          e.duty = word1[11:0];
+          floor_reads.push_back(index);
+          floor_values.push_back(e);
+        end else begin
+          limit_seen[index].push_back(chk.limit[index]);
+          if (chk.limit_pending[index]) limit_seen[index].push_back(chk.limit_new[index]);
+          memory_read(limit_address(l, b), word0);
+          limit_reads.push_back(index);
+          limit_values.push_back(word0);
+        end
+      end
+    join
+    $display("[%0t] memory accesses answered within %0d core cycles", $time, worst_latency);
+
+    wait_sweeps(8'hFF, 1);
+    disable_lanes(8'hFF);
+    traffic = 0;
+
+    foreach (floor_reads[i])
+      if (!chk.in_history(floor_reads[i], floor_values[i]))
+        bench_fail($sformatf("floor read of lane-bin %0d gave %s, never a state of the entry",
+                             floor_reads[i], entry_text(floor_values[i])));
+    foreach (limit_reads[i]) begin
+      bit ok;
+      int unsigned seen [$];
+      ok = 0;
+      seen = limit_seen[limit_reads[i]];
+      foreach (seen[j]) if (seen[j] == limit_values[i]) ok = 1;
+      if (!ok) bench_fail($sformatf("limit read of lane-bin %0d gave %0d", limit_reads[i], limit_values[i]));
+    end
+    foreach (floor_targets[i]) begin
+      entry_t e;
+      read_entry(floor_targets[i] / 256, floor_targets[i] % 256, e);
+      if (e != chk.final_entry(floor_targets[i]))
+        bench_fail($sformatf("floor entry %0d after traffic: %s, expected %s", floor_targets[i], entry_text(e),
+                             entry_text(chk.final_entry(floor_targets[i]))));
+    end
+    foreach (limit_targets[i]) begin
+      int index;
+      index = limit_targets[i];
+      expect_read(limit_address(index / 256, index % 256),
+                  chk.limit_pending[index] ? chk.limit_new[index] : chk.limit[index], "limit after traffic");
+    end
+    check_counters(8'hFF);
+    finish($sformatf("floor_access: %0d records checked, worst memory access %0d core cycles",
+                     chk.records, worst_latency));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // backpressure
+  // --------------------------------------------------------------------------
+  task automatic test_backpressure();
+    logic [31:0] data;
+    longint stalls;
+    longint expected;
+    watchdog_cycles = 300000;
+    power_on();
+    every_bin_occupied();
+    wr(INT_LEN, 8);
+    limits_zero(8'h44);
+    wr(IRQ_ENABLE, 1);
+    chk.track[2] = LOSSY;
+    chk.track[6] = LOSSY;
+    traffic = 1;
+    enable_lanes(8'h44);
+    wait_sweeps(8'h44, 1);
+
+    stalls = stream_stalls;
+    ready_mode = 1;
+    cycles(4000);
+    if (stream_stalls - stalls < 3000) bench_fail("the record queue emptied while tready was low");
+    ready_mode = 0;
+    cycles(100);
+    rd(IRQ_STATUS, data);
+    if (!data[0] || !irq) bench_fail($sformatf("no record-dropped interrupt: IRQ_STATUS 0x%08h irq %b", data, irq));
+
+    wait_sweeps(8'h44, 3);
+    disable_lanes(8'h44);
+    traffic = 0;
+
+    expected = 0;
+    foreach (chk.lanes[l]) begin
+      if (l == 2 || l == 6) expected += 257 * (chk.next_sweep[l] - 1) - chk.records_to_normal[l];
+    end
+    rd(DROPPED_RECORDS, data);
+    $display("[%0t] %0d records dropped, %0d inferred, %0d in end-of-sweep fields", $time, data, expected,
+             chk.dropped_fields);
+    if (data == 0) bench_fail("no record was dropped");
+    if (data != expected) bench_fail($sformatf("DROPPED_RECORDS %0d, records missing %0d", data, expected));
+    if (chk.dropped_fields != data) bench_fail($sformatf("end-of-sweep records report %0d dropped, DROPPED_RECORDS %0d",
+                                                         chk.dropped_fields, data));
+    wr(DROPPED_RECORDS, 32'h1);
+    expect_read(DROPPED_RECORDS, 0, "DROPPED_RECORDS after a write");
+    wr(IRQ_STATUS, 32'h7);
+    expect_read(IRQ_STATUS, 0, "IRQ_STATUS after clearing");
+    cycles(8);
+    if (irq) bench_fail("irq still high after IRQ_STATUS was cleared");
+    expect_read(LANE_DROPPED + 16'd8, 0, "LANE_DROPPED 2");
+    expect_read(LANE_DROPPED + 16'd24, 0, "LANE_DROPPED 6");
+    check_counters(8'h44);
+    check_parked();
+    finish($sformatf("backpressure: %0d records checked, %0d dropped", chk.records, data));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // lane_toggle
+  // --------------------------------------------------------------------------
+  task automatic test_lane_toggle();
+    int flush_count [8];
+    int guard;
+    watchdog_cycles = 300000;
+    power_on();
+    every_bin_occupied();
+    wr(INT_LEN, 16);
+    limits_zero(8'h08);
+    traffic = 1;
+    enable_lanes(8'h29);
+    wait_sweeps(8'h08, 1);
+
+    // Disable mid-sweep
+    guard = 0;
+    while (chk.sweep_bins[3] < 100) begin
+      cycles(8);
+      guard++;
+      if (guard > 20000) bench_fail("lane 3 sweep never reaches 100 bins");
+    end
+    disable_lanes(8'h08);
+    $display("[%0t] lane 3 flushed at frame %0d", $time, chk.lanes[3].frames);
+    enable_lanes(8'h08);
+    wait_sweeps(8'h08, 2);
+
+    // Enable again while the flush runs
+    stop_lanes(8'h08);
+    for (int l = 0; l < 8; l++) flush_count[l] = chk.flush_eos[l];
+    chk.flushing[3] = 1;
+    lane_mask = lane_mask & ~8'h08;
+    wr(LANE_ENABLE, lane_mask);
+    cycles(20);
+    lane_mask = lane_mask | 8'h08;
+    wr(LANE_ENABLE, lane_mask);
+    wait_flush(8'h08, flush_count);
+    start_lanes(8'h08);
+    wait_sweeps(8'h08, 1);
+
+    disable_lanes(8'h29);
+    traffic = 0;
+    check_counters(8'h29);
+    check_parked();
+    finish($sformatf("lane_toggle: %0d records checked", chk.records));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // init_access
+  // --------------------------------------------------------------------------
+  task automatic test_init_access();
+    entry_t e;
+    int seeded;
+    int carrier;
+    watchdog_cycles = 250000;
+    carrier = 6 * 256 + 40;
+
+    // Accesses to the highest entries right after the first release
+    core_rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    lane_rst_n = '0;
+    cycles(30);
+    lane_rst_n = '1;
+    core_rst_n = 1'b1;
+    cycles(8);
+    axi_rst_n = 1'b1;
+    held_access(limit_address(7, 255), 32'h1234, 64, $realtime - 8.0 * period_ns);
+    write_entry(7, 255, '{seeded: 1, floor: 32'h123456, duty: 32'h0AB});
+    cycles(500);
+    expect_read(limit_address(7, 255), 32'h1234, "highest limit after initialization");
+    read_entry(7, 255, e);
+    if (e != chk.mirror[2047]) bench_fail($sformatf("highest floor entry reads %s", entry_text(e)));
+
+    // Core reset alone, accesses held again, then persist
+    wr(INT_LEN, 24);
+    core_rst_n = 1'b0;
+    chk.core_reset();
+    cycles(16);
+    core_rst_n = 1'b1;
+    held_access(limit_address(7, 255), 32'h4321, 24, $realtime);
+    write_entry(7, 254, '{seeded: 0, floor: 32'h3FFFFFF, duty: 32'hFFF});
+    cycles(500);
+    expect_read(limit_address(7, 255), 32'h4321, "highest limit after core reset");
+    read_entry(7, 255, e);
+    if (e.seeded || e.floor != 0 || e.duty != 0) bench_fail($sformatf("floor entry 2047 not reinitialized: %s", entry_text(e)));
+    read_entry(7, 254, e);
+    if (e != chk.mirror[2046]) bench_fail($sformatf("floor entry 2046 reads %s", entry_text(e)));
+
+    // Strong carrier in bin 40 of lane 6 from the first frame
+    chk.track[6] = LOOSE;
+    lane_noise[6] = 4096;
+    lane_tone_bin[6] = 40;
+    lane_tone_amp[6] = 2048;
+    traffic = 1;
+    enable_lanes(8'h40);
+    wait_sweeps(8'h40, 3);
+    disable_lanes(8'h40);
+    traffic = 0;
+
+    if (chk.bin_count[carrier] < 3) bench_fail($sformatf("carrier bin gave %0d records", chk.bin_count[carrier]));
+    if (chk.seeded_count[carrier] != 0) bench_fail("carrier bin shows a seeded floor");
+    read_entry(6, 40, e);
+    if (e.seeded) bench_fail($sformatf("carrier seeded its own floor: %s", entry_text(e)));
+    seeded = 0;
+    for (int b = 100; b < 116; b++) begin
+      read_entry(6, b, e);
+      seeded += e.seeded;
+    end
+    $display("[%0t] carrier bin unseeded after %0d records, %0d of 16 noise bins seeded", $time,
+             chk.bin_count[carrier], seeded);
+    if (seeded < 8) bench_fail($sformatf("only %0d of 16 noise bins seeded", seeded));
+    check_counters(8'h40);
+    finish($sformatf("init_access: %0d records checked", chk.records));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // window
+  // --------------------------------------------------------------------------
+  task automatic write_window(input int lane, input int seed_value);
+    for (int n = 0; n < 256; n++) begin
+      int unsigned w;
+      w = 32768 + stimulus.range(-20000, 32767 - (n % 7) * 100);
+      if (n % 37 == 0) w = 0;
+      if (n % 41 == 0) w = 65535;
+      expect_write_resp(WINDOW + 16'(lane * 16'h400 + n * 4), w + seed_value, 4'hF, OKAY, "window write to a disabled lane");
+    end
+  endtask
+
+  task automatic test_window();
+    logic [15:0] unmapped [11] = '{16'h0034, 16'h0038, 16'h003C, 16'h0080, 16'h0FFC, 16'h3000, 16'h3FFC,
+                                   16'h6000, 16'h7FFC, 16'hC000, 16'hFFFC};
+    logic [31:0] data;
+    int flush_count [8];
+    watchdog_cycles = 250000;
+    power_on();
+
+    // Register map after reset
+    expect_reset_values("reset value");
+    rd(STATUS, data);
+    if (data[0] != 1 || data[15:8] != 8'hFF || data[23:16] != 0 || data[31:24] != 0 || data[7:1] != 0)
+      bench_fail($sformatf("STATUS after reset 0x%08h", data));
+    for (int l = 0; l < 8; l++) begin
+      expect_read(LANE_FRAMES + 16'(4 * l), 0, "LANE_FRAMES reset value");
+      expect_read(LANE_DROPPED + 16'(4 * l), 0, "LANE_DROPPED reset value");
+    end
+    expect_read(limit_address(3, 77), 32'hFFFF, "LIMIT reset value");
+    expect_read(floor_address(4, 200, 0), 0, "FLOOR word 0 reset value");
+    expect_read(floor_address(4, 200, 1), 0, "FLOOR word 1 reset value");
+    expect_read(WINDOW + 16'h0404, 0, "WINDOW read");
+
+    // Unlisted bits and clamping
+    wr(INT_LEN, 32'hFFFF_FFFF);
+    expect_read(INT_LEN, 32'h3FF, "INT_LEN unlisted bits");
+    wr(INT_LEN, 0);
+    expect_read(INT_LEN, 2, "INT_LEN below 2");
+    wr(INT_LEN, 1);
+    expect_read(INT_LEN, 2, "INT_LEN below 2");
+    wr(POWER_SHIFT, 32'hFFFF_FFE3);
+    expect_read(POWER_SHIFT, 32'h03, "POWER_SHIFT unlisted bits");
+    wr(KURT_LO, 32'hABCD_1234);
+    expect_read(KURT_LO, 32'h1234, "KURT_LO unlisted bits");
+    wr(KURT_HI, 32'h8765_FEDC);
+    expect_read(KURT_HI, 32'hFEDC, "KURT_HI unlisted bits");
+    wr(POWER_THR, 32'hFFFF_0001);
+    expect_read(POWER_THR, 32'h0001, "POWER_THR unlisted bits");
+    wr(LIMIT_SHIFT, 32'hFFFF_FFF5);
+    expect_read(LIMIT_SHIFT, 32'h5, "LIMIT_SHIFT unlisted bits");
+    wr(FLOOR_STEP, 32'h0000_00F3);
+    expect_read(FLOOR_STEP, 32'h3, "FLOOR_STEP unlisted bits");
+    wr(IRQ_ENABLE, 32'hFFFF_FFF8);
+    expect_read(IRQ_ENABLE, 0, "IRQ_ENABLE unlisted bits");
+    wr(LANE_ENABLE, 32'hFFFF_FF00);
+    expect_read(LANE_ENABLE, 0, "LANE_ENABLE unlisted bits");
+    wr(limit_address(1, 2), 32'hFFFF_0123);
+    expect_read(limit_address(1, 2), 32'h0123, "LIMIT unlisted bits");
+    wr(floor_address(1, 2, 1), 32'hFFFF_F456);
+    wr(floor_address(1, 2, 0), 32'hFFFF_FFFF);
+    expect_read(floor_address(1, 2, 0), 32'h07FF_FFFF, "FLOOR word 0 unlisted bits");
+    expect_read(floor_address(1, 2, 1), 32'h0000_0456, "FLOOR word 1 unlisted bits");
+
+    // Bad strobes change nothing
+    expect_write_resp(KURT_LO, 32'h1111, 4'h7, SLVERR, "partial strobe");
+    expect_write_resp(KURT_LO, 32'h2222, 4'h1, SLVERR, "partial strobe");
+    expect_write_resp(KURT_LO, 32'h3333, 4'h0, SLVERR, "empty strobe");
+    expect_write_resp(limit_address(1, 2), 32'h0777, 4'h3, SLVERR, "partial strobe on a limit");
+    expect_write_resp(WINDOW + 16'h0008, 32'h0777, 4'hE, SLVERR, "partial strobe on a window");
+    expect_read(KURT_LO, 32'h1234, "KURT_LO after refused writes");
+    expect_read(limit_address(1, 2), 32'h0123, "LIMIT after a refused write");
+
+    // Unmapped addresses
+    foreach (unmapped[i]) begin
+      expect_read_resp(unmapped[i], SLVERR, "unmapped read");
+      expect_write_resp(unmapped[i], 32'h5A5A_5A5A, 4'hF, SLVERR, "unmapped write");
+    end
+    expect_read(KURT_LO, 32'h1234, "KURT_LO after unmapped writes");
+
+    // Non-rectangular window on lane 2, rectangular on lane 4
+    wr(POWER_SHIFT, 14);
+    wr(FLOOR_STEP, 6);
+    wr(LIMIT_SHIFT, 8);
+    wr(POWER_THR, 32'h2000);
+    every_bin_occupied();
+    wr(INT_LEN, 4);
+    wr(IRQ_ENABLE, 4);
+    write_window(2, 0);
+    traffic = 1;
+    enable_lanes(8'h14);
+    for (int n = 0; n < 3; n++)
+      expect_write_resp(WINDOW + 16'(2 * 16'h400 + n * 44), 32'h1111, 4'hF, SLVERR, "window write to an enabled lane");
+    expect_write_resp(WINDOW + 16'(4 * 16'h400 + 4), 32'h2222, 4'hF, SLVERR, "window write to an enabled lane");
+    expect_write_resp(WINDOW + 16'(5 * 16'h400 + 4), 32'h3333, 4'hF, OKAY, "window write to a disabled lane");
+    wait_sweeps(8'h14, 2);
+    cycles(20);
+    if (!irq) bench_fail("no end-of-sweep interrupt");
+
+    // Window written while the flush of lane 2 runs
+    stop_lanes(8'h04);
+    for (int l = 0; l < 8; l++) flush_count[l] = chk.flush_eos[l];
+    chk.flushing[2] = 1;
+    lane_mask = lane_mask & ~8'h04;
+    wr(LANE_ENABLE, lane_mask);
+    write_window(2, 3);
+    wait_flush(8'h04, flush_count);
+    enable_lanes(8'h04);
+    wait_sweeps(8'h14, 2);
+    disable_lanes(8'h14);
+    traffic = 0;
+
+    // Interrupt
+    rd(IRQ_STATUS, data);
+    if (data != 32'h4) bench_fail($sformatf("IRQ_STATUS 0x%08h after sweeps", data));
+    cycles(8);
+    if (!irq) bench_fail("irq low with end-of-sweep status enabled");
+    wr(IRQ_ENABLE, 0);
+    cycles(8);
+    if (irq) bench_fail("irq high with every interrupt disabled");
+    wr(IRQ_ENABLE, 4);
+    cycles(8);
+    if (!irq) bench_fail("irq low after enabling a pending status");
+    wr(IRQ_STATUS, 32'h3);
+    expect_read(IRQ_STATUS, 32'h4, "IRQ_STATUS after clearing other bits");
+    wr(IRQ_STATUS, 32'h4);
+    expect_read(IRQ_STATUS, 0, "IRQ_STATUS after clearing");
+    cycles(8);
+    if (irq) bench_fail("irq high after IRQ_STATUS was cleared");
+    check_counters(8'h14);
+    check_parked();
+    finish($sformatf("window: %0d records checked", chk.records));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // gaps
+  // --------------------------------------------------------------------------
+  task automatic test_gaps();
+    logic [31:0] data;
+    longint words;
+    int lost;
+    int sent;
+    watchdog_cycles = 300000;
+    power_on();
+    every_bin_occupied();
+    wr(INT_LEN, 4);
+    wr(IRQ_ENABLE, 2);
+    traffic = 1;
+    enable_lanes(8'h43);
+    wait_sweeps(8'h43, 1);
+
+    fork
+      // lane 6: gaps of one to four lane cycles after word 12 to 28 of a frame
+      // A gap early in a frame at the full rate leaves the FIFO more words
+      // than it holds while the abandoned pass runs out, and the lost word
+      // starts the same again, so gaps are kept late in the frame.
+      for (int g = 0; g < 10; g++) begin
+        int position;
+        repeat (stimulus.range(150, 300)) @(negedge lane_clk[6]);
+        position = 32 + stimulus.range(12, 28);
+        while (chk.lanes[6].pending.size() != position) @(negedge lane_clk[6]);
+        lane_run[6] = 0;
+        repeat (stimulus.range(1, 4)) @(negedge lane_clk[6]);
+        lane_run[6] = 1;
+      end
+
+      // lane 1: a gap, then words far faster than the lane can take
+      begin
+        cycles(stimulus.range(100, 400));
+        @(negedge lane_clk[1]);
+        lane_run[1] = 0;
+        repeat (3) @(negedge lane_clk[1]);
+        lane_accept[1] = 0;
+        lane_period[1] = 1000;
+        lane_run[1] = 1;
+        words = lane_words[1];
+        while (lane_words[1] < words + 300) @(negedge lane_clk[1]);
+        lane_run[1] = 0;
+        sent = lane_words[1] - words;
+        lane_period[1] = LANE_PERIOD_PS;
+        repeat (40) @(negedge lane_clk[1]);
+        rd(LANE_DROPPED + 16'd4, data);
+        lost = data;
+        $display("[%0t] lane 1 lost %0d of %0d words", $time, lost, sent);
+        if (data[31:8] != 0 || lost > sent - 32 || real'(lost) < real'(sent - 48) - real'(sent) / (4.0 * period_ns))
+          bench_fail($sformatf("LANE_DROPPED 1 reads %0d after %0d fast words", data, sent));
+        rd(STATUS, data);
+        if (data[23:16] != 8'h02) bench_fail($sformatf("STATUS 0x%08h, lost-word bits should be 0x02", data));
+        rd(IRQ_STATUS, data);
+        if (!data[1] || !irq) bench_fail($sformatf("no lost-word interrupt: IRQ_STATUS 0x%08h irq %b", data, irq));
+
+        // Words left between losses would keep every later pass abandoned
+        // and the FIFO overflowing at the full rate, so the lane's FIFO is
+        // reset before the stream resumes.
+        lane_rst_n[1] = 1'b0;
+        repeat (6) @(negedge lane_clk[1]);
+        lane_rst_n[1] = 1'b1;
+        repeat (10) @(negedge lane_clk[1]);
+        lane_accept[1] = 1;
+        lane_run[1] = 1;
+      end
+    join
+    wait_sweeps(8'h43, 2);
+    disable_lanes(8'h43);
+    traffic = 0;
+
+    // whether a lane reset clears the lost-word count is left open
+    rd(LANE_DROPPED + 16'd4, data);
+    if (data != lost && data != 0) bench_fail($sformatf("LANE_DROPPED 1 reads %0d after the stream resumed, %0d before", data, lost));
+    expect_read(LANE_DROPPED + 16'd0, 0, "LANE_DROPPED 0");
+    expect_read(LANE_DROPPED + 16'd24, 0, "LANE_DROPPED 6 after valid gaps");
+    rd(STATUS, data);
+    if (data[23:16] != 8'h02 && data[23:16] != 8'h00) bench_fail($sformatf("STATUS 0x%08h, lost-word bits should be 0x02", data));
+    rd(IRQ_STATUS, data);
+    if (!data[1]) bench_fail($sformatf("lost-word interrupt status cleared by itself: IRQ_STATUS 0x%08h", data));
+    check_counters(8'h43);
+    check_parked();
+    finish($sformatf("gaps: %0d records checked", chk.records));
+  endtask
+
+  initial begin
+    chk = new();
+    stimulus = new(64'd17);
+    lane_mask = '0;
+    int_len = 64;
+    traffic = 0;
+    ready_mode = 0;
+    axil_ready_delay = 0;
+    for (int l = 0; l < 8; l++) begin
+      lane_run[l] = 0;
+      lane_accept[l] = 0;
+      lane_period[l] = LANE_PERIOD_PS;
+      lane_phase[l] = 311 * l + 97;
+      lane_drift[l] = (l == 0) ? 0 : ((l % 2) ? 1 : -1) * (2 + l);
+      lane_noise[l] = 8192;
+      lane_tone_bin[l] = 0;
+      lane_tone_amp[l] = 0;
+    end
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    watchdog_cycles = 400000;
+    $display("[%0t] test %s, core_clk period %.3f ns", $time, test_name, period_ns);
+    case (test_name)
+      "workload":      test_workload();
+      "burst":         test_burst();
+      "resets":        test_resets();
+      "reset_cdc":     test_reset_cdc();
+      "floor_access":  test_floor_access();
+      "backpressure":  test_backpressure();
+      "lane_toggle":   test_lane_toggle();
+      "init_access":   test_init_access();
+      "window":        test_window();
+      "gaps":          test_gaps();
+      default:         bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+  // Watchdog
+  initial begin
+    #1;
+    while (core_cycle < watchdog_cycles) @(posedge core_clk);
+    bench_fail($sformatf("watchdog after %0d core cycles", watchdog_cycles));
+  end
+
+endmodule

@@ -1,0 +1,104 @@
+// ----------------------------------------------------------------------------
+// skt_tb_lane_driver.sv : lane clock and sample stream of one lane
+// ----------------------------------------------------------------------------
+`timescale 1ns/1ps
+module skt_tb_lane_driver #(
+  parameter int LANE = 0
+) (
+  input  bit           run,
+  input  bit           accept,
+  input  int           period_ps,
+  input  int           phase_ps,
+  input  int           drift_every,
+  input  int           noise_amplitude,
+  input  int           tone_bin,
+  input  int           tone_amplitude,
+  output logic         lane_clk,
+  output logic [127:0] lane_data,
+  output logic         lane_valid,
+  output longint       cycles,
+  output longint       words_sent
+);
+
+  import skt_tb_pkg::*;
+
+  rng     source;
+  longint sample_index;
+
+  // Clock
+  // The nominal period is kept to the picosecond, and one extra picosecond
+  // every drift_every cycles gives each lane its own offset below 100 ppm.
+  initial begin
+    int period;
+    int high;
+    lane_clk = 1'b0;
+    cycles = 0;
+    #(phase_ps * 1ps);
+    forever begin
+      period = period_ps;
+      if (drift_every > 0 && cycles % drift_every == 0) period = period + 1;
+      if (drift_every < 0 && cycles % (-drift_every) == 0) period = period - 1;
+      high = period / 2;
+      #(high * 1ps) lane_clk = 1'b1;
+      cycles++;
+      #((period - high) * 1ps) lane_clk = 1'b0;
+    end
+  end
+
+  // Samples
+  function automatic logic [15:0] component(real value);
+    int v;
+    v = round_half_away(value);
+    if (v > 32767) v = 32767;
+    if (v < -32768) v = -32768;
+    return v[15:0];
+  endfunction
+
+  function automatic logic [127:0] next_word();
+    logic [127:0] w;
+    real angle;
+    real re;
+    real im;
+    for (int s = 0; s < 4; s++) begin
+      angle = 2.0 * 3.14159265358979323846 * real'(tone_bin) * real'(sample_index % 256) / 256.0;
+      re = real'(tone_amplitude) * $cos(angle);
+      im = real'(tone_amplitude) * $sin(angle);
+      if (noise_amplitude > 0) begin
+        re = re + real'(source.range(-noise_amplitude, noise_amplitude));
+        im = im + real'(source.range(-noise_amplitude, noise_amplitude));
+      end
+      w[32 * s +: 16] = component(re);
+      w[32 * s + 16 +: 16] = component(im);
+      sample_index++;
+    end
+    return w;
+  endfunction
+
+  initial begin
+    source = new(64'd1000 + LANE);
+    sample_index = 0;
+    words_sent = 0;
+    lane_data = '0;
+    lane_valid = 1'b0;
+  end
+
+  // A word presented here is taken at the next rising edge. Words the lane
+  // will not take (reset, overflow) stay out of the model and break the frame.
+  always @(posedge lane_clk) begin
+    if (run) begin
+      logic [127:0] w;
+      w = next_word();
+      lane_data <= w;
+      lane_valid <= 1'b1;
+      words_sent <= words_sent + 1;
+      if (chk != null) begin
+        if (accept) chk.lanes[LANE].push_word(w);
+        else chk.lanes[LANE].abandon();
+      end
+    end else begin
+      lane_valid <= 1'b0;
+      if (chk != null) chk.lanes[LANE].abandon();
+    end
+  end
+
+endmodule

@@ -1,0 +1,708 @@
+// ----------------------------------------------------------------------------
+// skt_tb_pkg.sv : testbench reference model and record bookkeeping
+// ----------------------------------------------------------------------------
+package skt_tb_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Types and constants
+  // ==========================================================================
+  typedef logic [127:0] word_t;
+  typedef logic [127:0] wide_t;
+
+  localparam int           BINS      = 256;
+  localparam int           LANES     = 8;
+  localparam int unsigned  P_MAX     = 32'h00FF_FFFF;
+  localparam int unsigned  MEAN_MAX  = 32'h03FF_FFFF;
+  localparam int unsigned  NO_LIMIT  = 32'h0000_FFFF;
+
+  typedef struct {
+    int unsigned kurt_lo;
+    int unsigned kurt_hi;
+    int unsigned power_thr;
+    int unsigned limit_shift;
+    int unsigned floor_step;
+  } cfg_t;
+
+  typedef struct {
+    bit          seeded;
+    int unsigned floor;
+    int unsigned duty;
+  } entry_t;
+
+  typedef struct {
+    bit          occupied;
+    bit          over_limit;
+    bit          partial;
+    bit          kurt_ok;
+    bit          over_floor;
+    entry_t      entry;
+  } decision_t;
+
+  typedef struct {
+    int unsigned lane;
+    int unsigned bin;
+    bit          occupied;
+    bit          over_limit;
+    bit          partial;
+    bit          kurt_ok;
+    bit          over_floor;
+    int unsigned m;
+    int unsigned duty;
+    int unsigned peak;
+    longint unsigned s1;
+    int unsigned floor;
+    bit          seeded;
+  } bin_record_t;
+
+  typedef struct {
+    int unsigned lane;
+    bit          flush;
+    int unsigned sweep;
+    int unsigned dropped;
+    int unsigned frames;
+  } sweep_record_t;
+
+  // ==========================================================================
+  // Failure reporting
+  // ==========================================================================
+  bit failed;
+
+  function automatic void bench_fail(string reason);
+    if (!failed) begin
+      failed = 1;
+      $display("[%0t] BENCH FAIL %s", $time, reason);
+      $fatal(1, "BENCH FAIL %s", reason);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Pseudo-random source
+  // ==========================================================================
+  // Own generator so that every simulator draws the same stimulus.
+  class rng;
+    longint unsigned state;
+
+    function new(longint unsigned seed);
+      state = seed ^ 64'h9E37_79B9_7F4A_7C15;
+      if (state == 0) state = 1;
+    endfunction
+
+    function int unsigned next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 7);
+      state = state ^ (state << 17);
+      return state[47:16];
+    endfunction
+
+    function int range(int low, int high);
+      int unsigned span;
+      span = high - low + 1;
+      return low + int'(next() % span);
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Arithmetic of the specification, section 2
+  // ==========================================================================
+  int twiddle_re[128];
+  int twiddle_im[128];
+  int unsigned recip[128];
+  bit tables_ready;
+
+  function automatic int round_half_away(real x);
+    if (x >= 0.0) return $rtoi($floor(x + 0.5));
+    return -$rtoi($floor(-x + 0.5));
+  endfunction
+
+  function automatic void make_tables();
+    real pi;
+    real angle;
+    longint unsigned denominator;
+    pi = 3.14159265358979323846;
+    for (int m = 0; m < 128; m++) begin
+      angle = 2.0 * pi * real'(m) / 256.0;
+      twiddle_re[m] = round_half_away(16384.0 * $cos(angle));
+      twiddle_im[m] = round_half_away(-16384.0 * $sin(angle));
+    end
+
+    // T[i] = round(2^24 / (128.5 + i)) = round(2^25 / (257 + 2i)), never a tie
+    for (int i = 0; i < 128; i++) begin
+      denominator = 257 + 2 * i;
+      recip[i] = int'(((64'd1 << 26) + denominator) / (2 * denominator));
+    end
+    tables_ready = 1;
+  endfunction
+
+  function automatic int bitrev8(int index);
+    int result;
+    result = 0;
+    for (int i = 0; i < 8; i++) result |= ((index >> i) & 1) << (7 - i);
+    return result;
+  endfunction
+
+  function automatic longint signed window_component(longint signed x, int unsigned w);
+    longint signed product;
+    product = x * longint'(w);
+    return (product + 32768) >>> 16;
+  endfunction
+
+  // 256-point DIF transform of one frame, returns P of every bin
+  function automatic void frame_power(input word_t words[64], input int unsigned window[256],
+                                      input int unsigned power_shift, output int unsigned power[256]);
+    longint signed zr[256];
+    longint signed zi[256];
+    longint signed ur, ui, vr, vi, dr, di, wr, wi;
+    longint unsigned full;
+    int length;
+    int half;
+    int m;
+    if (!tables_ready) make_tables();
+
+    // Samples and window
+    for (int n = 0; n < 256; n++) begin
+      logic [31:0] sample;
+      sample = words[n / 4][32 * (n % 4) +: 32];
+      zr[n] = window_component(longint'($signed(sample[15:0])), window[n]);
+      zi[n] = window_component(longint'($signed(sample[31:16])), window[n]);
+    end
+
+    // Stages
+    for (int s = 1; s <= 8; s++) begin
+      length = 256 >> (s - 1);
+      half = length / 2;
+      for (int base = 0; base < 256; base += length) begin
+        for (int k = 0; k < half; k++) begin
+          ur = zr[base + k];
+          ui = zi[base + k];
+          vr = zr[base + k + half];
+          vi = zi[base + k + half];
+          zr[base + k] = ur + vr;
+          zi[base + k] = ui + vi;
+          dr = ur - vr;
+          di = ui - vi;
+          m = k << (s - 1);
+          wr = twiddle_re[m];
+          wi = twiddle_im[m];
+          zr[base + k + half] = (dr * wr - di * wi + 8192) >>> 14;
+          zi[base + k + half] = (dr * wi + di * wr + 8192) >>> 14;
+        end
+      end
+    end
+
+    // Power
+    for (int b = 0; b < 256; b++) begin
+      int position;
+      position = bitrev8(b);
+      full = longint'(zr[position] * zr[position] + zi[position] * zi[position]);
+      full = full >> power_shift;
+      power[b] = (full > P_MAX) ? P_MAX : int'(full);
+    end
+  endfunction
+
+  function automatic int unsigned mean_power(longint unsigned s1, int unsigned m);
+    int e;
+    int unsigned n;
+    int unsigned index;
+    wide_t product;
+    if (!tables_ready) make_tables();
+    e = 0;
+    for (int i = 10; i >= 0; i--) begin
+      if ((m >> i) & 1) begin
+        e = i;
+        break;
+      end
+    end
+    n = m << (10 - e);
+    index = (n >> 3) & 127;
+    product = wide_t'(s1) * wide_t'(recip[index]);
+    product = product >> (15 + e);
+    return (product > MEAN_MAX) ? MEAN_MAX : int'(product);
+  endfunction
+
+  // Number of bits of a value, 0 for 0
+  function automatic int bit_length(wide_t value);
+    int length;
+    length = 0;
+    for (int b = 0; b < 128; b++) begin
+      if (value[b]) length = b + 1;
+    end
+    return length;
+  endfunction
+
+  // Decision of one lane-bin, section 2.7
+  function automatic decision_t decide(longint unsigned s1, longint unsigned s2, int unsigned m,
+                                       bit flush, entry_t entry, int unsigned limit, cfg_t cfg);
+    decision_t result;
+    wide_t ws1, ws2, wm, s1n, s2n, a, d, an, dn, left;
+    int k, j;
+    bit noise;
+    int unsigned mean;
+    longint signed difference;
+    ws1 = s1;
+    ws2 = s2;
+    wm = m;
+    result.partial = flush || (m < 2);
+    k = bit_length(ws1) - 24;
+    if (k < 0) k = 0;
+    s1n = ws1 >> k;
+    s2n = ws2 >> (2 * k);
+    a = s1n * s1n;
+    d = (wm * s2n > a) ? wm * s2n - a : 0;
+    j = bit_length(a) - 30;
+    if (j < 0) j = 0;
+    an = a >> j;
+    dn = d >> j;
+    if (dn > 128'hFFFF_FFFF) dn = 128'hFFFF_FFFF;
+    left = (wm + 1) * dn * 16384;
+    result.kurt_ok = (m >= 1) &&
+                     (left >= wide_t'(cfg.kurt_lo) * (wm - 1) * an) &&
+                     (left <= wide_t'(cfg.kurt_hi) * (wm - 1) * an);
+    result.over_floor = entry.seeded &&
+                        (ws1 * 16384 > wm * wide_t'(entry.floor) * wide_t'(cfg.power_thr));
+    result.over_limit = (limit != NO_LIMIT) &&
+                        (ws1 > wm * (wide_t'(limit) << cfg.limit_shift));
+    result.occupied = !result.partial && (!result.kurt_ok || result.over_floor);
+    noise = !result.partial && result.kurt_ok && !result.over_floor && (s1 != 0);
+    result.entry = entry;
+    if (noise) begin
+      mean = mean_power(s1, m);
+      if (!entry.seeded) begin
+        result.entry.seeded = 1;
+        result.entry.floor = mean;
+      end else begin
+        difference = longint'(mean) - longint'(entry.floor);
+        result.entry.floor = int'(longint'(entry.floor) + (difference >>> cfg.floor_step));
+      end
+    end else if (result.occupied) begin
+      result.entry.duty = (entry.duty >= 4095) ? 4095 : entry.duty + 1;
+    end
+    return result;
+  endfunction
+
+  // ==========================================================================
+  // Record fields, section 4.3 of the specification
+  // ==========================================================================
+  function automatic bin_record_t unpack_bin(logic [63:0] beat0, logic [63:0] beat1);
+    bin_record_t r;
+    r.lane       = beat0[59:57];
+    r.bin        = beat0[56:49];
+    r.occupied   = beat0[48];
+    r.over_limit = beat0[47];
+    r.partial    = beat0[46];
+    r.kurt_ok    = beat0[45];
+    r.over_floor = beat0[44];
+    r.m          = beat0[43:33];
+    r.duty       = beat0[32:21];
+    r.peak       = beat0[20:3];
+    r.s1         = beat1[63:29];
+    r.floor      = beat1[28:3];
+    r.seeded     = beat1[2];
+    return r;
+  endfunction
+
+  function automatic sweep_record_t unpack_sweep(logic [63:0] beat0, logic [63:0] beat1);
+    sweep_record_t r;
+    r.lane    = beat0[59:57];
+    r.flush   = beat0[56];
+    r.sweep   = beat0[55:40];
+    r.dropped = beat0[39:24];
+    r.frames  = beat1[63:32];
+    return r;
+  endfunction
+
+  function automatic string entry_text(entry_t e);
+    return $sformatf("seeded %0d floor %0d duty %0d", e.seeded, e.floor, e.duty);
+  endfunction
+
+  // ==========================================================================
+  // Lane model: framing of the sample stream and power of each frame
+  // ==========================================================================
+  class lane_model;
+    int              lane;
+    int unsigned     window[256];
+    int unsigned     power_shift;
+    word_t           pending[$];
+    int unsigned     power[$];
+    int              frames;
+    longint unsigned words;
+
+    function new(int index);
+      lane = index;
+      power_shift = 16;
+      reset();
+    endfunction
+
+    function void reset();
+      for (int n = 0; n < 256; n++) window[n] = 65535;
+      pending.delete();
+      power.delete();
+      frames = 0;
+    endfunction
+
+    // A gap, a reset or a disable drops the partial frame, so the next word primes
+    function void abandon();
+      pending.delete();
+    endfunction
+
+    function void push_word(word_t w);
+      word_t block[64];
+      int unsigned p[256];
+      words++;
+      pending.push_back(w);
+      if (pending.size() == 64) begin
+        for (int j = 0; j < 64; j++) block[j] = pending[j];
+        frame_power(block, window, power_shift, p);
+        for (int b = 0; b < 256; b++) power.push_back(p[b]);
+        frames++;
+        for (int j = 0; j < 32; j++) void'(pending.pop_front());
+      end
+    endfunction
+
+    // Keep the first count frames, the rest were never accumulated
+    function void truncate(int count);
+      if (count > frames) bench_fail($sformatf("lane %0d counts %0d frames, only %0d were sent",
+                                               lane, count, frames));
+      while (frames > count) begin
+        for (int b = 0; b < 256; b++) void'(power.pop_back());
+        frames--;
+      end
+    endfunction
+
+    function int unsigned p(int frame, int bin);
+      return power[frame * 256 + bin];
+    endfunction
+
+    function void sums(int first, int count, int bin, output longint unsigned s1,
+                       output longint unsigned s2, output int unsigned peak);
+      longint unsigned value;
+      s1 = 0;
+      s2 = 0;
+      peak = 0;
+      for (int f = first; f < first + count; f++) begin
+        value = power[f * 256 + bin];
+        s1 += value;
+        s2 += value * value;
+        if ((value >> 6) > peak) peak = int'(value >> 6);
+      end
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Record checker
+  // ==========================================================================
+  typedef enum int { STRICT, LOSSY, LOOSE } track_t;
+
+  class record_checker;
+    lane_model       lanes[8];
+    cfg_t            cfg;
+    cfg_t            cfg_old;
+    bit              cfg_old_valid;
+
+    // floor entries and limits as the bench expects them
+    entry_t          mirror[2048];
+    bit              known[2048];
+    entry_t          written[2048];
+    bit              write_pending[2048];
+    int unsigned     limit[2048];
+    int unsigned     limit_new[2048];
+    bit              limit_pending[2048];
+    entry_t          history[int][$];
+
+    // per lane-bin and per lane tracking
+    int              next_start[2048];
+    track_t          track[8];
+    bit              flushing[8];
+    bit              accounting[8];
+    bit              seen[2048];
+    int              sweep_bins[8];
+    int              sweep_partial[8];
+    int              sweep_end[8];
+    int              next_sweep[8];
+    int              normal_eos[8];
+    int              flush_eos[8];
+    int              eos_total[8];
+    int              records_to_normal[8];
+    int              records_since_normal[8];
+    int              bin_records[8];
+    int              skipped[8];
+    int              last_bin[8];
+    int              bin_count[2048];
+    int              seeded_count[2048];
+
+    longint unsigned dropped_fields;
+    int              records;
+    bit              quiet;
+
+    function new();
+      for (int l = 0; l < 8; l++) lanes[l] = new(l);
+      cfg.kurt_lo = 'h3000;
+      cfg.kurt_hi = 'h5000;
+      cfg.power_thr = 'h2000;
+      cfg.limit_shift = 8;
+      cfg.floor_step = 6;
+      core_reset();
+    endfunction
+
+    // Everything that a core reset clears
+    function void core_reset();
+      for (int i = 0; i < 2048; i++) begin
+        mirror[i].seeded = 0;
+        mirror[i].floor = 0;
+        mirror[i].duty = 0;
+        known[i] = 1;
+        write_pending[i] = 0;
+        limit[i] = NO_LIMIT;
+        limit_pending[i] = 0;
+        next_start[i] = 0;
+        seen[i] = 0;
+      end
+      history.delete();
+      for (int l = 0; l < 8; l++) begin
+        lanes[l].reset();
+        flushing[l] = 0;
+        accounting[l] = 0;
+        sweep_bins[l] = 0;
+        sweep_partial[l] = 0;
+        sweep_end[l] = 0;
+        next_sweep[l] = 0;
+      end
+    endfunction
+
+    function void set_limit(int index, int unsigned value, bit in_flight);
+      if (in_flight) begin
+        limit_new[index] = value;
+        limit_pending[index] = 1;
+      end else begin
+        limit[index] = value;
+        limit_pending[index] = 0;
+      end
+    endfunction
+
+    // Start keeping the states of an entry, for reads taken during traffic
+    function void watch(int index);
+      if (!history.exists(index)) history[index].push_back(mirror[index]);
+    endfunction
+
+    function void floor_written(int index, entry_t value);
+      written[index] = value;
+      write_pending[index] = 1;
+      history[index].push_back(value);
+    endfunction
+
+    // Entry that a read-back at the end of traffic must show
+    function entry_t final_entry(int index);
+      return write_pending[index] ? written[index] : mirror[index];
+    endfunction
+
+    function bit in_history(int index, entry_t value);
+      entry_t states [$];
+      if (!history.exists(index)) return (value == mirror[index]);
+      states = history[index];
+      foreach (states[i]) if (states[i] == value) return 1;
+      return 0;
+    endfunction
+
+    function bit decision_matches(decision_t d, bin_record_t r);
+      return d.occupied == r.occupied && d.over_limit == r.over_limit && d.partial == r.partial &&
+             d.kurt_ok == r.kurt_ok && d.over_floor == r.over_floor &&
+             d.entry.seeded == r.seeded && d.entry.floor == r.floor && d.entry.duty == r.duty;
+    endfunction
+
+    function string record_text(bin_record_t r);
+      return $sformatf("lane %0d bin %0d M %0d S1 %0d peak %0d occ %0d lim %0d part %0d kok %0d ovf %0d seeded %0d floor %0d duty %0d",
+                       r.lane, r.bin, r.m, r.s1, r.peak, r.occupied, r.over_limit, r.partial,
+                       r.kurt_ok, r.over_floor, r.seeded, r.floor, r.duty);
+    endfunction
+
+    function void on_record(logic [63:0] beat0, logic [63:0] beat1);
+      records++;
+      case (beat0[63:60])
+        4'd1: check_bin(unpack_bin(beat0, beat1), beat0, beat1);
+        4'd2: check_sweep(unpack_sweep(beat0, beat1), beat0, beat1);
+        default: bench_fail($sformatf("record type %0d (beats %h %h)", beat0[63:60], beat0, beat1));
+      endcase
+    endfunction
+
+    function void check_bin(bin_record_t r, logic [63:0] beat0, logic [63:0] beat1);
+      int index;
+      int start;
+      int first;
+      bit found;
+      bit shifted;
+      longint unsigned s1, s2;
+      int unsigned peak;
+      lane_model lm;
+      entry_t bases[$];
+      int unsigned limits[$];
+      bit flush;
+      decision_t d;
+      bit matched;
+
+      index = r.lane * 256 + r.bin;
+      lm = lanes[r.lane];
+      if (beat0[2:0] != 0 || beat1[1:0] != 0) bench_fail($sformatf("reserved record bits set: %h %h", beat0, beat1));
+      if (r.m == 0) bench_fail($sformatf("record with M = 0: %s", record_text(r)));
+      bin_records[r.lane]++;
+      records_since_normal[r.lane]++;
+
+      // Frames the record covers
+      start = next_start[index];
+      found = 0;
+      shifted = 0;
+      first = start;
+      if (start + int'(r.m) <= lm.frames) begin
+        lm.sums(start, r.m, r.bin, s1, s2, peak);
+        found = (s1 == r.s1) && (peak == r.peak);
+      end
+      if (!found && track[r.lane] != STRICT) begin
+        for (int f = start + 1; f + int'(r.m) <= lm.frames && !found; f++) begin
+          lm.sums(f, r.m, r.bin, s1, s2, peak);
+          if (s1 == r.s1 && peak == r.peak) begin
+            found = 1;
+            shifted = 1;
+            first = f;
+          end
+        end
+      end
+      if (!found) begin
+        if (start + int'(r.m) <= lm.frames) lm.sums(start, r.m, r.bin, s1, s2, peak);
+        else begin
+          s1 = 0;
+          peak = 0;
+        end
+        bench_fail($sformatf("sums: %s, expected frames %0d to %0d of %0d: S1 %0d peak %0d",
+                             record_text(r), start, start + int'(r.m) - 1, lm.frames, s1, peak));
+      end
+      if (shifted) begin
+        skipped[r.lane]++;
+        if (!quiet && skipped[r.lane] <= 4)
+          $display("[%0t] lane %0d bin %0d record covers frames %0d to %0d, expected from %0d",
+                   $time, r.lane, r.bin, first, first + int'(r.m) - 1, start);
+      end
+      last_bin[r.lane] = r.bin;
+      bin_count[index]++;
+      if (r.seeded) seeded_count[index]++;
+
+      // Decision against every admissible floor entry and limit
+      flush = flushing[r.lane] ? r.partial : 0;
+      if (known[index] && !(shifted && track[r.lane] == LOOSE)) bases.push_back(mirror[index]);
+      if (write_pending[index]) bases.push_back(written[index]);
+      limits.push_back(limit[index]);
+      if (limit_pending[index]) limits.push_back(limit_new[index]);
+      matched = 0;
+      if (bases.size() == 0) begin
+        // history unknown: check what does not depend on the entry
+        foreach (limits[j]) begin
+          d = decide(s1, s2, r.m, flush, mirror[index], limits[j], cfg);
+          if (d.partial == r.partial && d.kurt_ok == r.kurt_ok && d.over_limit == r.over_limit &&
+              r.occupied == (!r.partial && (!r.kurt_ok || r.over_floor)) && (r.seeded || !r.over_floor))
+            matched = 1;
+          if (cfg_old_valid) begin
+            d = decide(s1, s2, r.m, flush, mirror[index], limits[j], cfg_old);
+            if (d.partial == r.partial && d.kurt_ok == r.kurt_ok && d.over_limit == r.over_limit &&
+                r.occupied == (!r.partial && (!r.kurt_ok || r.over_floor)) && (r.seeded || !r.over_floor))
+              matched = 1;
+          end
+        end
+      end else begin
+        foreach (bases[i]) foreach (limits[j]) begin
+          entry_t base;
+          base = bases[i];
+          d = decide(s1, s2, r.m, flush, base, limits[j], cfg);
+          // dropped records of this bin still counted as occupied
+          if (shifted && track[r.lane] == LOSSY && d.occupied && r.duty > d.entry.duty)
+            d.entry.duty = r.duty;
+          if (decision_matches(d, r)) begin
+            matched = 1;
+            if (write_pending[index] && i == bases.size() - 1 && base == written[index]) write_pending[index] = 0;
+            if (limit_pending[index] && j == 1) begin
+              limit[index] = limit_new[index];
+              limit_pending[index] = 0;
+            end
+          end
+          if (!matched && cfg_old_valid) begin
+            d = decide(s1, s2, r.m, flush, base, limits[j], cfg_old);
+            if (decision_matches(d, r)) matched = 1;
+          end
+        end
+      end
+      if (!matched) begin
+        d = decide(s1, s2, r.m, flush, bases.size() ? bases[0] : mirror[index], limits[0], cfg);
+        bench_fail($sformatf("decision: %s (frames %0d..%0d, S2 %0d); expected occ %0d lim %0d part %0d kok %0d ovf %0d %s, limit %0d, entry before %s",
+                             record_text(r), first, first + int'(r.m) - 1, s2, d.occupied, d.over_limit,
+                             d.partial, d.kurt_ok, d.over_floor, entry_text(d.entry), limits[0],
+                             entry_text(bases.size() ? bases[0] : mirror[index])));
+      end
+
+      // Entry after the update, as shown by the record
+      mirror[index].seeded = r.seeded;
+      mirror[index].floor = r.floor;
+      mirror[index].duty = r.duty;
+      known[index] = 1;
+      if (history.exists(index)) history[index].push_back(mirror[index]);
+      next_start[index] = first + int'(r.m);
+
+      // Sweep bookkeeping
+      if (seen[index] && !flushing[r.lane] && track[r.lane] == STRICT)
+        bench_fail($sformatf("bin read twice in one sweep: %s", record_text(r)));
+      seen[index] = 1;
+      sweep_bins[r.lane]++;
+      if (r.partial && flushing[r.lane]) sweep_partial[r.lane]++;
+      if (first + int'(r.m) > sweep_end[r.lane]) sweep_end[r.lane] = first + int'(r.m);
+    endfunction
+
+    function void check_sweep(sweep_record_t r, logic [63:0] beat0, logic [63:0] beat1);
+      lane_model lm;
+      lm = lanes[r.lane];
+      if (beat0[23:0] != 0 || beat1[31:0] != 0) bench_fail($sformatf("reserved end-of-sweep bits set: %h %h", beat0, beat1));
+      if (r.flush && !flushing[r.lane]) bench_fail($sformatf("lane %0d flush end-of-sweep while enabled", r.lane));
+      if (!r.flush && flushing[r.lane] && sweep_partial[r.lane] > 0)
+        bench_fail($sformatf("lane %0d end-of-sweep after flush items without the flush flag", r.lane));
+      if (r.sweep != next_sweep[r.lane] % 65536) begin
+        if (track[r.lane] != LOSSY || r.sweep < next_sweep[r.lane])
+          bench_fail($sformatf("lane %0d sweep number %0d, expected %0d", r.lane, r.sweep, next_sweep[r.lane]));
+      end
+      if (int'(r.frames) < sweep_end[r.lane] || int'(r.frames) > lm.frames)
+        bench_fail($sformatf("lane %0d end-of-sweep frame count %0d, records reach frame %0d, %0d sent",
+                             r.lane, r.frames, sweep_end[r.lane], lm.frames));
+      if (!r.flush && track[r.lane] == STRICT && sweep_bins[r.lane] != 256)
+        bench_fail($sformatf("lane %0d sweep %0d holds %0d bin records", r.lane, r.sweep, sweep_bins[r.lane]));
+      if (!quiet) $display("[%0t] lane %0d sweep %0d%s ends at frame %0d, %0d records, %0d dropped",
+                           $time, r.lane, r.sweep, r.flush ? " (flush)" : "", r.frames,
+                           sweep_bins[r.lane], r.dropped);
+      if (r.flush) begin
+        if (accounting[r.lane]) begin
+          if (sweep_partial[r.lane] != 256)
+            bench_fail($sformatf("lane %0d flush handed %0d partial records, expected 256", r.lane, sweep_partial[r.lane]));
+          for (int b = 0; b < 256; b++)
+            if (next_start[r.lane * 256 + b] != int'(r.frames))
+              bench_fail($sformatf("lane %0d bin %0d records cover frames up to %0d, lane counted %0d",
+                                   r.lane, b, next_start[r.lane * 256 + b], r.frames));
+        end
+        lm.truncate(r.frames);
+        lm.abandon();
+        for (int b = 0; b < 256; b++) next_start[r.lane * 256 + b] = r.frames;
+        flushing[r.lane] = 0;
+        flush_eos[r.lane]++;
+        records_since_normal[r.lane] = 0;
+      end else begin
+        normal_eos[r.lane]++;
+        records_to_normal[r.lane] += records_since_normal[r.lane] + 1;
+        records_since_normal[r.lane] = 0;
+      end
+      eos_total[r.lane]++;
+      dropped_fields += r.dropped;
+      next_sweep[r.lane] = r.sweep + 1;
+      for (int b = 0; b < 256; b++) seen[r.lane * 256 + b] = 0;
+      sweep_bins[r.lane] = 0;
+      sweep_partial[r.lane] = 0;
+      sweep_end[r.lane] = 0;
+    endfunction
+  endclass
+
+  record_checker chk;
+
+endpackage
