@@ -161,11 +161,31 @@ module skt_arbiter (
     end
   end
 
+  // Relay copies of the held items
+  // The buffers sit beside their lanes, up to half the die from the select,
+  // so each item is copied once more on its way. The copy is complete one
+  // cycle after capture, a cycle before the item can first be picked, so
+  // slot timing is unchanged.
+  logic [7:0]   relay_last;
+  logic [131:0] relay_data [8];
+
+  always_ff @(posedge clk) begin
+    relay_last <= held_last;
+    relay_data <= held_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && |take) begin
+      assert (relay_last[pick] == held_last[pick] && relay_data[pick] == held_data[pick])
+        else $error("relay copy of lane %0d taken before it settled", pick);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (slot) begin
       item_lane <= pick;
-      item_last <= held_last[pick];
-      item_data <= held_data[pick];
+      item_last <= relay_last[pick];
+      item_data <= relay_data[pick];
     end
   end
 

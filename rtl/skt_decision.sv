@@ -45,8 +45,7 @@ module skt_decision
   // Issue to write-back, odd so that write-backs fall between slots
   localparam int DEPTH       = 13;
   localparam int READ_WAIT   = 4;
-  localparam int POWER_START = 5;
-  localparam int FLOOR_TAP   = POWER_START + 4;
+  localparam int POWER_START = 3;
 
   typedef struct packed {
     logic        last;
@@ -313,7 +312,8 @@ module skt_decision
     .s1          (stage_item[POWER_START].s1),
     .count       (stage_item[POWER_START].count),
     .limit_read  (limit_5),
-    .floor_read  (stage_entry[FLOOR_TAP][37:12]),
+    .floor_test  (stage_entry[POWER_START+2][37:12]),
+    .floor_read  (stage_entry[POWER_START+6][37:12]),
     .power_thr   (cfg_power_thr),
     .limit_shift (cfg_limit_shift),
     .floor_step  (cfg_floor_step),
