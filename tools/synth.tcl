@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # Words
-set options [dict create -threads 4 -macros {} -boxes {} -vt {R L} -effort medium]
+set options [dict create -threads 4 -macros {} -boxes {} -views {} -vt {R L} -effort medium]
 foreach {name value} $argv {
     if {![dict exists $options $name] && $name ni {-level -files -sdc -out}} {
         error "synth.tcl: unknown word $name"
@@ -36,6 +36,19 @@ foreach vt [dict get $options -vt] {
 }
 foreach macro [dict get $options -macros] {
     lappend libraries $kit/lib/NLDM/$macro.lib
+}
+
+# A black box is timed by the slow view that its own layout writes, found in
+# build/BOX or in the folder given by -views.
+set unviewed_boxes {}
+foreach box [dict get $options -boxes] {
+    set view [dict get $options -views]/${box}_slow.lib
+    if {[dict get $options -views] eq ""} { set view build/$box/${box}_slow.lib }
+    if {[file exists $view]} {
+        lappend libraries $view
+    } else {
+        lappend unviewed_boxes $box
+    }
 }
 read_liberty $libraries
 read_lef [list $kit/lef/asap7_tech_1x_201209.lef \
@@ -88,11 +101,52 @@ set_keep_registers
 # ----------------------------------------------------------------------------
 read_sdc -read_dir /opt/signoff [dict get $options -sdc]
 
+# Ports wired only to black boxes without a view are cut, for synthesis
+# alone. Their paths hold nothing but port buffers, which synthesis leaves to
+# layout, and their times at a box are guesses that no netlist can meet, so
+# the whole clock would otherwise be relaxed for them. Layout times them with
+# the boxes' own views.
+set box_cells {}
+foreach box $unviewed_boxes {
+    foreach cell [get_cells -filter "is_macro == true && ref_name == $box" *] {
+        lappend box_cells [get_full_name $cell]
+    }
+}
+
+proc boxed_port {port box_cells} {
+    set pins [get_pins -quiet -of_objects [get_nets -of_objects $port]]
+    foreach pin $pins {
+        if {[get_full_name [get_cells -of_objects $pin]] ni $box_cells} { return 0 }
+    }
+    return [expr {[llength $pins] > 0}]
+}
+
+set boxed_inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {[boxed_port $port $box_cells]} { lappend boxed_inputs $port }
+}
+set boxed_outputs {}
+foreach port [all_outputs] {
+    if {[boxed_port $port $box_cells]} { lappend boxed_outputs $port }
+}
+if {[llength $boxed_inputs]}  { set_false_path -from $boxed_inputs }
+if {[llength $boxed_outputs]} { set_false_path -to $boxed_outputs }
+if {[llength $unviewed_boxes]} {
+    flow_warning "synth.tcl: no timing view of $unviewed_boxes, so [llength $boxed_inputs] inputs and\
+        [llength $boxed_outputs] outputs wired only to them are not timed"
+}
+
 # Port budgets count from the mean clock arrival at the registers, so the
-# estimate takes the tree's depth as zero at the ports. The 60 ps skew
-# budget of the partition trees is added to the setup uncertainty, which
-# the register-to-register estimate would otherwise leave out.
-set_layout_estimate -figures {latency 0}
+# estimate takes the tree's depth as zero at the ports. A level with black
+# boxes is synthesized without its floorplan, so its estimate leaves out the
+# long wires between the boxes and the logic beside them, and it is built
+# for 90% of the period to leave that time to layout.
+set aim [expr {[llength [dict get $options -boxes]] ? 0.9 : 1}]
+set_layout_estimate -figures [list latency 0 aim $aim]
+
+# The 60 ps skew budget of the partition trees is added to the setup
+# uncertainty, which the register-to-register estimate would otherwise
+# leave out.
 set skew_budget 60
 foreach {clock uncertainty} {core_clk 20 axi_clk 40} {
     set found [get_clocks -quiet $clock]
