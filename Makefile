@@ -33,6 +33,10 @@ MACROS_skt_top      := fakeram7_2048x39 fakeram_256x128 fakeram_256x64
 BOXES_skt_lane      :=
 BOXES_skt_top       := skt_lane
 
+# Timing views of the black boxes, read by synthesis once they exist.
+VIEWS_skt_lane      :=
+VIEWS_skt_top       := $(wildcard build/skt_lane/skt_lane_slow.lib)
+
 # Threshold flavours offered to synthesis (R, L, SL).
 VT_skt_lane         ?= R L
 VT_skt_top          ?= R L
@@ -65,7 +69,7 @@ FORCE:
 # ============================================================================
 
 define synth_rules
-build/$1/synth/inputs.sha: $$(RTL_$1) constraints/$1_func.sdc tools/synth.tcl FORCE
+build/$1/synth/inputs.sha: $$(RTL_$1) constraints/$1_func.sdc tools/synth.tcl $$(VIEWS_$1) FORCE
 	$$(call content_stamp,$$(filter-out FORCE,$$^),$$(SYNTH_VERSION) $(MACROS_$1) / $(BOXES_$1) / $(VT_$1))
 
 build/$1/synth/rtl.f: build/$1/synth/inputs.sha
@@ -133,6 +137,39 @@ bench: build/bench/$(BENCH_TOP)
 	    echo "pass  $$run"; else echo "FAIL  $$run ($$log)"; failed=1; fi; \
 	done; \
 	exit $$failed
+
+# ============================================================================
+# Four-state reset check
+# ============================================================================
+
+# The simulator runs the RTL in four states from unknown memories and
+# registers; no control output may stay unknown after the resets.
+XCHECK_FILES   := $(RTL_skt_top) $(MACRO_MODELS) tb/skt_xcheck_tb.sv
+
+.PHONY: xcheck
+xcheck:
+	@mkdir -p build/xcheck
+	printf '%s\n' $(XCHECK_FILES) > build/xcheck/files.f
+	$(call simulate,build/xcheck/files.f,skt_xcheck_tb,1,) > build/xcheck/run.log 2>&1 \
+	  || { tail -20 build/xcheck/run.log; exit 1; }
+	@grep -q "^XCHECK PASS" build/xcheck/run.log || { tail -20 build/xcheck/run.log; exit 1; }
+	@grep "^XCHECK" build/xcheck/run.log
+
+# The same check on a copy of the RTL with a planted fault must fail.
+XCHECK_CASE_RTL := rtl/skt_regfile.sv
+
+.PHONY: xcheck-case
+xcheck-case:
+	@mkdir -p build/xcheck_case
+	sed -f tests/cases/xcheck_unreset_bvalid.sed $(XCHECK_CASE_RTL) > build/xcheck_case/$(notdir $(XCHECK_CASE_RTL))
+	cmp -s $(XCHECK_CASE_RTL) build/xcheck_case/$(notdir $(XCHECK_CASE_RTL)) \
+	  && { echo "the planted fault did not apply"; exit 1; } || true
+	printf '%s\n' $(subst $(XCHECK_CASE_RTL),build/xcheck_case/$(notdir $(XCHECK_CASE_RTL)),$(XCHECK_FILES)) \
+	  > build/xcheck_case/files.f
+	$(call simulate,build/xcheck_case/files.f,skt_xcheck_tb,1,) > build/xcheck_case/run.log 2>&1 || true
+	@grep -q "^XCHECK FAIL" build/xcheck_case/run.log \
+	  || { echo "the four-state check missed the planted fault"; exit 1; }
+	@echo "the four-state check caught the planted fault"
 
 # ============================================================================
 # Reference model

@@ -9,8 +9,8 @@ module skt_xcheck_tb;
   localparam int  CHECK_CYCLES = 6000;
 
   logic          core_clk = 1'b0;
-  logic          core_rst_n = 1'b0;
-  logic          axi_rst_n = 1'b0;
+  logic          core_rst_n = 1'b1;
+  logic          axi_rst_n = 1'b1;
   logic          axi_clk_out;
   logic [15:0]   s_axil_awaddr = '0;
   logic          s_axil_awvalid = 1'b0;
@@ -35,7 +35,7 @@ module skt_xcheck_tb;
   logic          m_axis_tready = 1'b1;
   logic          m_axis_tlast;
   logic [7:0]    lane_clk = '0;
-  logic [7:0]    lane_rst_n = '0;
+  logic [7:0]    lane_rst_n = '1;
   logic [127:0]  lane_data = 'x;
   logic [7:0]    lane_valid = '0;
   logic          scan_clk = 1'b0;
@@ -129,7 +129,13 @@ module skt_xcheck_tb;
   // Reset sequence and check
   int unknown_cycles = 0;
 
+  // The resets fall before the first clock edge, as at power-up, so that the
+  // reset synchronizers see an edge of their asynchronous input.
   initial begin
+    #0.05;
+    core_rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    lane_rst_n = '0;
     repeat (20) @(posedge core_clk);
     core_rst_n = 1'b1;
     repeat (8) @(posedge core_clk);
