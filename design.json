@@ -157,6 +157,7 @@
     ],
     "inc": [],
     "data": [],
+    "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
       "+test=workload",

@@ -82,6 +82,7 @@
     ],
     "inc": [],
     "data": [],
+    "timescale": "1ns/1ps",
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [

@@ -63,6 +63,7 @@ module skt_frame_seq
   logic                 flushing;
   logic                 flush_first;
   logic                 abandoned;
+  logic                 starved;
   logic                 win_issued;
   logic [95:0]          word_rest;
   logic [INT_LEN_W-1:0] sweep_count;
@@ -84,7 +85,9 @@ module skt_frame_seq
   logic                 start_fifo;
   logic                 start;
   logic                 issue_win;
+  logic                 primed_now;
   logic                 word_step;
+  logic                 word_take;
   logic                 word_lost;
   logic                 fetch;
   logic                 discard;
@@ -137,14 +140,17 @@ module skt_frame_seq
   // ==========================================================================
   // FIFO reads
   // ==========================================================================
-  // Word j of a pass is taken at cycle 4j. A gap or an empty FIFO there
-  // abandons the pass, and the gap word is left for the next prime.
-  assign word_step = pass_valid & ~pass_last & fifo_pass & ~abandoned & (&pass_k[1:0]);
-  assign word_lost = word_step & ((rd_count == '0) | rd_gap);
-  assign fetch     = start_fifo | (word_step & ~word_lost);
+  // Word j of a pass is taken at cycle 4j. A gap word abandons the pass, and
+  // the pass goes on taking and dropping words up to its 32nd, so that the
+  // FIFO cannot overflow behind it. An empty FIFO abandons the pass and ends
+  // its reads.
+  assign word_step = pass_valid & ~pass_last & fifo_pass & ~starved & (&pass_k[1:0]);
+  assign word_take = word_step & (rd_count != '0);
+  assign word_lost = word_step & ~abandoned & ((rd_count == '0) | rd_gap);
+  assign fetch     = start_fifo | (word_take & ~abandoned & ~rd_gap);
   assign discard   = (~cfg_enable | flushing) & ~(pass_valid & fifo_pass & ~abandoned)
                      & (rd_count != '0);
-  assign rd_pop    = fetch | discard;
+  assign rd_pop    = start_fifo | word_take | discard;
 
   // ==========================================================================
   // Pass stream
@@ -157,10 +163,12 @@ module skt_frame_seq
       pass_keep  <= 1'b0;
       pass_sweep <= 1'b0;
       abandoned  <= 1'b0;
+      starved    <= 1'b0;
     end else if (start) begin
       pass_valid <= 1'b1;
       pass_k     <= '0;
       abandoned  <= 1'b0;
+      starved    <= 1'b0;
       if (start_init) begin
         pass_kind  <= KIND_INIT;
         pass_keep  <= 1'b0;
@@ -169,7 +177,7 @@ module skt_frame_seq
         pass_kind  <= KIND_FLUSH;
         pass_keep  <= 1'b0;
         pass_sweep <= 1'b0;
-      end else if (primed & ~rd_gap) begin
+      end else if (primed_now & ~rd_gap) begin
         pass_kind  <= KIND_FRAME;
         pass_keep  <= 1'b1;
         pass_sweep <= sweep_due;
@@ -183,6 +191,9 @@ module skt_frame_seq
       if (word_lost) begin
         pass_keep <= 1'b0;
         abandoned <= 1'b1;
+      end
+      if (word_step & (rd_count == '0)) begin
+        starved <= 1'b1;
       end
     end else begin
       pass_valid <= 1'b0;
@@ -213,7 +224,11 @@ module skt_frame_seq
     end
   end
 
-  // Prime state, lost on a disable or an abandoned pass
+  // Prime state, lost on a disable or an abandoned pass. A pass that starts
+  // in the last cycle of a prime or frame takes that pass's outcome, not the
+  // flop, or a prime would be run twice.
+  assign primed_now = (pass_valid & fifo_pass) ? ~abandoned : primed;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       primed <= 1'b0;

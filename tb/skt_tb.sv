@@ -32,7 +32,7 @@ module skt_tb;
   localparam logic [1:0]  SLVERR          = 2'b10;
 
   localparam int          LANE_PERIOD_PS  = 4069;
-  localparam int          MEMORY_BOUND    = 40;
+  localparam int          MEMORY_BOUND    = 64;
 
   // ==========================================================================
   // Clocks, resets and ports
@@ -323,18 +323,18 @@ module skt_tb;
 
   task automatic write_resp(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
                             output logic [1:0] resp, output int cycles);
-    realtime presented;
+    realtime accepted;
     realtime answered;
-    axil.write(addr, data, strb, resp, presented, answered);
-    cycles = cycles_between(presented, answered);
+    axil.write(addr, data, strb, resp, accepted, answered);
+    cycles = cycles_between(accepted, answered);
   endtask
 
   task automatic read_resp(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp,
                            output int cycles);
-    realtime presented;
+    realtime accepted;
     realtime answered;
-    axil.read(addr, data, resp, presented, answered);
-    cycles = cycles_between(presented, answered);
+    axil.read(addr, data, resp, accepted, answered);
+    cycles = cycles_between(accepted, answered);
   endtask
 
   task automatic wr(input logic [15:0] addr, input logic [31:0] data);
@@ -457,6 +457,21 @@ module skt_tb;
         lane_run[l] = 1;
       end
     end
+  endtask
+
+  // A word that meets the release of a reset may or may not be taken. The
+  // lane is given 31 words that the model ignores, then a pause, so that it
+  // ends unprimed with an empty FIFO in both cases. Taken, the lone word
+  // starts a priming pass that discards the 31 after its gap. Lost, the 31
+  // prime until the FIFO runs dry.
+  task automatic settle_ingest(input int lane);
+    lane_accept[lane] = 0;
+    @(negedge lane_clk[lane]);
+    lane_run[lane] = 1;
+    repeat (31) @(posedge lane_clk[lane]);
+    #(0.1);
+    lane_run[lane] = 0;
+    repeat (64) @(negedge lane_clk[lane]);
   endtask
 
   task automatic enable_lanes(input logic [7:0] mask);
@@ -592,7 +607,7 @@ module skt_tb;
     int first_frames;
     int last_frames;
     logic [1:0] resp;
-    realtime presented;
+    realtime accepted;
     realtime answered;
     real per_transform;
     int transform_cycles;
@@ -618,7 +633,7 @@ module skt_tb;
     first_frames = -1;
     previous = 0;
     forever begin
-      axil.read(LANE_FRAMES + 16'd4, data, resp, presented, answered);
+      axil.read(LANE_FRAMES + 16'd4, data, resp, accepted, answered);
       if (resp != OKAY) bench_fail("LANE_FRAMES read failed");
       if (data != previous && data >= 3 && first_frames < 0) begin
         first_frames = data;
@@ -674,47 +689,50 @@ module skt_tb;
     for (int l = 0; l < 8; l++) chk.lanes[l].power_shift = 16;
   endfunction
 
-  // Memory access held over initialization, checked against STATUS polls.
-  // The first read goes alone, because a write presented with it is served
-  // first and this one is held.
+  // Memory access held over initialization. The register file serves one
+  // access at a time, so a STATUS read presented behind the held write must
+  // wait for it and then show initialization done.
   task automatic held_access(input logic [15:0] limit_addr, input logic [31:0] limit_value,
                              input int expected_int_len, input realtime released);
-    realtime last_busy;
-    realtime write_presented;
+    realtime write_accepted;
     realtime write_answered;
+    realtime status_accepted;
+    realtime status_answered;
+    logic [31:0] status;
     logic [31:0] data;
     logic [1:0] resp;
-    realtime presented;
+    realtime accepted;
     realtime answered;
-    last_busy = -1.0;
-    axil.read(INT_LEN, data, resp, presented, answered);
+    axil.read(INT_LEN, data, resp, accepted, answered);
     if (resp != OKAY || data != expected_int_len)
       bench_fail($sformatf("INT_LEN after reset reads 0x%08h resp %0d", data, resp));
-    if (cycles_between(presented, answered) > 16)
-      bench_fail($sformatf("INT_LEN read after reset took %0d core cycles", cycles_between(presented, answered)));
+    if (cycles_between(accepted, answered) > 16)
+      bench_fail($sformatf("INT_LEN read after reset took %0d core cycles", cycles_between(accepted, answered)));
+    axil.read(STATUS, data, resp, accepted, answered);
+    if (resp != OKAY || data[0])
+      bench_fail($sformatf("STATUS 0x%08h resp %0d right after the reset, initialization should be running", data, resp));
+
     fork
       begin
-        axil.write(limit_addr, limit_value, 4'hF, resp, write_presented, write_answered);
+        axil.write(limit_addr, limit_value, 4'hF, resp, write_accepted, write_answered);
         if (resp != OKAY) bench_fail("limit write during initialization answered SLVERR");
       end
       begin
         repeat (3) @(negedge axi_clk_out);
-        do begin
-          axil.read(STATUS, data, resp, presented, answered);
-          if (!data[0]) last_busy = answered;
-        end while (!data[0]);
+        axil.read(STATUS, status, resp, status_accepted, status_answered);
+        if (resp != OKAY) bench_fail("STATUS read behind a held write answered SLVERR");
       end
     join
     if (cycles_between(released, write_answered) < 2048)
       bench_fail($sformatf("limit write answered %0d core cycles after the reset, before 2048 floor entries can be written",
                            cycles_between(released, write_answered)));
-    if (last_busy >= 0.0 && write_answered < last_busy - 8.0 * period_ns)
-      bench_fail($sformatf("limit write answered at %.2f ns, STATUS showed initialization running at %.2f ns",
-                           write_answered, last_busy));
-    $display("[%0t] memory write held until %.2f ns, %0d core cycles after the reset; STATUS %s",
-             $time, write_answered, cycles_between(released, write_answered),
-             (last_busy >= 0.0) ? $sformatf("showed initialization running until %.2f ns", last_busy)
-                                : "was not answered while the write was held");
+    if (status_answered < write_answered)
+      bench_fail($sformatf("STATUS read answered at %.2f ns, before the held limit write at %.2f ns",
+                           status_answered, write_answered));
+    if (!status[0])
+      bench_fail($sformatf("STATUS 0x%08h served after the held write, initialization should be done", status));
+    $display("[%0t] memory write held until %.2f ns, %0d core cycles after the reset; STATUS read behind it answered at %.2f ns",
+             $time, write_answered, cycles_between(released, write_answered), status_answered);
   endtask
 
   // Stream stays silent from a core reset until frames run again
@@ -762,6 +780,10 @@ module skt_tb;
     check_counters(8'hFF);
     if (stream_beats != beats_at_reset) bench_fail("records left the queue after core_rst_n");
     limits_zero(8'h21);
+    fork
+      settle_ingest(0);
+      settle_ingest(5);
+    join
     start_lanes(8'h21);
     wait_sweeps(8'h21, 1);
   endtask
@@ -817,6 +839,7 @@ module skt_tb;
       bench_fail($sformatf("lane %0d counts %0d frames after its reset, %0d were complete", lane, counted, frames_sent));
     chk.lanes[lane].truncate(counted);
     expect_read(LANE_DROPPED + 16'(4 * lane), 0, "LANE_DROPPED after lane reset");
+    settle_ingest(lane);
     lane_accept[lane] = 1;
     lane_run[lane] = 1;
   endtask
@@ -907,6 +930,7 @@ module skt_tb;
       lane_run[2] = 0;
       wait_init();
       check_counters(8'h04);
+      settle_ingest(2);
       start_lanes(8'h04);
       wait_sweeps(8'h04, 1);
       cycles(stimulus.range(0, 600));
@@ -1364,6 +1388,13 @@ module skt_tb;
   // --------------------------------------------------------------------------
   // gaps
   // --------------------------------------------------------------------------
+  // Gaps of lane 6 as the count of words sent in the sequence, then the
+  // gap length in lane cycles. A count below 32 falls in the priming pass
+  // that follows the previous gap.
+  localparam int GAPS = 12;
+  int gap_position [GAPS] = '{32, 33,  4, 63, 36, 52, 20, 59, 32, 34, 58, 45};
+  int gap_length   [GAPS] = '{ 1,  2,  1,  1,  2,  1,  2,  1, 40, 30, 30,  2};
+
   task automatic test_gaps();
     logic [31:0] data;
     longint words;
@@ -1379,18 +1410,19 @@ module skt_tb;
     wait_sweeps(8'h43, 1);
 
     fork
-      // lane 6: gaps of one to four lane cycles after word 12 to 28 of a frame
-      // A gap early in a frame at the full rate leaves the FIFO more words
-      // than it holds while the abandoned pass runs out, and the lost word
-      // starts the same again, so gaps are kept late in the frame.
-      for (int g = 0; g < 10; g++) begin
-        int position;
-        repeat (stimulus.range(150, 300)) @(negedge lane_clk[6]);
-        position = 32 + stimulus.range(12, 28);
-        while (chk.lanes[6].pending.size() != position) @(negedge lane_clk[6]);
+      // lane 6: gaps at frame boundaries, early and late in frames and in
+      // priming passes
+      for (int g = 0; g < GAPS; g++) begin
+        int frames;
+        if (gap_position[g] >= 32) repeat (stimulus.range(150, 300)) @(negedge lane_clk[6]);
+        while (chk.lanes[6].pending.size() != gap_position[g] || chk.lanes[6].discard != 0)
+          @(negedge lane_clk[6]);
+        frames = chk.lanes[6].frames;
         lane_run[6] = 0;
-        repeat (stimulus.range(1, 4)) @(negedge lane_clk[6]);
+        repeat (gap_length[g]) @(negedge lane_clk[6]);
         lane_run[6] = 1;
+        $display("[%0t] lane 6 gap of %0d lane cycles before word %0d of a pass, frame %0d",
+                 $time, gap_length[g], gap_position[g] % 32, frames);
       end
 
       // lane 1: a gap, then words far faster than the lane can take
@@ -1418,13 +1450,15 @@ module skt_tb;
         rd(IRQ_STATUS, data);
         if (!data[1] || !irq) bench_fail($sformatf("no lost-word interrupt: IRQ_STATUS 0x%08h irq %b", data, irq));
 
-        // Words left between losses would keep every later pass abandoned
-        // and the FIFO overflowing at the full rate, so the lane's FIFO is
-        // reset before the stream resumes.
+        // Which words were lost depends on the crossing, so the lane's FIFO
+        // is reset to restart the sequence where the model expects it.
         lane_rst_n[1] = 1'b0;
         repeat (6) @(negedge lane_clk[1]);
         lane_rst_n[1] = 1'b1;
         repeat (10) @(negedge lane_clk[1]);
+        expect_read(LANE_DROPPED + 16'd4, 0, "LANE_DROPPED 1 after the lane reset");
+        rd(STATUS, data);
+        if (data[23:16] != 8'h00) bench_fail($sformatf("STATUS 0x%08h after the lane reset, lost-word bits should be 0", data));
         lane_accept[1] = 1;
         lane_run[1] = 1;
       end
@@ -1433,15 +1467,14 @@ module skt_tb;
     disable_lanes(8'h43);
     traffic = 0;
 
-    // whether a lane reset clears the lost-word count is left open
-    rd(LANE_DROPPED + 16'd4, data);
-    if (data != lost && data != 0) bench_fail($sformatf("LANE_DROPPED 1 reads %0d after the stream resumed, %0d before", data, lost));
+    expect_read(LANE_DROPPED + 16'd4, 0, "LANE_DROPPED 1 after the stream resumed");
     expect_read(LANE_DROPPED + 16'd0, 0, "LANE_DROPPED 0");
     expect_read(LANE_DROPPED + 16'd24, 0, "LANE_DROPPED 6 after valid gaps");
     rd(STATUS, data);
-    if (data[23:16] != 8'h02 && data[23:16] != 8'h00) bench_fail($sformatf("STATUS 0x%08h, lost-word bits should be 0x02", data));
+    if (data[23:16] != 8'h00) bench_fail($sformatf("STATUS 0x%08h, no lane should show lost words", data));
     rd(IRQ_STATUS, data);
     if (!data[1]) bench_fail($sformatf("lost-word interrupt status cleared by itself: IRQ_STATUS 0x%08h", data));
+    if (chk.lanes[6].gaps != GAPS) bench_fail($sformatf("lane 6 model saw %0d gaps, %0d were made", chk.lanes[6].gaps, GAPS));
     check_counters(8'h43);
     check_parked();
     finish($sformatf("gaps: %0d records checked", chk.records));

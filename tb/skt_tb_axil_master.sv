@@ -56,7 +56,7 @@ module skt_tb_axil_master (
 
   // Write: address and data presented together
   task automatic write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
-                       output logic [1:0] resp, output realtime presented, output realtime answered);
+                       output logic [1:0] resp, output realtime accepted, output realtime answered);
     realtime edge_time;
     bit aw_take;
     bit w_take;
@@ -72,18 +72,18 @@ module skt_tb_axil_master (
     wvalid  = 1'b1;
     wait_ready = ready_delay();
     bready  = (wait_ready == 0);
-    presented = -1.0;
+    accepted = -1.0;
     answered = -1.0;
     forever begin
       @(negedge core_clk);
       edge_time = $realtime + period_ns / 2.0;
-      if (presented < 0.0) presented = edge_time;
       if (bvalid && answered < 0.0) begin
         answered = edge_time - 2.0 * period_ns;
         if (awvalid || wvalid) bench_fail($sformatf("AXI4-Lite write response to 0x%04h before address and data were taken", addr));
       end
       aw_take = awvalid && awready;
       w_take  = wvalid && wready;
+      if (aw_take) accepted = edge_time;
       b_take  = bvalid && bready;
       if (b_take) resp = bresp;
       @(negedge aclk);
@@ -102,7 +102,7 @@ module skt_tb_axil_master (
   endtask
 
   task automatic read(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp,
-                      output realtime presented, output realtime answered);
+                      output realtime accepted, output realtime answered);
     realtime edge_time;
     bit ar_take;
     bit r_take;
@@ -114,18 +114,18 @@ module skt_tb_axil_master (
     arvalid = 1'b1;
     wait_ready = ready_delay();
     rready  = (wait_ready == 0);
-    presented = -1.0;
+    accepted = -1.0;
     answered = -1.0;
     forever begin
       @(negedge core_clk);
       edge_time = $realtime + period_ns / 2.0;
-      if (presented < 0.0) presented = edge_time;
       if (rvalid && answered < 0.0) begin
         answered = edge_time - 2.0 * period_ns;
         if (arvalid) bench_fail($sformatf("AXI4-Lite read data for 0x%04h before the address was taken", addr));
       end
       ar_take = arvalid && arready;
       r_take  = rvalid && rready;
+      if (ar_take) accepted = edge_time;
       if (r_take) begin
         data = rdata;
         resp = rresp;

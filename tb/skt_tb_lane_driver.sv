@@ -83,7 +83,7 @@ module skt_tb_lane_driver #(
   end
 
   // A word presented here is taken at the next rising edge. Words the lane
-  // will not take (reset, overflow) stay out of the model and break the frame.
+  // will not take (reset, overflow) stay out of the model and end the sequence.
   always @(posedge lane_clk) begin
     if (run) begin
       logic [127:0] w;
@@ -97,7 +97,7 @@ module skt_tb_lane_driver #(
       end
     end else begin
       lane_valid <= 1'b0;
-      if (chk != null) chk.lanes[LANE].abandon();
+      if (chk != null) chk.lanes[LANE].gap();
     end
   end
 

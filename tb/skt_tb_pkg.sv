@@ -237,6 +237,7 @@ package skt_tb_pkg;
                                        bit flush, entry_t entry, int unsigned limit, cfg_t cfg);
     decision_t result;
     wide_t ws1, ws2, wm, s1n, s2n, a, d, an, dn, left;
+    longint signed left_terms, right, right_lo, right_hi;
     int k, j;
     bit noise;
     int unsigned mean;
@@ -257,9 +258,13 @@ package skt_tb_pkg;
     dn = d >> j;
     if (dn > 128'hFFFF_FFFF) dn = 128'hFFFF_FFFF;
     left = (wm + 1) * dn * 16384;
-    result.kurt_ok = (m >= 1) &&
-                     (left >= wide_t'(cfg.kurt_lo) * (wm - 1) * an) &&
-                     (left <= wide_t'(cfg.kurt_hi) * (wm - 1) * an);
+
+    // M - 1 is taken signed, so that M = 0 follows the formula too
+    left_terms = longint'(left[62:0]);
+    right = (longint'(m) - 1) * longint'(an[62:0]);
+    right_lo = longint'(cfg.kurt_lo) * right;
+    right_hi = longint'(cfg.kurt_hi) * right;
+    result.kurt_ok = (left_terms >= right_lo) && (left_terms <= right_hi);
     result.over_floor = entry.seeded &&
                         (ws1 * 16384 > wm * wide_t'(entry.floor) * wide_t'(cfg.power_thr));
     result.over_limit = (limit != NO_LIMIT) &&
@@ -328,6 +333,9 @@ package skt_tb_pkg;
     int unsigned     power[$];
     int              frames;
     longint unsigned words;
+    int              gap_cycles;
+    int              discard;
+    int              gaps;
 
     function new(int index);
       lane = index;
@@ -337,20 +345,63 @@ package skt_tb_pkg;
 
     function void reset();
       for (int n = 0; n < 256; n++) window[n] = 65535;
-      pending.delete();
+      abandon();
       power.delete();
       frames = 0;
     endfunction
 
-    // A gap, a reset or a disable drops the partial frame, so the next word primes
+    // A reset, a disable or a word the lane ignores ends the sequence, so the
+    // next word primes
     function void abandon();
       pending.delete();
+      gap_cycles = 0;
+      discard = 0;
+    endfunction
+
+    // Lane cycle with lane_valid low
+    function void gap();
+      if (pending.size() > 0 || discard > 0) gap_cycles++;
+    endfunction
+
+    // Words of the pass that met a gap, up to its 32nd, are discarded. The
+    // bench keeps a gap short enough (two lane cycles) that the FIFO never
+    // runs dry behind it, or long enough that a pass already running finds
+    // the FIFO empty and stops at the gap word.
+    function bit gap_word();
+      int position;
+      position = pending.size() % 32;
+      if (position == 0) return 0;
+      if (gap_cycles <= 2 || (gap_cycles >= 24 && position <= 10)) begin
+        discard = 32 - position;
+        return 1;
+      end
+      if (gap_cycles >= 24 && position >= 22) return 0;
+      bench_fail($sformatf("lane %0d stimulus: a gap of %0d lane cycles before word %0d of a pass leaves the framing open",
+                           lane, gap_cycles, position));
+      return 0;
     endfunction
 
     function void push_word(word_t w);
       word_t block[64];
       int unsigned p[256];
       words++;
+      if (discard > 0) begin
+        if (gap_cycles > 0)
+          bench_fail($sformatf("lane %0d stimulus: a gap among the words that an abandoned pass discards", lane));
+        discard--;
+        return;
+      end
+      if (gap_cycles > 0) begin
+        gaps++;
+        if (gap_word()) begin
+          pending.delete();
+          gap_cycles = 0;
+          discard--;
+          return;
+        end
+        pending.delete();
+        gap_cycles = 0;
+      end
       pending.push_back(w);
       if (pending.size() == 64) begin
         for (int j = 0; j < 64; j++) block[j] = pending[j];

@@ -14,8 +14,9 @@ module lc_lane_tb;
 
   logic core_clk = 1'b0;
   logic lane_clk = 1'b0;
+  int   lane_half = 2035;
   always #340 core_clk = ~core_clk;
-  always #2035 lane_clk = ~lane_clk;
+  always #(lane_half) lane_clk = ~lane_clk;
 
   logic            core_rst_n = 1'b0;
   logic            lane_rst_n = 1'b0;
@@ -102,22 +103,35 @@ module lc_lane_tb;
   // ==========================================================================
   // Lane samples
   // ==========================================================================
+  // Sample numbers run on through idle lane cycles, so a gap shows as a jump
   int unsigned sample = 0;
-  logic        drop_next = 1'b0;
+  int          idle_words = 0;
+  logic        resume_pending = 1'b0;
+  logic [15:0] resume_number = '0;
 
   always @(posedge lane_clk) begin
-    if (drop_next) begin
+    for (int j = 0; j < 4; j++) begin
+      automatic int unsigned n = sample + j;
+      lane_data[32*j +: 32] <= {16'(n * 37), 16'(n * 101)};
+    end
+    sample <= sample + 4;
+    if (idle_words > 0) begin
       lane_valid <= 1'b0;
-      drop_next  <= 1'b0;
+      idle_words--;
+      resume_pending = 1'b1;
     end else begin
       lane_valid <= 1'b1;
-      for (int j = 0; j < 4; j++) begin
-        automatic int unsigned n = sample + j;
-        lane_data[32*j +: 32] <= {16'(n * 37), 16'(n * 101)};
+      if (resume_pending) begin
+        resume_number  = 16'(sample);
+        resume_pending = 1'b0;
       end
-      sample <= sample + 4;
     end
   end
+
+  // The I part of sample n is n * 101, and 45421 is its inverse modulo 2^16
+  function automatic logic [15:0] number_of(input logic [31:0] value);
+    return 16'(value[15:0] * 16'd45421);
+  endfunction
 
   // ==========================================================================
   // Pass monitor
@@ -132,6 +146,30 @@ module lc_lane_tb;
   int         gated_cycles = 0;
   logic       core_rst_seen = 1'b0;
 
+  // Pass contents and FIFO reads
+  logic        check_discard = 1'b1;
+  logic [15:0] pass_first = '0;
+  logic [15:0] prime_first = '0;
+  logic [15:0] expect_first = '0;
+  logic        expect_valid = 1'b0;
+  int          primes = 0;
+  int          pass_pops = 0;
+  logic        ran_dry = 1'b0;
+  logic        enabled_all = 1'b0;
+  int          gap_word = 0;
+  logic [15:0] gap_number = '0;
+  int          gap_abandons = 0;
+  int          last_gap_word = 0;
+  int          dry_abandons = 0;
+  logic        fifo_last_q = 1'b0;
+  logic [1:0]  fifo_last_kind = KIND_INIT;
+  int          prime_frame_joined = 0;
+  int          frame_frame_joined = 0;
+
+  function automatic logic fifo_kind(input logic [1:0] kind);
+    return kind == KIND_PRIME || kind == KIND_FRAME;
+  endfunction
+
   always @(negedge core_rst_n) begin
     if (passes > 0) begin
       core_rst_seen = 1'b1;
@@ -142,6 +180,73 @@ module lc_lane_tb;
     if (!cfg_enable) begin
       disabled_since <= 1'b1;
     end
+    // Words taken by the pass in progress, word 0 aside
+    if (u_dut.pass_valid && fifo_kind(u_dut.pass_kind) && u_dut.pass_k != 127) begin
+      if (u_dut.fifo_pop) begin
+        check(!ran_dry, "pass took a word after finding the FIFO empty");
+        pass_pops++;
+      end
+      if (!u_dut.cfg_enable_q) begin
+        enabled_all = 1'b0;
+      end
+      if (u_dut.pass_k[1:0] == 2'd3) begin
+        if (u_dut.fifo_count == 0) begin
+          ran_dry = 1'b1;
+        end else if (u_dut.fifo_gap && !u_dut.u_seq.abandoned) begin
+          gap_word   = (int'(u_dut.pass_k) + 1) / 4;
+          gap_number = number_of(u_dut.fifo_word[31:0]);
+        end
+      end
+    end
+
+    // Samples of each prime and frame follow on from the pass before
+    if (u_dut.pass_valid && u_dut.pass_k == 0 && fifo_kind(u_dut.pass_kind)) begin
+      automatic logic [15:0] first = number_of(u_dut.smp_new);
+      automatic logic        follows = first == 16'(pass_first + 16'd128);
+      if (u_dut.pass_kind == KIND_PRIME) begin
+        check(need_prime || !follows, $sformatf("pass %0d primes again after a whole pass", passes + 1));
+        if (expect_valid) begin
+          check(first == expect_first, $sformatf("prime after an abandon starts at sample %0d, not %0d",
+                                                 first, expect_first));
+        end
+        prime_first = first;
+        primes++;
+      end else begin
+        check(follows, $sformatf("frame starts at sample %0d, not %0d", first, 16'(pass_first + 16'd128)));
+      end
+      if (fifo_last_q) begin
+        prime_frame_joined += int'(fifo_last_kind == KIND_PRIME && u_dut.pass_kind == KIND_FRAME);
+        frame_frame_joined += int'(fifo_last_kind == KIND_FRAME && u_dut.pass_kind == KIND_FRAME);
+      end
+      expect_valid = 1'b0;
+      pass_first   = first;
+      pass_pops    = 0;
+      ran_dry      = 1'b0;
+      enabled_all  = 1'b1;
+      gap_word     = 0;
+    end
+
+    // Every pass that is not starved takes 32 words. After a gap at word j
+    // the next prime starts 32 - j words after the gap.
+    if (u_dut.pass_valid && u_dut.pass_k == 127 && fifo_kind(u_dut.pass_kind)) begin
+      if (enabled_all && !ran_dry) begin
+        check(pass_pops == 31, $sformatf("pass took %0d words", pass_pops + 1));
+      end
+      if (gap_word > 0 && !ran_dry) begin
+        gap_abandons++;
+        last_gap_word = gap_word;
+        expect_valid = check_discard;
+        expect_first = 16'(gap_number + 16'(4 * (32 - gap_word)));
+      end
+      dry_abandons += int'(ran_dry);
+    end
+    fifo_last_q    = u_dut.pass_valid && u_dut.pass_k == 127 && fifo_kind(u_dut.pass_kind);
+    fifo_last_kind = u_dut.pass_kind;
+    if (!u_dut.rst_n) begin
+      expect_valid = 1'b0;
+      need_prime  <= 1'b1;
+    end
+
     if (u_dut.pass_valid && u_dut.pass_k == 0) begin
       kinds.push_back(u_dut.pass_kind);
       passes++;
@@ -269,23 +374,62 @@ module lc_lane_tb;
     window_write(200, 65535);
     check(stat_parked == 1'b0 || stat_parked == 1'b1, "window write");
 
-    // Frames and sweeps
+    // Frames and sweeps at a little above full rate, so that every pass
+    // follows the one before without an idle cycle
+    lane_half = 1350;
     cfg_enable = 1'b1;
     wait_frames(24);
     $display("frames %0d, sweeps started %0d, ended %0d, items %0d", frames_kept, sweep_starts, sweep_ends, items);
     check(sweep_ends >= 2, "too few sweeps");
+    check(prime_frame_joined == 1, "no frame straight after the prime");
+    check(frame_frame_joined >= 20, $sformatf("%0d frames straight after a frame", frame_frame_joined));
 
-    // One idle lane cycle mid-frame
+    // Single gaps at full rate, met at several words of a frame
+    for (int i = 0; i < 4; i++) begin
+      automatic int word_before = last_gap_word;
+      automatic int gaps_before = gap_abandons;
+      abandons_before = abandons;
+      while (!(u_dut.pass_valid && u_dut.pass_kind == KIND_FRAME && u_dut.pass_k == 7'(10 + 29 * i))) begin
+        cycles(1);
+      end
+      idle_words = 1;
+      wait_frames(3);
+      check(abandons == abandons_before + 1, "gap at full rate did not abandon one pass");
+      check(gap_abandons == gaps_before + 1, "gap at full rate was not met inside a pass");
+      check(last_gap_word != word_before, "gap met at the same word again");
+      $display("gap met at word %0d of a pass", last_gap_word);
+    end
+    check(stat_dropped == 0, $sformatf("%0d words lost at full rate", stat_dropped));
+
+    // One idle lane cycle mid-frame at the nominal rate
+    lane_half = 2035;
+    wait_frames(2);
     abandons_before = abandons;
     @(posedge lane_clk);
     while (!(u_dut.pass_valid && u_dut.pass_kind == KIND_FRAME && u_dut.pass_k == 40)) begin
       cycles(1);
     end
-    drop_next = 1'b1;
+    idle_words = 1;
     wait_frames(3);
     check(abandons == abandons_before + 1, "gap did not abandon one frame");
 
+    // A pause that empties the FIFO mid-frame stops the reads
+    begin
+      automatic int primes_before = primes;
+      automatic int dry_before = dry_abandons;
+      while (!(u_dut.pass_valid && u_dut.pass_kind == KIND_FRAME && u_dut.pass_k == 20)) begin
+        cycles(1);
+      end
+      idle_words = 40;
+      wait_frames(2);
+      check(dry_abandons == dry_before + 1, "pause did not starve one pass");
+      check(primes == primes_before + 1, "pause did not lead to one prime");
+      check(prime_first == resume_number, $sformatf("prime after the pause starts at sample %0d, not %0d",
+                                                    prime_first, resume_number));
+    end
+
     // Lane reset alone mid-frame
+    check_discard = 1'b0;
     abandons_before = abandons;
     while (!(u_dut.pass_valid && u_dut.pass_kind == KIND_FRAME && u_dut.pass_k == 60)) begin
       cycles(1);
@@ -295,6 +439,21 @@ module lc_lane_tb;
     lane_rst_n = 1'b1;
     wait_frames(3);
     check(abandons >= abandons_before + 1, "lane reset did not abandon the frame");
+
+    // Words lost to a full FIFO, then cleared by a lane reset
+    lane_half = 400;
+    cycles(400);
+    check(stat_dropped != 0, "no words lost at three times the rate");
+    lane_rst_n = 1'b0;
+    cycles(20);
+    lane_half = 2035;
+    repeat (5) @(posedge lane_clk);
+    lane_rst_n = 1'b1;
+    cycles(20);
+    check(stat_dropped == 0, $sformatf("lane reset left a loss count of %0d", stat_dropped));
+    wait_frames(3);
+    check(stat_dropped == 0, "words lost after the lane reset");
+    check_discard = 1'b1;
 
     // Disable with a window write during the flush
     wait_frames(2);
@@ -350,8 +509,8 @@ module lc_lane_tb;
       $write(" %0d", kinds[i]);
     end
     $display("");
-    $display("passes %0d, frames %0d, abandons %0d, items %0d, sweeps %0d, flushes %0d, dropped %0d",
-             passes, frames_kept, abandons, items, sweep_ends, flush_ends, stat_dropped);
+    $display("passes %0d, frames %0d, abandons %0d (gap %0d, starved %0d), items %0d, sweeps %0d, flushes %0d, dropped %0d",
+             passes, frames_kept, abandons, gap_abandons, dry_abandons, items, sweep_ends, flush_ends, stat_dropped);
     if (errors == 0) begin
       $display("PASS lc_lane_tb");
     end else begin
