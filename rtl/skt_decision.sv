@@ -253,8 +253,15 @@ module skt_decision
 
   // Access result and limit merge
   logic [2:0]   acc_lane;
+  logic [127:0] limit_merged;
 
   assign acc_lane = acc_index[10:8];
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      limit_merged[16*lane +: 16] = (acc_lane == 3'(lane)) ? acc_wdata[15:0] : limit_rdata[16*lane +: 16];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (acc_stage[READ_WAIT-2]) begin
@@ -263,8 +270,7 @@ module skt_decision
       end else begin
         acc_rdata <= floor_rdata;
       end
-      limit_write_word                   <= limit_rdata;
-      limit_write_word[16*acc_lane +: 16] <= acc_wdata[15:0];
+      limit_write_word <= limit_merged;
     end
   end
 

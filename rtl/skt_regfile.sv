@@ -86,6 +86,24 @@ module skt_regfile (
     .rst_out_n (rst_n)
   );
 
+  // Handshake outputs
+  // Held low while the reset synchronizer's output is low: axi_clk is stopped
+  // during a core reset, so these flops can keep power-up values until its
+  // first edge.
+  logic        awready_q;
+  logic        wready_q;
+  logic        arready_q;
+  logic        bvalid_q;
+  logic        rvalid_q;
+  logic        irq_q;
+
+  assign s_axil_awready = awready_q & rst_n;
+  assign s_axil_wready  = wready_q & rst_n;
+  assign s_axil_arready = arready_q & rst_n;
+  assign s_axil_bvalid  = bvalid_q & rst_n;
+  assign s_axil_rvalid  = rvalid_q & rst_n;
+  assign irq            = irq_q & rst_n;
+
   // Address decode
   logic [15:0] addr;
   logic [26:0] wdata;
@@ -210,12 +228,12 @@ module skt_regfile (
   always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
       state          <= IDLE;
-      s_axil_awready <= 1'b0;
-      s_axil_wready  <= 1'b0;
-      s_axil_arready <= 1'b0;
-      s_axil_bvalid  <= 1'b0;
+      awready_q <= 1'b0;
+      wready_q  <= 1'b0;
+      arready_q <= 1'b0;
+      bvalid_q  <= 1'b0;
       s_axil_bresp   <= OKAY;
-      s_axil_rvalid  <= 1'b0;
+      rvalid_q  <= 1'b0;
       s_axil_rresp   <= OKAY;
       s_axil_rdata   <= '0;
       acc_req        <= 1'b0;
@@ -237,22 +255,22 @@ module skt_regfile (
         IDLE: begin
           win_req <= win_ack;
           if (s_axil_awvalid && s_axil_wvalid) begin
-            s_axil_awready <= 1'b1;
-            s_axil_wready  <= 1'b1;
+            awready_q <= 1'b1;
+            wready_q  <= 1'b1;
             addr           <= s_axil_awaddr;
             wdata          <= s_axil_wdata[26:0];
             wstrb          <= s_axil_wstrb;
             state          <= WRITE_DECODE;
           end else if (s_axil_arvalid) begin
-            s_axil_arready <= 1'b1;
+            arready_q <= 1'b1;
             addr           <= s_axil_araddr;
             state          <= READ_DECODE;
           end
         end
 
         WRITE_DECODE: begin
-          s_axil_awready <= 1'b0;
-          s_axil_wready  <= 1'b0;
+          awready_q <= 1'b0;
+          wready_q  <= 1'b0;
           s_axil_bresp   <= OKAY;
           state          <= WRITE_RESP;
           if (!mapped || wstrb != 4'hF) begin
@@ -286,7 +304,7 @@ module skt_regfile (
         end
 
         READ_DECODE: begin
-          s_axil_arready <= 1'b0;
+          arready_q <= 1'b0;
           s_axil_rresp   <= OKAY;
           s_axil_rdata   <= '0;
           state          <= READ_RESP;
@@ -347,19 +365,19 @@ module skt_regfile (
         end
 
         WRITE_RESP: begin
-          if (!s_axil_bvalid) begin
-            s_axil_bvalid <= 1'b1;
+          if (!bvalid_q) begin
+            bvalid_q <= 1'b1;
           end else if (s_axil_bready) begin
-            s_axil_bvalid <= 1'b0;
+            bvalid_q <= 1'b0;
             state         <= IDLE;
           end
         end
 
         READ_RESP: begin
-          if (!s_axil_rvalid) begin
-            s_axil_rvalid <= 1'b1;
+          if (!rvalid_q) begin
+            rvalid_q <= 1'b1;
           end else if (s_axil_rready) begin
-            s_axil_rvalid <= 1'b0;
+            rvalid_q <= 1'b0;
             state         <= IDLE;
           end
         end
@@ -383,7 +401,7 @@ module skt_regfile (
       dropped_records <= '0;
       irq_enable      <= '0;
       irq_status      <= '0;
-      irq             <= 1'b0;
+      irq_q             <= 1'b0;
     end else begin
       if (reg_write && reg_index == 5'd10) begin
         dropped_records <= 32'(drop_new);
@@ -414,7 +432,7 @@ module skt_regfile (
         endcase
       end
 
-      irq <= |(irq_status & irq_enable);
+      irq_q <= |(irq_status & irq_enable);
     end
   end
 
