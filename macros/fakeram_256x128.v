@@ -12,13 +12,15 @@ module fakeram_256x128 (
 
   reg [127:0] mem [0:255];
 
-  // Registered read, old word on a write
+  // Registered read, old word on a write, unknown without an access
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
       end
       rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
     end
   end
 

@@ -22,10 +22,12 @@ module fakeregfile_128x64 (
     end
   end
 
-  // Registered read, old word on a same-edge write
+  // Registered read, old word on a same-edge write, unknown without a read
   always @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
+    end else begin
+      rdata_out <= 'x;
     end
   end
 
