@@ -36,6 +36,9 @@ set_clock_uncertainty -hold    8 [get_clocks lane_clk]
 # clock mux selects lane_clk.
 set_case_analysis 0 [get_ports test_mode]
 
+# Scan is idle in functional mode, so the scan ports and SI pins carry no path.
+set_case_analysis 0 [get_ports scan_en]
+
 # ============================================================================
 # Derates
 # ============================================================================

@@ -4,57 +4,64 @@
 
 set flow_view [expr {[info exists ::env(FLOW_VIEW)] ? $::env(FLOW_VIEW) : ""}]
 
-# ----------------------------------------------------------------------------
-# Final database
-# ----------------------------------------------------------------------------
-
 if {$flow_view eq ""} {
+
+  # --------------------------------------------------------------------------
+  # Final database
+  # --------------------------------------------------------------------------
+
   set flow_input route
   set flow_clocks_propagated 1
   source [file join [file dirname [info script]] setup.tcl]
 
-  filler_placement {DECAP*_ASAP7_75t_R FILLER*_ASAP7_75t_R}
+  # Fillers alone: a decap cell placed after routing can break spacing to
+  # the wires beside it.
+  filler_placement {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
   global_connect
   check_placement
 
   flow_save final 1
   write_verilog $flow_build/final.v
   write_sdc $flow_build/final.sdc
-  return
-}
 
-# ----------------------------------------------------------------------------
-# Abstract
-# ----------------------------------------------------------------------------
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  flow_clock_report final
+  flow_report final
 
-if {$flow_view eq "lef"} {
+} elseif {$flow_view eq "lef"} {
+
+  # --------------------------------------------------------------------------
+  # Abstract
+  # --------------------------------------------------------------------------
+
   set flow_corners {slow}
   set flow_input final
   source [file join [file dirname [info script]] setup.tcl]
   write_abstract_lef -bloat_occupied_layers $flow_build/$flow_level.lef
-  return
-}
 
-# ----------------------------------------------------------------------------
-# Timing view of one corner
-# ----------------------------------------------------------------------------
+} else {
 
-# The view is written from the constraints without their driving cells,
-# which would otherwise be counted into every arc.
-set flow_corners [list $flow_view]
-set flow_input final
-set flow_clocks_propagated 1
-set flow_sdc $::env(FLOW_BUILD)/${::env(FLOW_LEVEL)}_views.sdc
-set source [open $::env(FLOW_SDC)]
-set target [open $flow_sdc w]
-foreach line [split [read $source] \n] {
-  if {![string match set_driving_cell* [string trim $line]]} {
-    puts $target $line
+  # --------------------------------------------------------------------------
+  # Timing view of one corner
+  # --------------------------------------------------------------------------
+
+  # The view is written from the constraints without their driving cells,
+  # which would otherwise be counted into every arc.
+  set flow_corners [list $flow_view]
+  set flow_input final
+  set flow_clocks_propagated 1
+  set flow_sdc $::env(FLOW_BUILD)/${::env(FLOW_LEVEL)}_views.sdc
+  set source [open $::env(FLOW_SDC)]
+  set target [open $flow_sdc w]
+  foreach line [split [read $source] \n] {
+    if {![string match set_driving_cell* [string trim $line]]} {
+      puts $target $line
+    }
   }
-}
-close $source
-close $target
-source [file join [file dirname [info script]] setup.tcl]
+  close $source
+  close $target
+  source [file join [file dirname [info script]] setup.tcl]
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_timing_model -library_name ${flow_level}_$flow_view $flow_build/${flow_level}_$flow_view.lib
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  write_timing_model -library_name ${flow_level}_$flow_view $flow_build/${flow_level}_$flow_view.lib
+}

@@ -26,8 +26,14 @@ flow_previous_cts     := place
 flow_previous_route   := cts
 flow_previous_finish  := route
 
-# The top reads the lane's abstract and timing views.
-flow_views_skt_top    := build/skt_lane/finish.hash | build/skt_lane/final.odb
+# The top reads the lane's abstract and timing views, which the lane's last
+# stage writes. LANE_VIEWS may name another folder holding the same three
+# files, such as an early abstract of a placed lane.
+LANE_VIEWS            ?= build/skt_lane
+lane_view_files       := skt_lane.lef skt_lane_slow.lib skt_lane_fast.lib
+flow_views_skt_top    := $(addprefix $(LANE_VIEWS)/,$(lane_view_files))
+
+$(addprefix build/skt_lane/,$(lane_view_files)): build/skt_lane/final.odb ;
 
 # ============================================================================
 # Content stamps
@@ -48,7 +54,7 @@ endef
 
 flow_environment = FLOW_LEVEL=$1 FLOW_BUILD=build/$1 FLOW_PLATFORM=$(FLOW_PLATFORM) \
                    FLOW_NETLIST=build/$1/synth/$1.v FLOW_SDC=constraints/$1_func.sdc \
-                   FLOW_LANE=build/skt_lane FLOW_HOOKS=$(FLOW_HOOKS) FLOW_THREADS=$(THREADS)
+                   FLOW_LANE=$(LANE_VIEWS) FLOW_HOOKS=$(FLOW_HOOKS) FLOW_THREADS=$(THREADS)
 
 define flow_level_rules
 
@@ -108,13 +114,26 @@ doc/images/%_layout.png: build/%/$(LAYOUT_IMAGE_STAGE).def scripts/layout_image.
 	FLOW_DEF=$< FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit -threads $(THREADS) scripts/layout_image.tcl
 
-.PHONY: check-floorplan-skt_lane check-floorplan-skt_top check-floorplan-case
-check-floorplan-%: build/%/place.def
-	python3 scripts/check_floorplan.py --level $* --def $< --flow flow
+# Make applies no pattern rule to a phony target, so each level gets an
+# explicit rule.
+define flow_check_rule
+.PHONY: check-floorplan-$1
+check-floorplan-$1: build/$1/place.def
+	python3 scripts/check_floorplan.py --level $1 --def $$< --flow flow $(if $(filter skt_top,$1),--lef $(LANE_VIEWS)/skt_lane.lef)
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call flow_check_rule,$(level))))
+
+.PHONY: check-floorplan-case
 
 # The kept bad placement has one planted fault for each check, and every
 # one of them must be reported.
-floorplan_case_faults := utilization keepouts pin_sides macro_orientation scan_chains routing_layers
+floorplan_case_faults := utilization keepouts pin_sides macro_orientation scan_chains scan_tails \
+                         scan_gating routing_layers
+
+# The kept good chains pass repeaters of a repaired net, a lockup latch and
+# the scan_en gates, and must be traced whole.
+floorplan_case_chains := scan_chains scan_tails scan_gating
 
 check-floorplan-case:
 	@mkdir -p build
@@ -127,6 +146,13 @@ check-floorplan-case:
 	    || { cat build/check_floorplan_case.log; echo "check_floorplan missed $$fault"; exit 1; }; \
 	done
 	@echo "check_floorplan refused the bad placement on: $(floorplan_case_faults)"
+	@python3 scripts/check_floorplan.py --level skt_lane --def tests/cases/scan_chains_lane.def \
+	    --flow flow > build/check_floorplan_chains.log 2>&1 || true
+	@for check in $(floorplan_case_chains); do \
+	  grep -q "^PASS $$check:" build/check_floorplan_chains.log \
+	    || { cat build/check_floorplan_chains.log; echo "check_floorplan refused good chains on $$check"; exit 1; }; \
+	done
+	@echo "check_floorplan traced the good chains: $(floorplan_case_chains)"
 
 .PHONY: flow_force
 flow_force:

@@ -48,6 +48,21 @@ proc flow_compare_names {first second} {
   return [string compare [$first getName] [$second getName]]
 }
 
+# The constraints hold scan_en at 0 for sign-off's functional mode. The
+# layout frees it, so that the shift paths into SI get hold repair. Their
+# setup is left out, because they shift at the scan clock's 10 ns, and so
+# are the enable's own paths, since it is static in both modes.
+proc flow_read_sdc {path} {
+  read_sdc $path
+  set enable [get_ports -quiet scan_en]
+  if {[llength $enable] > 0} {
+    unset_case_analysis $enable
+    set_false_path -from $enable
+    set_false_path -setup -to [get_pins -quiet */SI]
+    set_false_path -setup -to [get_ports -quiet scan_out*]
+  }
+}
+
 proc flow_save {stage {with_def 0}} {
   write_db $::flow_build/$stage.odb
   if {$with_def} {
@@ -60,11 +75,73 @@ proc flow_report {stage} {
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -corner slow > $base.setup.rpt
   report_checks -path_delay min -group_path_count 5 -corner fast > $base.hold.rpt
   report_design_area > $base.summary.rpt
+  set cells 0
+  set fill 0
+  foreach inst [[flow_block] getInsts] {
+    if {[string match {FILLER*} [[$inst getMaster] getName]] || [string match {TAPCELL*} [[$inst getMaster] getName]]} {
+      incr fill
+    } else {
+      incr cells
+    }
+  }
+  set summary [open $base.summary.rpt a]
+  puts $summary "cells $cells, taps and fillers $fill"
+  close $summary
   report_worst_slack -max -digits 1 >> $base.summary.rpt
   report_worst_slack -min -digits 1 >> $base.summary.rpt
   report_tns -digits 1 >> $base.summary.rpt
+  report_tns -min -digits 1 >> $base.summary.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $base.summary.rpt
   puts [read [open $base.summary.rpt]]
+}
+
+# Clock arrival at the registers of each clock pin, midway between early
+# and late, against the pin's own edge: {clock pin corner} to a list of ps.
+proc flow_port_latencies {} {
+  set latencies [dict create]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set sinks [::clock_arrival::sinks $name]
+    foreach source [get_property $clock sources] {
+      set port [get_full_name $source]
+      set reached {}
+      foreach pin [get_fanout -from [get_ports $port] -endpoints_only] {
+        dict set reached [get_full_name $pin] 1
+      }
+      dict for {corner pins} $sinks {
+        set times {}
+        dict for {pin time} $pins {
+          if {[dict exists $reached [get_full_name $pin]]} {
+            lappend times $time
+          }
+        }
+        if {[llength $times] > 0} {
+          dict set latencies [list $name $port $corner] $times
+        }
+      }
+    }
+  }
+  return $latencies
+}
+
+proc flow_mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc flow_clock_report {stage} {
+  set path $::flow_build/reports/$stage.clock.rpt
+  set out [open $path w]
+  dict for {key times} [flow_port_latencies] {
+    lassign $key name port corner
+    set least [tcl::mathfunc::min {*}$times]
+    set most [tcl::mathfunc::max {*}$times]
+    puts $out [format "%-10s %-16s %-5s %6d registers  latency %6.1f to %6.1f ps, mean %6.1f, spread %5.1f" \
+      $name $port $corner [llength $times] $least $most [flow_mean $times] [expr {$most - $least}]]
+  }
+  close $out
+  report_clock_latency -digits 1 >> $path
+  report_clock_skew -digits 1 >> $path
+  puts [read [open $path]]
 }
 
 proc flow_settings_of {level names} {

@@ -34,6 +34,42 @@ foreach blockage [[flow_block] getBlockages] {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Both direction flags buffer every port, those with delays included, and
+# inputs under case analysis, which buffer_ports passes over, get theirs by
+# hand. Clock pins drive their tree's root buffer.
+buffer_ports -inputs -outputs
+set clock_pins {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_pins [get_full_name $source]
+  }
+}
+foreach term [[flow_block] getBTerms] {
+  set net [$term getNet]
+  if {[$term getIoType] ne "INPUT" || [$term getSigType] ne "SIGNAL" || $net eq "NULL"
+      || [lsearch -exact $clock_pins [$term getName]] >= 0} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name input_buffer
+}
+
+# Repair took a port buffer out again where hold buffers followed it, so
+# the nets between the ports and their buffers are left as they are.
+foreach term [[flow_block] getBTerms] {
+  set net [$term getNet]
+  if {[$term getSigType] eq "SIGNAL" && $net ne "NULL" && [lsearch -exact $clock_pins [$term getName]] < 0} {
+    set_dont_touch [$net getName]
+  }
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

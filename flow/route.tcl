@@ -6,6 +6,10 @@ set flow_input cts
 set flow_clocks_propagated 1
 source [file join [file dirname [info script]] setup.tcl]
 
+if {![info exists hold_margin]} {
+  set hold_margin 10
+}
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
@@ -15,21 +19,39 @@ set_global_routing_layer_adjustment M4-$top_routing_layer 0.25
 global_route -congestion_report_file $flow_build/reports/congestion.rpt
 
 estimate_parasitics -global_routing
+flow_report global_route_initial
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_route -congestion_report_file $flow_build/reports/congestion_repaired.rpt
+estimate_parasitics -global_routing
 flow_hook global_route
+flow_clock_report global_route
+flow_report global_route
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 
+# The technology has no antenna rules, so the router's antenna cure finds
+# nothing to do here.
 detailed_route -output_drc $flow_build/reports/route_drc.rpt \
   -bottom_routing_layer M1 -top_routing_layer $top_routing_layer
+
+# A pass with another seed keeps the sound wires and reroutes only around
+# what the first one left, a marker or two at a crowded M1 pin.
+if {[file size $flow_build/reports/route_drc.rpt] > 0} {
+  detailed_route -output_drc $flow_build/reports/route_drc.rpt -or_seed 7 \
+    -bottom_routing_layer M1 -top_routing_layer $top_routing_layer
+}
 flow_hook detailed_route
 
+# The database is written before extraction, which drops the router's
+# patches.
+flow_save route 1
+
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+flow_clock_report route
 flow_report route
-flow_save route

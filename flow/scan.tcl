@@ -7,6 +7,15 @@
 set scan_reset_sync_pattern  {*rst*.stage[12]*}
 set scan_sync_first_pattern  {*.stage1*}
 
+set scan_gate_cell           AND2x2_ASAP7_75t_R
+
+# A chain's last flop drives scan_out, so it must be on the core clock, and
+# a level's settings name the crossings' sources that may not end a chain.
+set scan_core_branches       {core_clk core_clk_free core_clk_gated}
+if {![info exists scan_tail_avoid]} {
+  set scan_tail_avoid        [list $scan_sync_first_pattern]
+}
+
 proc scan_twin {master_name} {
   if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} {
     return SDFHx${drive}_ASAP7_75t_$vt
@@ -154,8 +163,8 @@ proc scan_port_net {port_name} {
   return [list $term $net]
 }
 
-# The chain output takes a net of its own, and the constant that drove the
-# port goes once nothing else reads it.
+# The chain output takes a net of its own behind a gate with scan_en, and
+# the constant that drove the port goes once nothing else reads it.
 proc scan_drive_output {port_name source_net location index} {
   lassign [scan_port_net $port_name] term old_net
   $term disconnect
@@ -176,9 +185,50 @@ proc scan_drive_output {port_name source_net location index} {
   }
   set port_net [scan_net scan_out_chain_$index]
   $term connect $port_net
+  set gate [scan_new_cell $::scan_gate_cell scan_out_gate_$index $location]
+  [$gate findITerm A] connect $source_net
+  [$gate findITerm B] connect [lindex [scan_port_net scan_en] 1]
+  set gate_net [scan_net scan_out_gate_${index}_y]
+  [$gate findITerm Y] connect $gate_net
+
+  # The port gets a buffer of its own, which buffer_ports leaves out behind
+  # a cell that is not to be touched.
   set buffer [scan_new_cell BUFx4f_ASAP7_75t_R scan_out_buffer_$index $location]
-  [$buffer findITerm A] connect $source_net
+  [$buffer findITerm A] connect $gate_net
   [$buffer findITerm Y] connect $port_net
+  return [list $gate $buffer]
+}
+
+# The chain input reaches the first flop through a gate with scan_en.
+proc scan_drive_input {port_name location index} {
+  lassign [scan_port_net $port_name] term port_net
+  set gate [scan_new_cell $::scan_gate_cell scan_in_gate_$index $location]
+  [$gate findITerm A] connect $port_net
+  [$gate findITerm B] connect [lindex [scan_port_net scan_en] 1]
+  set net [scan_net scan_in_chain_$index]
+  [$gate findITerm Y] connect $net
+  return [list $gate $net]
+}
+
+# Domain of a flop in shift: the core clock pins form one balanced tree,
+# each other branch (the ingest clock mux) one of its own.
+proc scan_domain {branch} {
+  if {[lsearch -exact $::scan_core_branches $branch] >= 0} {
+    return core
+  }
+  return $branch
+}
+
+proc scan_fits_tail {inst branch} {
+  if {[scan_domain $branch] ne "core"} {
+    return 0
+  }
+  foreach pattern $::scan_tail_avoid {
+    if {[string match $pattern [$inst getName]]} {
+      return 0
+    }
+  }
+  return 1
 }
 
 proc scan_stitch_chains {} {
@@ -191,36 +241,60 @@ proc scan_stitch_chains {} {
     }
   }
 
-  # Branch groups in a fixed order, so that each chain crosses at most once
-  # or twice and every crossing gets a lockup latch.
+  # Branch groups in a fixed order, the ingest clock's between the first
+  # core branch and the others, so that one chain passes into that domain
+  # and out again through lockup latches, and every chain starts and ends
+  # in the core domain.
   set groups [dict create]
+  set branch_of [dict create]
   foreach inst $flops {
-    dict lappend groups [scan_branch $inst] $inst
+    set branch [scan_branch $inst]
+    dict lappend groups $branch $inst
+    dict set branch_of $inst $branch
+  }
+  set core {}
+  set other {}
+  foreach branch [lsort [dict keys $groups]] {
+    if {[scan_domain $branch] eq "core"} {
+      lappend core $branch
+    } else {
+      lappend other $branch
+    }
   }
   set order {}
-  foreach branch [lsort [dict keys $groups]] {
+  foreach branch [concat [lrange $core 0 0] $other [lrange $core 1 end]] {
     set order [concat $order [scan_serpentine [dict get $groups $branch]]]
     puts "scan: branch $branch, [llength [dict get $groups $branch]] flops"
   }
 
+  # The chains differ in length by one flop at most.
   set total [llength $order]
-  set length [expr {($total + $::scan_chains - 1) / $::scan_chains}]
+  set base [expr {$total / $::scan_chains}]
+  set extra [expr {$total % $::scan_chains}]
+  set longest [expr {$base + ($extra > 0)}]
   # Chains over the limit are still stitched, and the floorplan check
   # reports them.
-  if {$length > $::scan_chain_limit} {
-    puts "scan: WARNING $length flops a chain, over the limit of $::scan_chain_limit"
+  if {$longest > $::scan_chain_limit} {
+    puts "scan: WARNING $longest flops a chain, over the limit of $::scan_chain_limit"
   }
 
   set latches 0
+  set start 0
   for {set chain 0} {$chain < $::scan_chains} {incr chain} {
-    set members [lrange $order [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    set length [expr {$base + ($chain < $extra)}]
+    set members [lrange $order $start [expr {$start + $length - 1}]]
+    incr start $length
 
-    # A chain never ends on a synchronizer's first stage.
+    # The nearest flop from the end that may drive scan_out is moved there.
     set last [expr {[llength $members] - 1}]
     for {set index $last} {$index >= 0} {incr index -1} {
-      if {![string match $::scan_sync_first_pattern [[lindex $members $index] getName]]} {
+      set inst [lindex $members $index]
+      if {[scan_fits_tail $inst [dict get $branch_of $inst]]} {
         break
       }
+    }
+    if {$index < 0} {
+      error "scan: chain $chain has no flop that may drive scan_out"
     }
     if {$index != $last} {
       set tail [lindex $members $index]
@@ -228,23 +302,34 @@ proc scan_stitch_chains {} {
       lappend members $tail
     }
 
-    lassign [scan_port_net scan_in\[$chain\]] term previous_net
+    lassign [scan_drive_input scan_in\[$chain\] [scan_location [lindex $members 0]] $chain] gate previous_net
+    set_dont_touch [$gate getName]
     set previous ""
     foreach inst $members {
-      if {$previous ne "" && [scan_branch $previous] ne [scan_branch $inst]} {
-        set latch [scan_new_cell DLLx1_ASAP7_75t_R scan_lockup_${chain}_$latches [scan_location $inst]]
+      if {$previous ne ""} {
+        set from [scan_domain [dict get $branch_of $previous]]
+        set to [scan_domain [dict get $branch_of $inst]]
+      }
+      # A low-transparent latch on the launching clock holds the bit for
+      # half a cycle where the chain passes into the other clock tree,
+      # whose skew no hold repair of functional timing sees.
+      if {$previous ne "" && $from ne $to} {
+        set latch [scan_new_cell DLLx1_ASAP7_75t_R scan_lockup_${chain}_$latches [scan_location $previous]]
         [$latch findITerm D] connect $previous_net
         [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
         set previous_net [scan_net scan_lockup_${chain}_${latches}_q]
         [$latch findITerm Q] connect $previous_net
+        set_dont_touch [$latch getName]
         incr latches
       }
       [$inst findITerm SI] connect $previous_net
       set previous_net [scan_output_net $inst]
       set previous $inst
     }
-    scan_drive_output scan_out\[$chain\] $previous_net [scan_location $previous] $chain
-    puts "scan: chain $chain, [llength $members] flops"
+    foreach cell [scan_drive_output scan_out\[$chain\] $previous_net [scan_location $previous] $chain] {
+      set_dont_touch [$cell getName]
+    }
+    puts "scan: chain $chain, [llength $members] flops, ends on [$previous getName]"
   }
   puts "scan: $total flops in $::scan_chains chains, $latches lockup latches"
 

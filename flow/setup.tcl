@@ -82,7 +82,7 @@ if {![info exists flow_sdc]} {
 if {[info exists flow_clocks_propagated]} {
   set ::clock_tree_built 1
 }
-read_sdc $flow_sdc
+flow_read_sdc $flow_sdc
 if {[info exists flow_clocks_propagated]} {
   set_propagated_clock [all_clocks]
 }

@@ -3,6 +3,7 @@
 # check_floorplan.py : placed layout against the floorplan and scan settings
 # ----------------------------------------------------------------------------
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -21,6 +22,10 @@ NORTH_CENTRE_TOP = ("core_clk", "s_axil_", "m_axis_")
 def read_settings(path):
     settings = {}
     for line in open(path):
+        listed = re.match(r"\s*set\s+(\w+)\s+\{(.*)\}\s*$", line)
+        if listed:
+            settings[listed.group(1)] = listed.group(2).split()
+            continue
         match = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
         if match:
             value = match.group(2)
@@ -102,8 +107,12 @@ def read_def(path):
 class Report:
     def __init__(self):
         self.failed = []
+        self.listed = []
 
-    def check(self, name, passed, detail):
+    def check(self, name, passed, detail, listed=None):
+        if not passed and listed:
+            detail += f" (listed miss: {listed})"
+            self.listed.append(name)
         print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
         if not passed:
             self.failed.append(name)
@@ -228,54 +237,156 @@ def check_macros(design, masters, level, report):
                      "overlap and window below the FFT delays, accumulators at the north")
 
 
-def check_scan(design, settings, report):
+# Cells that a chain may pass between two flops: repair buffers and
+# inverters, lockup latches, and the gates with scan_en at either end.
+PASSING = ("BUF", "INV", "CKINV", "HB", "DLL", "AND2")
+PASSING_PINS = ("A", "B", "D")
+
+REPEATERS = ("BUF", "INV", "CKINV", "HB")
+
+# Known misses, reported as failures with their reason.
+LISTED_MISSES = {
+    ("skt_lane", "scan_length"): "the partition has four scan ports for about 21,000 flops",
+}
+
+
+def check_scan(design, settings, level, report):
     nets = design["nets"]
     components = design["components"]
     readers = {}
-    for net, pins in nets.items():
-        for inst, pin in pins:
-            readers.setdefault(net, []).append((inst, pin))
     output_net = {}
     for net, pins in nets.items():
         for inst, pin in pins:
+            readers.setdefault(net, []).append((inst, pin))
             if pin in ("QN", "Q", "Y") and inst != "PIN":
                 output_net[inst] = net
     scan_flops = {name for name, c in components.items() if c[0].startswith("SDFH")}
     lengths = []
+    tails = []
     seen = set()
     for chain in range(int(settings["scan_chains"])):
+        port_out = ("PIN", f"scan_out[{chain}]")
         net = next((n for n, pins in nets.items() if ("PIN", f"scan_in[{chain}]") in pins), None)
         length = 0
         ended = False
+        last = None
         while net is not None:
-            # Repair may put buffers, inverters and the lockup latch between
-            # two flops, so the next scan input is searched through these.
+            # The next scan input is searched through every passing cell
+            # behind the flop, however many repair has put there.
             frontier = [net]
+            visited = {net}
             following = None
-            for _ in range(8):
+            while frontier:
                 found = [inst for n in frontier for inst, pin in readers.get(n, [])
                          if pin == "SI" and inst not in seen]
-                if found or any(("PIN", f"scan_out[{chain}]") in nets.get(n, []) for n in frontier):
+                if found or any(port_out in nets.get(n, []) for n in frontier):
                     following = found[0] if found else None
                     break
                 frontier = [output_net[inst] for n in frontier for inst, pin in readers.get(n, [])
                             if inst in components and inst in output_net
-                            and components[inst][0].startswith(("BUF", "INV", "CKINV", "HB", "DLL"))
-                            and pin in ("A", "D")]
+                            and components[inst][0].startswith(PASSING) and pin in PASSING_PINS
+                            and output_net[inst] not in visited]
+                visited.update(frontier)
             if following is None:
-                ended = any(("PIN", f"scan_out[{chain}]") in nets.get(n, []) for n in frontier)
+                ended = any(port_out in nets.get(n, []) for n in frontier)
                 break
             seen.add(following)
+            last = following
             length += 1
             net = output_net.get(following)
         lengths.append(length if ended else -1)
+        tails.append(last)
     complete = all(length > 0 for length in lengths) and seen == scan_flops
     report.check("scan_chains", complete,
                  f"{sum(1 for length in lengths if length > 0)} of {int(settings['scan_chains'])} chains"
                  f" from scan_in to scan_out, {len(seen)} of {len(scan_flops)} scan flops on them")
     longest = max(lengths) if lengths else 0
+    shortest = min(lengths) if lengths else 0
     report.check("scan_length", 0 < longest <= settings["scan_chain_limit"],
-                 f"longest chain {longest} flops, limit {int(settings['scan_chain_limit'])}")
+                 f"longest chain {longest} flops, shortest {shortest}, limit {int(settings['scan_chain_limit'])}",
+                 LISTED_MISSES.get((level, "scan_length")))
+    avoid = settings.get("scan_tail_avoid", [])
+    wrong = [tail for tail in tails if tail is None or any(fnmatch.fnmatchcase(tail, pattern) for pattern in avoid)]
+    report.check("scan_tails", tails and not wrong,
+                 f"{len(wrong)} chains end on no flop or on a crossing's source or a synchronizer's first stage"
+                 + (f", such as {wrong[0] or 'an empty chain'}" if wrong else ""))
+    check_scan_gating(design, settings, report)
+
+
+def check_scan_gating(design, settings, report):
+    """Each scan port meets an AND2 whose other input comes from scan_en."""
+    nets = design["nets"]
+    components = design["components"]
+    pins_of = {}
+    net_of = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            pins_of.setdefault(inst, {})[pin] = net
+            if inst == "PIN":
+                net_of[pin] = net
+    drivers = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            if pin in ("Y", "Q", "QN"):
+                drivers[net] = inst
+
+    # Nets that carry scan_en itself, not its complement.
+    def enable_nets():
+        reached = {}
+        frontier = [(net_of.get("scan_en"), True)]
+        while frontier:
+            net, true = frontier.pop()
+            if net is None or net in reached:
+                continue
+            reached[net] = true
+            for inst, pin in nets.get(net, []):
+                if inst in components and components[inst][0].startswith(REPEATERS) and pin == "A":
+                    inverts = not components[inst][0].startswith("BUF")
+                    frontier.append((pins_of[inst].get("Y"), true != inverts))
+        return {net for net, true in reached.items() if true}
+
+    enables = enable_nets()
+
+    def gated(inst, data_net):
+        if inst not in components or not components[inst][0].startswith("AND2"):
+            return False
+        inputs = [pins_of[inst].get(pin) for pin in ("A", "B")]
+        others = [net for net in inputs if net != data_net]
+        return len(others) == 1 and others[0] in enables
+
+    def through_buffers_forward(net):
+        ends = []
+        frontier = [net]
+        while frontier:
+            current = frontier.pop()
+            for inst, pin in nets.get(current, []):
+                if inst in components and components[inst][0].startswith(REPEATERS) and pin == "A":
+                    frontier.append(pins_of[inst].get("Y"))
+                elif inst != "PIN" and pin not in ("Y", "Q", "QN"):
+                    ends.append((inst, current))
+        return ends
+
+    def through_buffers_back(net):
+        for _ in range(64):
+            inst = drivers.get(net)
+            if inst is None or not components.get(inst, ("",))[0].startswith(REPEATERS):
+                return inst, net
+            net = pins_of[inst].get("A")
+        return None, net
+
+    wrong = []
+    for chain in range(int(settings["scan_chains"])):
+        start = net_of.get(f"scan_in[{chain}]")
+        loads = through_buffers_forward(start) if start else []
+        if not loads or not all(gated(inst, net) for inst, net in loads):
+            wrong.append(f"scan_in[{chain}]")
+        end = net_of.get(f"scan_out[{chain}]")
+        gate, net = through_buffers_back(end) if end else (None, None)
+        if gate is None or not components.get(gate, ("",))[0].startswith("AND2") \
+                or not any(pins_of[gate].get(pin) in enables for pin in ("A", "B")):
+            wrong.append(f"scan_out[{chain}]")
+    report.check("scan_gating", not wrong,
+                 f"{len(wrong)} scan ports without a gate on scan_en" + (f", such as {wrong[0]}" if wrong else ""))
 
 
 def check_layers(design, settings, level, report):
@@ -288,6 +399,76 @@ def check_layers(design, settings, level, report):
     report.check("routing_layers", top == expected and not beyond and supply <= {settings["supply_pin_layer"]},
                  f"flow top layer {top} (M1-{expected} required), layers beyond: {beyond or 'none'},"
                  f" supply pins on {sorted(supply) or 'none'}")
+
+
+# Shapes on one layer: routing blockages, and the wires and pins of every net
+def read_layer_shapes(path, layer):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    blockages = []
+    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
+    if section:
+        for box in re.finditer(r"- LAYER (\S+).*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section.group(1)):
+            if box.group(1) == layer:
+                blockages.append(tuple(int(value) / units for value in box.groups()[1:]))
+    shapes = []
+    for name in ("SPECIALNETS", "NETS"):
+        section = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
+        if not section:
+            continue
+        wire = rf"(?:ROUTED|NEW) {layer} (\d+)?\s*(?:\+ SHAPE \S+ )?\( (-?\d+) (-?\d+)(?: -?\d+)? \) \( (\S+) (\S+)(?: -?\d+)? \)"
+        for segment in re.finditer(wire, section.group(1)):
+            width, x0, y0, x1, y1 = segment.groups()
+            half = int(width or 0) / 2
+            x0, y0 = int(x0), int(y0)
+            x1 = x0 if x1 == "*" else int(x1)
+            y1 = y0 if y1 == "*" else int(y1)
+            shapes.append(((min(x0, x1) - half) / units, (min(y0, y1) - half) / units,
+                           (max(x0, x1) + half) / units, (max(y0, y1) + half) / units))
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    for entry in section.group(1).split(";\n"):
+        for port in re.split(r"\+ PORT", entry):
+            place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", port)
+            if not place:
+                continue
+            x, y = int(place.group(1)), int(place.group(2))
+            turned = place.group(3) in ("E", "W", "FE", "FW")
+            for box in re.finditer(r"\+ LAYER (\S+)(?: \+ \S+ \d+)* \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port):
+                if box.group(1) != layer:
+                    continue
+                left, bottom, right, top = (int(value) for value in box.groups()[1:])
+                if turned:
+                    left, bottom, right, top = bottom, left, top, right
+                shapes.append(((x + left) / units, (y + bottom) / units, (x + right) / units, (y + top) / units))
+    return blockages, shapes
+
+
+def check_bands(design, settings, path, report):
+    west, south, east, north = design["die"]
+    layer = settings["reserved_layer"]
+    period = settings["reserved_period"]
+    width = period * settings["reserved_share"]
+    blockages, shapes = read_layer_shapes(path, layer)
+    tolerance = 0.01
+    missing = []
+    bands = []
+    start = west
+    while start < east - tolerance:
+        band = (start, min(start + width, east))
+        covered = any(box[0] <= band[0] + tolerance and box[2] >= band[1] - tolerance
+                      and box[1] <= south + tolerance and box[3] >= north - tolerance for box in blockages)
+        if not covered:
+            missing.append(f"{band[0]:.1f}-{band[1]:.1f}")
+        bands.append(band)
+        start += period
+    intruders = [shape for shape in shapes for band in bands
+                 if shape[0] < band[1] - tolerance and band[0] + tolerance < shape[2]]
+    share = sum(band[1] - band[0] for band in bands) / (east - west)
+    report.check("reserved_bands", bands and not missing and not intruders,
+                 f"{len(bands)} bands of {width:.2f} um every {period:.1f} um on {layer} ({share:.3f} of the width),"
+                 f" {len(missing)} without a routing blockage, {len(intruders)} wires or pins inside them"
+                 + (f", such as a shape at x {intruders[0][0]:.3f}-{intruders[0][2]:.3f}" if intruders else "")
+                 + (f", such as the band at {missing[0]}" if missing else ""))
 
 
 def main():
@@ -309,11 +490,14 @@ def main():
         check_keepouts(design, masters, settings, report)
         check_pins(design, settings, arguments.level, report)
         check_macros(design, masters, arguments.level, report)
-        check_scan(design, settings, report)
+        check_scan(design, settings, arguments.level, report)
         check_layers(design, settings, arguments.level, report)
+        if arguments.level == "skt_top":
+            check_bands(design, settings, arguments.def_file, report)
     except (KeyError, ValueError, AttributeError) as error:
         report.check("readable", False, f"{type(error).__name__}: {error}")
-    print(f"{'FAIL' if report.failed else 'PASS'}: {len(report.failed)} of the checks failed")
+    print(f"{'FAIL' if report.failed else 'PASS'}: {len(report.failed)} of the checks failed,"
+          f" {len(report.listed)} of them listed")
     return 1 if report.failed else 0
 
 

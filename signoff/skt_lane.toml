@@ -137,3 +137,12 @@ reason = "the lane's core reset holds the FIFO's write side through its own sync
 scheme = "qualified"
 from   = ["u_fifo.entry"]
 reason = "FIFO words, read only at addresses that the synchronized write pointer has passed"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between the core clock tree and the ingest clock tree"

@@ -7,6 +7,8 @@ source $flow_dir/scan.tcl
 
 set site_width    0.054
 set row_height    0.270
+set pin_track_pitch   0.036
+set pin_track_offset  0.010
 set block         [flow_block]
 
 # ----------------------------------------------------------------------------
@@ -77,12 +79,18 @@ foreach {column orient} [list $west_column MY $east_column R0] {
     set width  [flow_microns [[$inst getMaster] getWidth]]
     set height [flow_microns [[$inst getMaster] getHeight]]
     set y [flow_snap [expr {$y - $height}] $row_height]
+    # The pins are 24 nm squares on M4 at the pin edge, reached along M4,
+    # whose wires end on the M3 tracks. The west column's pin edge lies
+    # 1 nm inside such a track. An east memory is put so that one lies
+    # 1 nm outside its pin edge too, because with the track inside the pin
+    # the wire ends ran into the memory's own M4 supply and left hundreds
+    # of spacing faults.
     if {$orient eq "MY"} {
       set x $core_left
     } else {
-      set x [expr {$core_right - $width}]
+      set x [expr {[flow_snap [expr {$core_right - $width - $pin_track_offset}] $pin_track_pitch] + $pin_track_offset}]
     }
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
     set y [expr {$y - $macro_gap}]
   }

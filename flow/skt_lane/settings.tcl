@@ -26,9 +26,18 @@ set scan_chains           4
 set scan_chain_limit      3500
 set scan_band_height      5.4
 set scan_enable_fanout    24
+set scan_tail_avoid       {*.stage1* u_fifo.*_gray* u_fifo.entry*}
 
 # Placement
 set place_density         0.70
+
+# Clock tree and repair
+set clock_max_skew        40
+set clock_tree_roots      {core_clk_free core_clk_gated u_fifo.u_lane_clk_mux.u_mux/Y}
+set clock_balanced_pins   {core_clk_free core_clk_gated}
+set clock_balance_buffer  BUFx4_ASAP7_75t_SL
+set clock_balance_step    8
+set hold_margin           0
 
 # Power
 set ir_drop_share_pct     1.0

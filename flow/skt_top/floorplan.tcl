@@ -17,17 +17,47 @@ set lane_master  [[ord::get_db] findMaster skt_lane]
 set lane_width   [flow_microns [$lane_master getWidth]]
 set lane_height  [flow_microns [$lane_master getHeight]]
 
-set die_width   [flow_snap [expr {2 * $side_margin + $lane_count * $lane_width \
+# Top cells with flops counted as their scan twins, memories with halos
+set cell_area    0.0
+set memory_area  0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set width  [flow_microns [$master getWidth]]
+  set height [flow_microns [$master getHeight]]
+  if {[$master getName] eq "skt_lane"} {
+    continue
+  } elseif {[$master isBlock]} {
+    set memory_area [expr {$memory_area + ($width + 2 * $macro_halo) * ($height + 2 * $macro_halo)}]
+  } else {
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} {
+      set width [flow_microns [[[ord::get_db] findMaster $twin] getWidth]]
+    }
+    set cell_area [expr {$cell_area + $width * $height}]
+  }
+}
+
+# The width follows from the lanes, channels and spine. The north strip is
+# the planned one, or wider where the top's cells would not fit the strips
+# and the spine at the placement density.
+set die_width [flow_snap [expr {2 * $side_margin + $lane_count * $lane_width \
   + ($lane_count - 2) * $lane_channel + $spine_width}] $site_width]
-set die_height  [flow_snap [expr {$south_strip + $lane_height + $north_strip}] $row_height]
+set spine_room [expr {$spine_width * $lane_height - $memory_area}]
+set needed_strips [expr {($cell_area / $place_density - $spine_room) / $die_width}]
+set north_height [expr {max($north_strip, $needed_strips - $south_strip)}]
+set die_height [expr {ceil(($south_strip + $lane_height + $north_height) / $row_height) * $row_height}]
+
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
   -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+set top_room [expr {$spine_room + $die_width * ($die_height - $lane_height)}]
 puts [format "floorplan: die %.2f x %.2f um, aspect %.2f, lane %.2f x %.2f um" \
   $die_width $die_height [expr {$die_width / $die_height}] $lane_width $lane_height]
+puts [format "floorplan: top cells %.0f um2 in %.0f um2 of strips and spine (%.2f)" \
+  $cell_area $top_room [expr {$cell_area / $top_room}]]
 
 # ----------------------------------------------------------------------------
 # Lanes
@@ -76,6 +106,8 @@ foreach {column orient} [list $west_column MY $east_column R0] {
   }
 }
 
+# Hold buffers gather at the memory pins, so the strip in front of each pin
+# edge is kept half empty.
 foreach inst [concat $west_column $east_column] {
   set box [$inst getBBox]
   set x0 [flow_microns [$box xMin]]
@@ -90,6 +122,16 @@ foreach inst [concat $west_column $east_column] {
   create_blockage -region $room -max_density $pin_room_density
 }
 
+# Halos of lanes and memories
+foreach inst [flow_macros] {
+  set box [$inst getBBox]
+  create_blockage -region [list \
+    [expr {max($core_margin, [flow_microns [$box xMin]] - $macro_halo)}] \
+    [expr {max($core_margin, [flow_microns [$box yMin]] - $macro_halo)}] \
+    [expr {min($die_width - $core_margin, [flow_microns [$box xMax]] + $macro_halo)}] \
+    [expr {min($die_height - $core_margin, [flow_microns [$box yMax]] + $macro_halo)}]]
+}
+
 # ----------------------------------------------------------------------------
 # Reserved M7 bands
 # ----------------------------------------------------------------------------
@@ -97,8 +139,7 @@ foreach inst [concat $west_column $east_column] {
 # A third of the M7 tracks is kept for the chip's buses crossing the block,
 # in even vertical bands at the start of every period.
 set reserved_width [expr {$reserved_period * $reserved_share}]
-set layer [[ord::get_db] getTech]
-set layer [$layer findLayer $reserved_layer]
+set layer [[[ord::get_db] getTech] findLayer $reserved_layer]
 for {set x 0.0} {$x < $die_width} {set x [expr {$x + $reserved_period}]} {
   set x1 [expr {min($x + $reserved_width, $die_width)}]
   odb::dbObstruction_create $block $layer [flow_dbu $x] 0 [flow_dbu $x1] [flow_dbu $die_height]
@@ -108,31 +149,63 @@ for {set x 0.0} {$x < $die_width} {set x [expr {$x + $reserved_period}]} {
 # Pins
 # ----------------------------------------------------------------------------
 
-set centre [expr {$die_width / 2.0}]
-place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list $centre $die_height] -force_to_die_boundary
-
-set north_centre {}
-set north_other {}
-foreach term [$block getBTerms] {
-  set name [$term getName]
-  if {[regexp {^(lane_clk|lane_rst_n|lane_data|lane_valid)(\d)} $name -> base index]} {
-    lappend south($index) $name
-  } elseif {$name eq "core_clk"} {
-    continue
-  } elseif {[string match s_axil_* $name] || [string match m_axis_* $name] || $name eq "axi_clk_out"} {
-    lappend north_centre $name
-  } else {
-    lappend north_other $name
+# Each ingest port stands under the lane pin that it feeds.
+set ingest_pins {}
+for {set index 0} {$index < $lane_count} {incr index} {
+  set lane [$block findInst u_lane$index]
+  foreach term [$block getBTerms] {
+    if {![regexp "^(lane_clk|lane_rst_n|lane_data|lane_valid)$index\\M" [$term getName]]} {
+      continue
+    }
+    set lane_pin ""
+    foreach iterm [[$term getNet] getITerms] {
+      if {[$iterm getInst] eq $lane} {
+        set lane_pin $iterm
+      }
+    }
+    if {$lane_pin eq ""} {
+      error "floorplan: [$term getName] reaches no pin of u_lane$index"
+    }
+    set box [$lane_pin getBBox]
+    set x [flow_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    place_pin -pin_name [$term getName] -layer $pin_layer_vertical -location [list $x 0] -force_to_die_boundary
+    lappend ingest_pins [$term getName]
   }
 }
-for {set index 0} {$index < $lane_count} {incr index} {
-  set_io_pin_constraint -pin_names $south($index) \
-    -region bottom:$lane_x($index)-[expr {$lane_x($index) + $lane_width}]
+puts "floorplan: [llength $ingest_pins] ingest pins under their lanes"
+
+# core_clk at the north centre with the AXI4-Lite port on its west and the
+# AXI4-Stream on its east, over the record queue. core_rst_n stands beside
+# the clock, because its bound of one core cycle to the farthest lane leaves
+# no room for a pin near one end.
+set centre [expr {$die_width / 2.0}]
+place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list $centre $die_height] -force_to_die_boundary
+place_pin -pin_name core_rst_n -layer $pin_layer_vertical -location [list [expr {$centre - 1.0}] $die_height] -force_to_die_boundary
+
+set axi_lite_pins   {}
+set axi_stream_pins {}
+set north_pins      {}
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  if {$name in {core_clk core_rst_n} || $name in $ingest_pins} {
+    continue
+  } elseif {[string match s_axil_* $name] || $name in {irq axi_clk_out axi_rst_n}} {
+    lappend axi_lite_pins $name
+  } elseif {[string match m_axis_* $name]} {
+    lappend axi_stream_pins $name
+  } else {
+    lappend north_pins $name
+  }
 }
 set half_span [expr {$north_pin_span / 2.0}]
-set_io_pin_constraint -pin_names $north_centre -region top:[expr {$centre - $half_span}]-[expr {$centre + $half_span}]
-set_io_pin_constraint -pin_names $north_other -region top:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -exclude left:* -exclude right:*
+set clock_gap 2.0
+set_io_pin_constraint -pin_names $axi_lite_pins \
+  -region top:[expr {$centre - $half_span}]-[expr {$centre - $clock_gap}]
+set_io_pin_constraint -pin_names $axi_stream_pins \
+  -region top:[expr {$centre + $clock_gap}]-[expr {$centre + $half_span}]
+set_io_pin_constraint -pin_names $north_pins -region top:*
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+  -exclude left:* -exclude right:* -exclude bottom:*
 
 # ----------------------------------------------------------------------------
 # Rows, taps and trunk
@@ -149,6 +222,10 @@ flow_hook floorplan
 # Scan flops and power grid
 # ----------------------------------------------------------------------------
 
+# The clock root keeps plain flops, so that its divider and the divider's
+# reset synchronizer stay out of the chains. The other synchronizers at the
+# top reset asynchronously and have no scan twin.
+set scan_reset_sync_pattern {u_clock_root.*}
 scan_swap_flops
 source $flow_dir/skt_top/pdn.tcl
 

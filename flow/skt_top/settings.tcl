@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # Die
+set utilization           0.79
 set die_aspect            3.0
 set lane_count            8
 set lane_channel          12.0
@@ -29,6 +30,7 @@ set reserved_period       30.0
 set reserved_share        0.3333
 
 # Scan
+set scan_first_chain      32
 set scan_chains           4
 set scan_chain_limit      3500
 set scan_band_height      5.4

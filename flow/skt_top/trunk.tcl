@@ -5,14 +5,24 @@
 set trunk_buffer  BUFx16f_ASAP7_75t_R
 set trunk_rows    [dict create]
 foreach row [$block getRows] {
-  dict set trunk_rows [[$row getBBox] yMin] $row
+  dict lappend trunk_rows [[$row getBBox] yMin] $row
 }
 
-# A trunk cell goes to the first free sites at or right of x in the row at y.
+# A trunk cell goes to the first free sites at or right of x in the row at
+# y. Rows beside macros are cut, so the piece that holds x is taken.
 proc trunk_place {inst x y} {
   set block [flow_block]
   set row_y [flow_dbu [expr {$::core_margin + floor(($y - $::core_margin) / $::row_height) * $::row_height}]]
-  set row [dict get $::trunk_rows $row_y]
+  set row ""
+  foreach piece [dict get $::trunk_rows $row_y] {
+    set box [$piece getBBox]
+    if {[$box xMin] <= [flow_dbu $x] && [flow_dbu $x] < [$box xMax]} {
+      set row $piece
+    }
+  }
+  if {$row eq ""} {
+    error "trunk: no row at ($x, $y) for [$inst getName]"
+  }
   set site [flow_dbu $::site_width]
   set origin [[$row getBBox] xMin]
   set left [expr {$origin + int(ceil(double([flow_dbu $x] - $origin) / $site)) * $site}]
@@ -83,6 +93,28 @@ set trunk_y [expr {$strip_y + 4 * $row_height}]
 trunk_place $root $centre [expr {$die_height - $core_margin - 2 * $row_height}]
 
 # ----------------------------------------------------------------------------
+# Decision gate in the spine, forwarded clock at the AXI4-Lite pins
+# ----------------------------------------------------------------------------
+
+# The decision gate is the one that clocks the floor memory. It stands on
+# the spine's axis, halfway down the memory columns, among its registers.
+set floor_ram [lindex [flow_macros_matching u_decision.u_floor_ram*] 0]
+set decision_gate [trunk_driver [[$floor_ram findITerm clk] getNet]]
+set floor_box [$floor_ram getBBox]
+set width [flow_microns [[$decision_gate getMaster] getWidth]]
+trunk_place $decision_gate [expr {$centre - $width / 2}] \
+  [expr {($lane_top + [flow_microns [$floor_box yMin]]) / 2}]
+puts "trunk: decision gate [$decision_gate getName]"
+
+# The buffer of axi_clk_out waits beside its pin, where the register file's
+# port flops gather, for a leaf of the axi_clk tree.
+set forward_term [$block findBTerm axi_clk_out]
+set forward_buffer [trunk_driver [$forward_term getNet]]
+set pin_box [$forward_term getBBox]
+trunk_place $forward_buffer [flow_microns [$pin_box xMin]] [expr {$die_height - $core_margin - 3 * $row_height}]
+puts "trunk: forwarded clock buffer [$forward_buffer getName]"
+
+# ----------------------------------------------------------------------------
 # Balanced tree from the root to the taps
 # ----------------------------------------------------------------------------
 
@@ -113,32 +145,53 @@ proc trunk_buffer_at {x y input_net output_name} {
   return $net
 }
 
+# A leg longer than the repeater spacing gets buffers along it. Legs of one
+# level are equally long, so every lane tap passes as many buffers.
+set trunk_spacing 60.0
+proc trunk_leg {input_net from_x to_x name} {
+  set steps [expr {max(1, int(ceil(abs($to_x - $from_x) / $::trunk_spacing)))}]
+  set net $input_net
+  for {set step 1} {$step < $steps} {incr step} {
+    set x [expr {$from_x + ($to_x - $from_x) * $step / double($steps)}]
+    set net [trunk_buffer_at $x $::trunk_y $net ${name}_$step]
+  }
+  return [list $net [expr {$steps - 1}]]
+}
+
 # Lanes are halved at each level; a buffer stands at the middle of its half.
-proc trunk_tree {input_net lanes level} {
+proc trunk_tree {input_net parent_x lanes level depth} {
   set first [lindex $lanes 0]
   set last  [lindex $lanes end]
   set x [expr {($::lane_pin_x($first) + $::lane_pin_x($last)) / 2.0}]
+  lassign [trunk_leg $input_net $parent_x $x clock_leg_${level}_$first] net repeaters
+  incr depth [expr {$repeaters + 1}]
   if {[llength $lanes] == 1} {
-    set net [trunk_buffer_at $x $::trunk_y $input_net clock_tap_lane$first]
+    set net [trunk_buffer_at $x $::trunk_y $net clock_tap_lane$first]
     [$::gated_gate($first) findITerm CLK] connect $net
     [$::free_gate($first) findITerm CLK] connect $net
+    set ::tap_depth($first) $depth
     return
   }
-  set net [trunk_buffer_at $x $::trunk_y $input_net clock_trunk_${level}_$first]
+  set net [trunk_buffer_at $x $::trunk_y $net clock_trunk_${level}_$first]
   set half [expr {[llength $lanes] / 2}]
-  trunk_tree $net [lrange $lanes 0 [expr {$half - 1}]] [expr {$level + 1}]
-  trunk_tree $net [lrange $lanes $half end] [expr {$level + 1}]
+  trunk_tree $net $x [lrange $lanes 0 [expr {$half - 1}]] [expr {$level + 1}] $depth
+  trunk_tree $net $x [lrange $lanes $half end] [expr {$level + 1}] $depth
 }
 
 set all_lanes {}
 for {set index 0} {$index < $lane_count} {incr index} {
   lappend all_lanes $index
 }
-trunk_tree $root_net $all_lanes 0
+trunk_tree $root_net $centre $all_lanes 0 0
 
 # The top's tap passes as many buffers as a lane tap, so that both arrive
 # together at the start of their own trees.
-set depth [expr {int(ceil(log($lane_count) / log(2))) + 1}]
+set depth $tap_depth(0)
+for {set index 1} {$index < $lane_count} {incr index} {
+  if {$tap_depth($index) != $depth} {
+    error "trunk: lane $index taps after $tap_depth($index) buffers, lane 0 after $depth"
+  }
+}
 set net $root_net
 for {set step 0} {$step < $depth} {incr step} {
   set name [expr {$step == $depth - 1 ? "clock_tap_top" : "clock_trunk_top_$step"}]
@@ -147,4 +200,4 @@ for {set step 0} {$step < $depth} {incr step} {
 foreach iterm $top_sinks {
   $iterm connect $net
 }
-puts "trunk: $trunk_count buffers, [llength $top_sinks] sinks on the top's tap"
+puts "trunk: $trunk_count buffers, $depth from the root to each tap, [llength $top_sinks] sinks on the top's tap"
