@@ -92,8 +92,8 @@ synth: synth-lane synth-top
 # ============================================================================
 
 # The last netlist that the flow wrote for a level, else the synthesized one.
-last_netlist = $$(ls -t $(wildcard build/$1/final.v build/$1/route.v build/$1/cts.v build/$1/place.v) \
-	build/$1/synth/$1.v 2>/dev/null | head -1)
+last_netlist = $(firstword $(wildcard build/$1/final.v build/$1/route.v build/$1/cts.v build/$1/place.v) \
+	build/$1/synth/$1.v)
 
 define equiv_rules
 .PHONY: equiv-$1
@@ -170,6 +170,24 @@ xcheck-case:
 	@grep -q "^XCHECK FAIL" build/xcheck_case/run.log \
 	  || { echo "the four-state check missed the planted fault"; exit 1; }
 	@echo "the four-state check caught the planted fault"
+
+# ============================================================================
+# Threshold flavours
+# ============================================================================
+
+# SLVT share of the cells in the last netlist of a level; the specification
+# caps it at 28%.
+define vt_rules
+.PHONY: vt-share-$1
+vt-share-$1:
+	python3 scripts/vt_share.py $$(call last_netlist,$1) --limit-pct 28
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call vt_rules,$(level))))
+
+.PHONY: vt-share-case
+vt-share-case:
+	! python3 scripts/vt_share.py tests/cases/vt_share_over.v --limit-pct 28
 
 # ============================================================================
 # Reference model
