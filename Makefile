@@ -16,6 +16,7 @@ export FLOW_HOME PDK_ROOT
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/gate.mk
 
 # ============================================================================
 # Levels
@@ -240,12 +241,12 @@ signoff: layout-skt_lane layout-skt_top check-floorplan-skt_lane check-floorplan
 # Continuous integration
 # ============================================================================
 
-CI_STEPS := model \
-            function-skt_lane function-skt_top \
-            mutants-skt_top \
-            layout-skt_lane early-skt_lane equiv-skt_lane check-floorplan-skt_lane \
-            layout-skt_top early-skt_top equiv-skt_top check-floorplan-skt_top \
-            check-floorplan-case
+CI_STEPS := model xcheck xcheck-case vt-share-case gate-case check-floorplan-case \
+            function-skt_lane function-skt_top mutants-skt_top \
+            layout-skt_lane gate-skt_lane early-skt_lane equiv-skt_lane \
+            vt-share-skt_lane check-floorplan-skt_lane \
+            layout-skt_top gate-skt_top early-skt_top equiv-skt_top \
+            vt-share-skt_top check-floorplan-skt_top
 
 # Each step runs whatever failed before it; the summary line comes last.
 .PHONY: test ci
