@@ -228,12 +228,12 @@ module skt_regfile (
   always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
       state          <= IDLE;
-      awready_q <= 1'b0;
-      wready_q  <= 1'b0;
-      arready_q <= 1'b0;
-      bvalid_q  <= 1'b0;
+      awready_q      <= 1'b0;
+      wready_q       <= 1'b0;
+      arready_q      <= 1'b0;
+      bvalid_q       <= 1'b0;
       s_axil_bresp   <= OKAY;
-      rvalid_q  <= 1'b0;
+      rvalid_q       <= 1'b0;
       s_axil_rresp   <= OKAY;
       s_axil_rdata   <= '0;
       acc_req        <= 1'b0;
@@ -255,22 +255,22 @@ module skt_regfile (
         IDLE: begin
           win_req <= win_ack;
           if (s_axil_awvalid && s_axil_wvalid) begin
-            awready_q <= 1'b1;
-            wready_q  <= 1'b1;
+            awready_q      <= 1'b1;
+            wready_q       <= 1'b1;
             addr           <= s_axil_awaddr;
             wdata          <= s_axil_wdata[26:0];
             wstrb          <= s_axil_wstrb;
             state          <= WRITE_DECODE;
           end else if (s_axil_arvalid) begin
-            arready_q <= 1'b1;
+            arready_q      <= 1'b1;
             addr           <= s_axil_araddr;
             state          <= READ_DECODE;
           end
         end
 
         WRITE_DECODE: begin
-          awready_q <= 1'b0;
-          wready_q  <= 1'b0;
+          awready_q      <= 1'b0;
+          wready_q       <= 1'b0;
           s_axil_bresp   <= OKAY;
           state          <= WRITE_RESP;
           if (!mapped || wstrb != 4'hF) begin
@@ -304,7 +304,7 @@ module skt_regfile (
         end
 
         READ_DECODE: begin
-          arready_q <= 1'b0;
+          arready_q      <= 1'b0;
           s_axil_rresp   <= OKAY;
           s_axil_rdata   <= '0;
           state          <= READ_RESP;
@@ -368,7 +368,7 @@ module skt_regfile (
           if (!bvalid_q) begin
             bvalid_q <= 1'b1;
           end else if (s_axil_bready) begin
-            bvalid_q <= 1'b0;
+            bvalid_q      <= 1'b0;
             state         <= IDLE;
           end
         end
@@ -377,7 +377,7 @@ module skt_regfile (
           if (!rvalid_q) begin
             rvalid_q <= 1'b1;
           end else if (s_axil_rready) begin
-            rvalid_q <= 1'b0;
+            rvalid_q      <= 1'b0;
             state         <= IDLE;
           end
         end
@@ -401,7 +401,7 @@ module skt_regfile (
       dropped_records <= '0;
       irq_enable      <= '0;
       irq_status      <= '0;
-      irq_q             <= 1'b0;
+      irq_q           <= 1'b0;
     end else begin
       if (reg_write && reg_index == 5'd10) begin
         dropped_records <= 32'(drop_new);
