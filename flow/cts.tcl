@@ -65,6 +65,45 @@ proc cts_pin_location {iterm} {
 }
 
 # ----------------------------------------------------------------------------
+# Forwarded clock
+# ----------------------------------------------------------------------------
+
+# The buffer of a forwarded clock is taken off its gate's output before the
+# tree, and the port buffer that placement put behind it goes, since it
+# would make the forwarded edge late.
+if {[info exists clock_forward_port]} {
+  set forward_port_net [[[flow_block] findBTerm $clock_forward_port] getNet]
+  set net $forward_port_net
+  while {[string match BUF* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+    set forward_buffer [[$net getFirstOutput] getInst]
+    set net [[$forward_buffer findITerm A] getNet]
+    if {[$net getFirstOutput] eq "NULL"} {
+      break
+    }
+  }
+  set forward_root [$net getName]
+  set forward_input [$forward_buffer findITerm A]
+  $forward_input disconnect
+  set forward_output [$forward_buffer findITerm Y]
+  set old_net [$forward_output getNet]
+  while {$old_net ne $forward_port_net} {
+    set port_buffer ""
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set port_buffer [$iterm getInst]
+      }
+    }
+    set next_net [[$port_buffer findITerm Y] getNet]
+    puts "cts: port buffer [$port_buffer getName] taken off $clock_forward_port"
+    odb::dbInst_destroy $port_buffer
+    odb::dbNet_destroy $old_net
+    set old_net $next_net
+  }
+  $forward_output connect $forward_port_net
+  $forward_buffer swapMaster [[ord::get_db] findMaster [regsub {_[A-Z]+$} [[$forward_buffer getMaster] getName] _SL]]
+}
+
+# ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
 
@@ -84,12 +123,16 @@ if {[info exists clock_tree_roots]} {
   }
   lappend tree_options -clk_nets $tree_nets
 } elseif {$flow_level eq "skt_top"} {
-  set tap [[flow_block] findNet clock_tap_top]
   set tree_nets [list clock_tap_top]
-  foreach iterm [$tap getITerms] {
-    set gate [$iterm getInst]
-    if {[string match ICG* [[$gate getMaster] getName]]} {
-      lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+  foreach net [[flow_block] getNets] {
+    if {![string match clock_tap_top [$net getName]] && ![string match clock_trunk_top_* [$net getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set gate [$iterm getInst]
+      if {[string match ICG* [[$gate getMaster] getName]]} {
+        lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+      }
     }
   }
   lappend tree_options -clk_nets $tree_nets
@@ -167,6 +210,53 @@ set ::clock_tree_built 1
 flow_read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Forwarded clock on a leaf
+# ----------------------------------------------------------------------------
+
+# The port flops are the flops of the forwarded clock's tree that take an
+# input of its interface or drive an output. The forwarded buffer gets a
+# leaf of its own, a copy of the leaf buffer of the port flops nearest to
+# it, on the same parent net, so that its edge leaves with theirs.
+if {[info exists clock_forward_port]} {
+  set port_flops {}
+  foreach cell [concat \
+      [get_fanout -from [get_ports -filter "direction == input" $clock_forward_ports] -endpoints_only -only_cells] \
+      [get_fanin -to [get_ports -filter "direction == output" $clock_forward_ports] -startpoints_only -only_cells]] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[scan_is_flop $inst] && [cts_descends_from [[$inst findITerm CLK] getNet] $forward_root]
+        && [lsearch -exact $port_flops $inst] < 0} {
+      lappend port_flops $inst
+    }
+  }
+  if {[llength $port_flops] == 0} {
+    error "cts: no port flops on the tree of $forward_root"
+  }
+  lassign [cts_pin_location $forward_input] x y
+  set best ""
+  foreach flop $port_flops {
+    lassign [scan_location $flop] flop_x flop_y
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  set leaf_buffer [[[$best findITerm CLK] getNet] getFirstOutput]
+  set leaf_buffer [$leaf_buffer getInst]
+  set forward_leaf [odb::dbInst_create [flow_block] [$leaf_buffer getMaster] clock_forward_leaf]
+  $forward_leaf setLocation $x [expr {$y - [flow_dbu 0.27]}]
+  $forward_leaf setPlacementStatus PLACED
+  set net [odb::dbNet_create [flow_block] clock_forward_leaf_net]
+  $net setSigType CLOCK
+  [$forward_leaf findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$forward_leaf findITerm Y] connect $net
+  $forward_input connect $net
+  set_dont_touch [$forward_leaf getName]
+  set_dont_touch [$forward_buffer getName]
+  global_connect
+}
 
 # ----------------------------------------------------------------------------
 # Pins of one clock balanced

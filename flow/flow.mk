@@ -112,6 +112,7 @@ LAYOUT_IMAGE_STAGE ?= final
 doc/images/%_layout.png: build/%/$(LAYOUT_IMAGE_STAGE).def scripts/layout_image.tcl
 	@mkdir -p $(dir $@)
 	FLOW_DEF=$< FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(if $(filter skt_top,$*),FLOW_BLOCK_LEF=$(LANE_VIEWS)/skt_lane.lef) \
 	  openroad -no_init -no_splash -exit -threads $(THREADS) scripts/layout_image.tcl
 
 # Make applies no pattern rule to a phony target, so each level gets an

@@ -60,6 +60,27 @@ proc flow_read_sdc {path} {
     set_false_path -from $enable
     set_false_path -setup -to [get_pins -quiet */SI]
     set_false_path -setup -to [get_ports -quiet scan_out*]
+    # The same holds for the chains through a partition's scan pins.
+    set partition_scan [get_pins -quiet {u_lane*/scan_in* u_lane*/scan_out*}]
+    if {[llength $partition_scan] > 0} {
+      set_false_path -setup -through $partition_scan
+    }
+  }
+}
+
+# The trunk's nets keep to the upper layers that a level's settings name.
+proc flow_trunk_routing {} {
+  if {![info exists ::trunk_layers]} {
+    return
+  }
+  set nets {}
+  foreach net [[flow_block] getNets] {
+    if {[string match clock_trunk* [$net getName]] || [string match clock_tap_lane* [$net getName]]} {
+      lappend nets [$net getName]
+    }
+  }
+  if {[llength $nets] > 0} {
+    set_net_routing -layers $::trunk_layers [get_nets $nets]
   }
 }
 
@@ -138,10 +159,38 @@ proc flow_clock_report {stage} {
     puts $out [format "%-10s %-16s %-5s %6d registers  latency %6.1f to %6.1f ps, mean %6.1f, spread %5.1f" \
       $name $port $corner [llength $times] $least $most [flow_mean $times] [expr {$most - $least}]]
   }
+  if {[info exists ::clock_forward_port]} {
+    puts $out [flow_forward_report]
+  }
   close $out
   report_clock_latency -digits 1 >> $path
   report_clock_skew -digits 1 >> $path
   puts [read [open $path]]
+}
+
+# Arrival of a forwarded clock at its port against the flops of its
+# interface, late and early.
+proc flow_forward_report {} {
+  set flops {}
+  foreach cell [concat \
+      [get_fanout -from [get_ports -filter "direction == input" $::clock_forward_ports] -endpoints_only -only_cells] \
+      [get_fanin -to [get_ports -filter "direction == output" $::clock_forward_ports] -startpoints_only -only_cells]] {
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+    if {[llength $clock_pin] == 1 && [lsearch -exact $flops [get_full_name $clock_pin]] < 0} {
+      lappend flops [get_full_name $clock_pin]
+    }
+  }
+  set port [get_ports $::clock_forward_port]
+  set lines {}
+  foreach {kind property} {late arrival_max_rise early arrival_min_rise} {
+    set times [lmap pin $flops {get_property [get_pins $pin] $property}]
+    set mean [flow_mean $times]
+    set edge [get_property $port $property]
+    lappend lines [format "%-10s %-5s port %6.1f ps, %d port flops %6.1f to %6.1f, mean %6.1f, port minus mean %6.1f" \
+      $::clock_forward_port $kind $edge [llength $times] [tcl::mathfunc::min {*}$times] \
+      [tcl::mathfunc::max {*}$times] $mean [expr {$edge - $mean}]]
+  }
+  return [join $lines \n]
 }
 
 proc flow_settings_of {level names} {

@@ -41,9 +41,13 @@ detailed_route -output_drc $flow_build/reports/route_drc.rpt \
   -bottom_routing_layer M1 -top_routing_layer $top_routing_layer
 
 # A pass with another seed keeps the sound wires and reroutes only around
-# what the first one left, a marker or two at a crowded M1 pin.
-if {[file size $flow_build/reports/route_drc.rpt] > 0} {
-  detailed_route -output_drc $flow_build/reports/route_drc.rpt -or_seed 7 \
+# what the first one left, a marker or two at a crowded M1 pin. At the top
+# a marker outlasted one such pass, so up to three are made.
+foreach seed {7 11 19} {
+  if {[file size $flow_build/reports/route_drc.rpt] == 0} {
+    break
+  }
+  detailed_route -output_drc $flow_build/reports/route_drc.rpt -or_seed $seed \
     -bottom_routing_layer M1 -top_routing_layer $top_routing_layer
 }
 flow_hook detailed_route

@@ -12,6 +12,12 @@ set scan_gate_cell           AND2x2_ASAP7_75t_R
 # A chain's last flop drives scan_out, so it must be on the core clock, and
 # a level's settings name the crossings' sources that may not end a chain.
 set scan_core_branches       {core_clk core_clk_free core_clk_gated}
+if {[info exists scan_core_extra]} {
+  lappend scan_core_branches {*}$scan_core_extra
+}
+if {![info exists scan_first_chain]} {
+  set scan_first_chain       0
+}
 if {![info exists scan_tail_avoid]} {
   set scan_tail_avoid        [list $scan_sync_first_pattern]
 }
@@ -302,7 +308,8 @@ proc scan_stitch_chains {} {
       lappend members $tail
     }
 
-    lassign [scan_drive_input scan_in\[$chain\] [scan_location [lindex $members 0]] $chain] gate previous_net
+    set port [expr {$::scan_first_chain + $chain}]
+    lassign [scan_drive_input scan_in\[$port\] [scan_location [lindex $members 0]] $chain] gate previous_net
     set_dont_touch [$gate getName]
     set previous ""
     foreach inst $members {
@@ -326,10 +333,10 @@ proc scan_stitch_chains {} {
       set previous_net [scan_output_net $inst]
       set previous $inst
     }
-    foreach cell [scan_drive_output scan_out\[$chain\] $previous_net [scan_location $previous] $chain] {
+    foreach cell [scan_drive_output scan_out\[$port\] $previous_net [scan_location $previous] $chain] {
       set_dont_touch [$cell getName]
     }
-    puts "scan: chain $chain, [llength $members] flops, ends on [$previous getName]"
+    puts "scan: chain $chain on port $port, [llength $members] flops, ends on [$previous getName]"
   }
   puts "scan: $total flops in $::scan_chains chains, $latches lockup latches"
 

@@ -93,11 +93,17 @@ if {[info exists flow_clocks_propagated]} {
 
 source $platform/setRC.tcl
 
-# Clock wires are estimated on M5 rather than the platform's average.
-set_wire_rc -clock -layer M5
+# Clock wires are estimated on the layers that they are routed on (M5 by
+# default) rather than on the platform's average.
+if {[info exists clock_wire_layers]} {
+  set_wire_rc -clock -layers $clock_wire_layers
+} else {
+  set_wire_rc -clock -layer M5
+}
 
 if {[info exists flow_input]} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
+  flow_trunk_routing
 }
 
 # ----------------------------------------------------------------------------

@@ -16,7 +16,7 @@ lef_files = [os.path.join(platform, "lef", name) for name in lef_names]
 lef_files += sorted(glob.glob(os.path.join(platform, "lef", "fake*.lef")))
 block_gds = globals().get("blocks", "").split()
 for gds in block_gds:
-    lef_files.append(os.path.splitext(gds)[0] + ".lef")
+    lef_files.append(os.path.abspath(os.path.splitext(gds)[0] + ".lef"))
 
 # LEF paths are absolute, so that no via is lost to a path that counts from
 # the DEF's folder.

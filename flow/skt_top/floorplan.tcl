@@ -38,13 +38,16 @@ foreach inst [$block getInsts] {
 }
 
 # The width follows from the lanes, channels and spine. The north strip is
-# the planned one, or wider where the top's cells would not fit the strips
-# and the spine at the placement density.
+# the planned one with room for the buses along it, or wider where the top's
+# cells would not fit the strips and the spine at the placement density.
+# The lanes block M1 to M6, so every wire along the die runs in the strips;
+# the planned 20 um overflowed global routing by half at the spine's east
+# edge.
 set die_width [flow_snap [expr {2 * $side_margin + $lane_count * $lane_width \
   + ($lane_count - 2) * $lane_channel + $spine_width}] $site_width]
 set spine_room [expr {$spine_width * $lane_height - $memory_area}]
 set needed_strips [expr {($cell_area / $place_density - $spine_room) / $die_width}]
-set north_height [expr {max($north_strip, $needed_strips - $south_strip)}]
+set north_height [expr {max($north_strip + $north_bus_room, $needed_strips - $south_strip)}]
 set die_height [expr {ceil(($south_strip + $lane_height + $north_height) / $row_height) * $row_height}]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
@@ -73,7 +76,7 @@ for {set index 0} {$index < $lane_count} {incr index} {
     set x [expr {$x - $lane_channel + $spine_width}]
   }
   set lane_x($index) [flow_snap $x $site_width]
-  place_macro -macro_name u_lane$index -location [list $lane_x($index) $lane_y] -orientation R0 -exact
+  place_macro -macro_name u_lane$index -location [list $lane_x($index) $lane_y] -orientation R0
   [$block findInst u_lane$index] setPlacementStatus FIRM
 }
 set lane_top [expr {$lane_y + $lane_height}]
@@ -100,7 +103,7 @@ foreach {column orient} [list $west_column MY $east_column R0] {
     } else {
       set x [expr {$spine_x + $spine_width - $lane_channel - $width}]
     }
-    place_macro -macro_name [$inst getName] -location [list [flow_snap $x $site_width] $y] -orientation $orient -exact
+    place_macro -macro_name [$inst getName] -location [list [flow_snap $x $site_width] $y] -orientation $orient
     $inst setPlacementStatus FIRM
     set y [expr {$y - 2 * $macro_halo}]
   }

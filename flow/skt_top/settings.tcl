@@ -3,12 +3,13 @@
 # ----------------------------------------------------------------------------
 
 # Die
-set utilization           0.79
+set utilization           0.76
 set die_aspect            3.0
 set lane_count            8
 set lane_channel          12.0
 set south_strip           8.0
 set north_strip           20.0
+set north_bus_room        16.0
 set side_margin           6.0
 set spine_width           96.0
 set core_margin           1.08
@@ -35,6 +36,20 @@ set scan_chains           4
 set scan_chain_limit      3500
 set scan_band_height      5.4
 set scan_enable_fanout    24
+set scan_core_extra       {u_clock_root.u_root_mux.u_mux}
+
+# Clock trunk
+set trunk_buffer          BUFx24_ASAP7_75t_SL
+set trunk_spacing         140.0
+set trunk_layers          M6-M7
+set clock_wire_layers     {M6 M7}
+set trunk_top_stages      9
+set trunk_gate_stages     {u_clock_root.u_decision_gate.u_icg 6 u_clock_root.u_axi_gate.u_icg 8}
+
+# Clock tree
+set clock_forward_port    axi_clk_out
+set clock_forward_ports   {s_axil_* irq}
+set clock_forward_window  30
 
 # Placement
 set place_density         0.60

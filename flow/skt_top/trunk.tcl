@@ -2,7 +2,6 @@
 # trunk.tcl : clock trunk and regional gates along the north strip
 # ----------------------------------------------------------------------------
 
-set trunk_buffer  BUFx16f_ASAP7_75t_R
 set trunk_rows    [dict create]
 foreach row [$block getRows] {
   dict lappend trunk_rows [[$row getBBox] yMin] $row
@@ -79,6 +78,16 @@ set root_net [[$gated_gate(0) findITerm CLK] getNet]
 set root [trunk_driver $root_net]
 puts "trunk: root [$root getName], net [$root_net getName], [llength [$root_net getITerms]] pins"
 
+# The root mux and the lane gates take their SLVT twins, which saves about
+# 20 ps of the lane pins' budget.
+set db [ord::get_db]
+$root swapMaster [$db findMaster [regsub {_[A-Z]+$} [[$root getMaster] getName] _SL]]
+for {set index 0} {$index < $lane_count} {incr index} {
+  foreach gate [list $gated_gate($index) $free_gate($index)] {
+    $gate swapMaster [$db findMaster [regsub {_[A-Z]+$} [[$gate getMaster] getName] _SL]]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Gates beside the lane pins, root under the core_clk pin
 # ----------------------------------------------------------------------------
@@ -141,13 +150,13 @@ proc trunk_buffer_at {x y input_net output_name} {
   trunk_place $inst $x $y
   [$inst findITerm A] connect $input_net
   set net [trunk_new_net $output_name]
+  $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   return $net
 }
 
-# A leg longer than the repeater spacing gets buffers along it. Legs of one
-# level are equally long, so every lane tap passes as many buffers.
-set trunk_spacing 60.0
+# A leg longer than the repeater spacing gets buffers evenly along it. Legs
+# of one level are equally long, so every lane tap passes as many buffers.
 proc trunk_leg {input_net from_x to_x name} {
   set steps [expr {max(1, int(ceil(abs($to_x - $from_x) / $::trunk_spacing)))}]
   set net $input_net
@@ -158,18 +167,22 @@ proc trunk_leg {input_net from_x to_x name} {
   return [list $net [expr {$steps - 1}]]
 }
 
-# Lanes are halved at each level; a buffer stands at the middle of its half.
+# Lanes are halved at each level, and a buffer stands at the middle of its
+# half. The buffer between a pair of lanes is their tap and drives the four
+# gates directly, which saves a stage on the way to the lane pins.
 proc trunk_tree {input_net parent_x lanes level depth} {
   set first [lindex $lanes 0]
   set last  [lindex $lanes end]
   set x [expr {($::lane_pin_x($first) + $::lane_pin_x($last)) / 2.0}]
-  lassign [trunk_leg $input_net $parent_x $x clock_leg_${level}_$first] net repeaters
+  lassign [trunk_leg $input_net $parent_x $x clock_trunk_leg_${level}_$first] net repeaters
   incr depth [expr {$repeaters + 1}]
-  if {[llength $lanes] == 1} {
-    set net [trunk_buffer_at $x $::trunk_y $net clock_tap_lane$first]
-    [$::gated_gate($first) findITerm CLK] connect $net
-    [$::free_gate($first) findITerm CLK] connect $net
-    set ::tap_depth($first) $depth
+  if {[llength $lanes] <= 2} {
+    set net [trunk_buffer_at $x $::trunk_y $net clock_tap_lanes_$first]
+    foreach lane $lanes {
+      [$::gated_gate($lane) findITerm CLK] connect $net
+      [$::free_gate($lane) findITerm CLK] connect $net
+      set ::tap_depth($lane) $depth
+    }
     return
   }
   set net [trunk_buffer_at $x $::trunk_y $net clock_trunk_${level}_$first]
@@ -178,26 +191,69 @@ proc trunk_tree {input_net parent_x lanes level depth} {
   trunk_tree $net $x [lrange $lanes $half end] [expr {$level + 1}] $depth
 }
 
+# The root mux drives one buffer under it, which feeds the top's own tap
+# and a buffer for each half, so that no buffer drives both long legs.
+set trunk_root_net [trunk_buffer_at $centre $trunk_y $root_net clock_trunk_root]
+set west_net [trunk_buffer_at $centre $trunk_y $trunk_root_net clock_trunk_west]
+set east_net [trunk_buffer_at $centre $trunk_y $trunk_root_net clock_trunk_east]
+set half [expr {$lane_count / 2}]
 set all_lanes {}
 for {set index 0} {$index < $lane_count} {incr index} {
   lappend all_lanes $index
 }
-trunk_tree $root_net $centre $all_lanes 0 0
+trunk_tree $west_net $centre [lrange $all_lanes 0 [expr {$half - 1}]] 1 2
+trunk_tree $east_net $centre [lrange $all_lanes $half end] 1 2
 
-# The top's tap passes as many buffers as a lane tap, so that both arrive
-# together at the start of their own trees.
-set depth $tap_depth(0)
+# The top's tap and its two gates hang on a chain of buffers from the root
+# buffer. Its length sets the top's registers about as late as the lanes'
+# own, which sit behind the lane pins and the partition's tree, and each
+# gate leaves it early by about the depth of the tree behind it.
 for {set index 1} {$index < $lane_count} {incr index} {
-  if {$tap_depth($index) != $depth} {
-    error "trunk: lane $index taps after $tap_depth($index) buffers, lane 0 after $depth"
+  if {$tap_depth($index) != $tap_depth(0)} {
+    error "trunk: lane $index taps after $tap_depth($index) buffers, lane 0 after $tap_depth(0)"
   }
 }
-set net $root_net
-for {set step 0} {$step < $depth} {incr step} {
-  set name [expr {$step == $depth - 1 ? "clock_tap_top" : "clock_trunk_top_$step"}]
+set net $trunk_root_net
+set chain_nets [list $net]
+for {set step 1} {$step <= $trunk_top_stages} {incr step} {
+  set name [expr {$step == $trunk_top_stages ? "clock_tap_top" : "clock_trunk_top_$step"}]
   set net [trunk_buffer_at $centre $trunk_y $net $name]
+  lappend chain_nets $net
 }
+set gate_count 0
 foreach iterm $top_sinks {
-  $iterm connect $net
+  set inst [$iterm getInst]
+  if {[dict exists $trunk_gate_stages [$inst getName]]} {
+    $iterm connect [lindex $chain_nets [dict get $trunk_gate_stages [$inst getName]]]
+    incr gate_count
+  } else {
+    $iterm connect $net
+  }
 }
-puts "trunk: $trunk_count buffers, $depth from the root to each tap, [llength $top_sinks] sinks on the top's tap"
+if {$gate_count != [dict size $trunk_gate_stages]} {
+  error "trunk: $gate_count of the [dict size $trunk_gate_stages] gates named in the settings are on the root"
+}
+
+# The trunk's nets keep twice the usual spacing on M6 and M7, which takes
+# off much of their coupling. A wider wire would cut their resistance too,
+# but its tapers at the cells' pins break the layers' rule of rectangles.
+create_ndr -name clock_trunk_spaced -spacing {M6 0.064 M7 0.064}
+foreach net [$block getNets] {
+  if {[string match clock_trunk_* [$net getName]] || [string match clock_tap_lanes_* [$net getName]]} {
+    assign_ndr -ndr clock_trunk_spaced -net [$net getName]
+  }
+}
+
+# Repairs leave the trunk as it is placed; the top's tap driver stays free
+# for the tree builder.
+foreach inst [$block getInsts] {
+  if {[string match clock_trunk_* [$inst getName]] && [[$inst findITerm Y] getNet] ne [$block findNet clock_tap_top]} {
+    set_dont_touch [$inst getName]
+  }
+}
+foreach net [$block getNets] {
+  if {[string match clock_trunk_* [$net getName]] || [string match clock_tap_lanes_* [$net getName]]} {
+    set_dont_touch [$net getName]
+  }
+}
+puts "trunk: $trunk_count buffers ($trunk_buffer), $tap_depth(0) from the root to each lane tap, $trunk_top_stages to the top's tap"
