@@ -169,7 +169,8 @@
       "+test=lane_toggle",
       "+test=init_access",
       "+test=window",
-      "+test=gaps"
+      "+test=gaps",
+      "+test=long_integration"
     ]
   },
   "spec": "doc/specification.rst",

@@ -95,7 +95,8 @@
       "+test=lane_toggle",
       "+test=init_access",
       "+test=window",
-      "+test=gaps"
+      "+test=gaps",
+      "+test=long_integration"
     ]
   },
   "spec": "doc/specification.rst",

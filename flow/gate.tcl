@@ -320,7 +320,7 @@ if {[llength $enable] > 0} {
   check_setup -unconstrained_endpoints
   unset_path_exceptions -from $enable
 }
-tee -variable unconstrained_text {check_setup -unconstrained_endpoints}
+tee -variable unconstrained_text {check_setup -verbose -unconstrained_endpoints}
 if {[regexp {There (?:is|are) ([0-9]+) unconstrained endpoint} $unconstrained_text -> count]} {
   gate_set unconstrained_endpoints $count
 } elseif {![regexp -nocase {unconstrained} $unconstrained_text]} {

@@ -279,6 +279,8 @@ module skt_tb;
   logic [7:0]  lane_mask;
   int unsigned int_len;
   logic [11:0] staged_duty;
+  int          window_writes [8];
+  logic [15:0] window_last;
   bit          traffic;
 
   function automatic int cycles_between(realtime from, realtime to);
@@ -299,6 +301,8 @@ module skt_tb;
       default: begin
         if (addr >= WINDOW && addr < 16'h3000) begin
           chk.lanes[(addr - WINDOW) / 16'h400].window[((addr - WINDOW) % 16'h400) / 4] = data[15:0];
+          window_writes[(addr - WINDOW) / 16'h400]++;
+          window_last = data[15:0];
         end else if (addr >= LIMIT && addr < 16'h6000) begin
           chk.set_limit((addr - LIMIT) / 4, data[15:0], traffic);
         end else if (addr >= FLOOR && addr < 16'hC000) begin
@@ -438,6 +442,25 @@ module skt_tb;
     wr(KURT_HI, 32'h3000);
   endtask
 
+  // Thresholds that both kurtosis outcomes reach often; every nibble of
+  // both is nonzero, so that every partial product of the threshold
+  // multiplications takes part
+  task automatic noise_thresholds(input logic [15:0] low, input logic [15:0] high);
+    wr(KURT_LO, low);
+    wr(KURT_HI, high);
+    chk.kurt_true = 0;
+    chk.kurt_false = 0;
+  endtask
+
+  // Both outcomes of the kurtosis test seen in a fair share of the records
+  task automatic check_kurtosis_split();
+    int total;
+    total = chk.kurt_true + chk.kurt_false;
+    $display("[%0t] kurtosis test passed by %0d and failed by %0d records", $time, chk.kurt_true, chk.kurt_false);
+    if (chk.kurt_true * 8 < total || chk.kurt_false * 8 < total)
+      bench_fail($sformatf("kurtosis outcomes %0d passed, %0d failed: thresholds far from the noise", chk.kurt_true, chk.kurt_false));
+  endtask
+
   // Limit 0 flags every bin with power, partial ones included
   task automatic limits_zero(input logic [7:0] mask);
     for (int l = 0; l < 8; l++) begin
@@ -472,6 +495,19 @@ module skt_tb;
     #(0.1);
     lane_run[lane] = 0;
     repeat (64) @(negedge lane_clk[lane]);
+  endtask
+
+  task automatic settle_lanes(input logic [7:0] mask);
+    fork
+      if (mask[0]) settle_ingest(0);
+      if (mask[1]) settle_ingest(1);
+      if (mask[2]) settle_ingest(2);
+      if (mask[3]) settle_ingest(3);
+      if (mask[4]) settle_ingest(4);
+      if (mask[5]) settle_ingest(5);
+      if (mask[6]) settle_ingest(6);
+      if (mask[7]) settle_ingest(7);
+    join
   endtask
 
   task automatic enable_lanes(input logic [7:0] mask);
@@ -575,6 +611,7 @@ module skt_tb;
     watchdog_cycles = 250000;
     power_on();
     wr(INT_LEN, 24);
+    noise_thresholds(32'h2A6B, 32'h5337);
     limits_zero(8'hFF);
     traffic = 1;
     enable_lanes(8'hFF);
@@ -591,6 +628,7 @@ module skt_tb;
     if (dropped != 0) bench_fail($sformatf("%0d ingest words lost at the nominal lane rate", dropped));
     expect_read(DROPPED_RECORDS, 0, "DROPPED_RECORDS");
     if (chk.dropped_fields != 0) bench_fail("end-of-sweep records report dropped records");
+    check_kurtosis_split();
     check_counters(8'hFF);
     check_parked();
     finish($sformatf("workload: %0d records checked", chk.records));
@@ -745,8 +783,7 @@ module skt_tb;
     entry_t e;
     cycles(stimulus.range(50, 400));
     #(period_ns / 4.0);
-    lane_accept[0] = 0;
-    lane_accept[5] = 0;
+    for (int l = 0; l < 8; l++) lane_accept[l] = 0;
     core_rst_n = 1'b0;
     asserted = $realtime;
     chk.core_reset();
@@ -763,8 +800,7 @@ module skt_tb;
     join_any
     core_rst_n = 1'b1;
     released = $realtime;
-    lane_run[0] = 0;
-    lane_run[5] = 0;
+    for (int l = 0; l < 8; l++) lane_run[l] = 0;
     beats_at_reset = stream_beats;
     cycles(2);
     if (axi_edges != 0) bench_fail($sformatf("axi_clk_out kept running %0d edges into core_rst_n", axi_edges));
@@ -780,35 +816,38 @@ module skt_tb;
     check_counters(8'hFF);
     if (stream_beats != beats_at_reset) bench_fail("records left the queue after core_rst_n");
     limits_zero(8'h21);
-    fork
-      settle_ingest(0);
-      settle_ingest(5);
-    join
-    start_lanes(8'h21);
-    wait_sweeps(8'h21, 1);
+    settle_lanes(8'hFF);
+    start_lanes(8'hFF);
+    wait_sweeps(8'hFF, 1);
   endtask
 
   task automatic reset_axi_alone();
     int flush_count [8];
     entry_t e;
-    stop_lanes(8'h21);
-    for (int l = 0; l < 8; l++) flush_count[l] = chk.flush_eos[l];
-    chk.flushing[0] = 1;
-    chk.flushing[5] = 1;
+    stop_lanes(8'hFF);
+    for (int l = 0; l < 8; l++) begin
+      flush_count[l] = chk.flush_eos[l];
+      chk.flushing[l] = 1;
+    end
     axi_rst_n = 1'b0;
     config_reset();
+
+    // The last frames of the lanes without limits are decided on the reset
+    // thresholds and give no record, so their entries are no longer known
+    for (int i = 0; i < 2048; i++) if (!(i / 256 inside {0, 5})) chk.known[i] = 0;
     cycles(8);
     axi_rst_n = 1'b1;
     $display("[%0t] axi_rst_n alone", $time);
     expect_reset_values("register after axi_rst_n");
-    wait_flush(8'h21, flush_count);
+    wait_flush(8'hFF, flush_count);
     expect_read(limit_address(0, 7), 0, "limit kept over axi_rst_n");
     read_entry(5, 9, e);
     if (e != chk.mirror[5 * 256 + 9]) bench_fail($sformatf("floor entry over axi_rst_n: %s, expected %s",
                                                           entry_text(e), entry_text(chk.mirror[5 * 256 + 9])));
+    every_bin_occupied();
     wr(INT_LEN, 8);
-    enable_lanes(8'h21);
-    wait_sweeps(8'h21, 1);
+    enable_lanes(8'hFF);
+    wait_sweeps(8'hFF, 1);
   endtask
 
   // Lane FIFO reset; frames whose words were all sent may or may not have
@@ -872,27 +911,44 @@ module skt_tb;
 
     every_bin_occupied();
     wr(INT_LEN, 4);
-    enable_lanes(8'h21);
-    wait_sweeps(8'h21, 1);
+    enable_lanes(8'hFF);
+    wait_sweeps(8'hFF, 1);
+  endtask
+
+  task automatic lane_reset_at(input int lane);
+    cycles(lane * 97);
+    lane_reset_once(lane, 0.3 + 0.45 * lane);
   endtask
 
   task automatic test_resets();
     watchdog_cycles = 300000;
     power_on();
     wr(INT_LEN, 8);
+    every_bin_occupied();
     limits_zero(8'h21);
     traffic = 1;
-    enable_lanes(8'h21);
-    wait_sweeps(8'h21, 1);
+    enable_lanes(8'hFF);
+    wait_sweeps(8'hFF, 1);
 
     reset_core_alone();
     reset_axi_alone();
     cycles(stimulus.range(100, 600));
-    lane_reset_once(0, 1.3);
-    wait_sweeps(8'h21, 2);
+
+    // Ingest reset of every lane at its own point of the lane cycle
+    fork
+      lane_reset_at(0);
+      lane_reset_at(1);
+      lane_reset_at(2);
+      lane_reset_at(3);
+      lane_reset_at(4);
+      lane_reset_at(5);
+      lane_reset_at(6);
+      lane_reset_at(7);
+    join
+    wait_sweeps(8'hFF, 2);
     reset_all();
-    disable_lanes(8'h21);
-    check_counters(8'h21);
+    disable_lanes(8'hFF);
+    check_counters(8'hFF);
     check_parked();
     finish($sformatf("resets: %0d records checked", chk.records));
   endtask
@@ -906,8 +962,9 @@ module skt_tb;
     watchdog_cycles = 400000;
     lane_period_ns = LANE_PERIOD_PS / 1000.0;
     power_on();
-    every_bin_occupied();
     wr(INT_LEN, 2);
+    noise_thresholds(32'h1155, 32'h2557);
+    limits_zero(8'h04);
     traffic = 1;
     enable_lanes(8'h04);
     cycles(stimulus.range(200, 2000));
@@ -919,6 +976,8 @@ module skt_tb;
       cycles(stimulus.range(0, 600));
     end
 
+    // The limits are lost at each core reset below
+    every_bin_occupied();
     for (int step = 0; step < 8; step++) begin
       @(posedge lane_clk[2]);
       #(lane_period_ns * step / 8.0);
@@ -974,6 +1033,56 @@ module skt_tb;
     int deltas [5] = '{1, 2, 3, 128, 129};
     return (chk.last_bin[lane] + deltas[stimulus.range(0, 4)]) % 256;
   endfunction
+
+  // With one lane running, its bins pass the decision in nearly the same
+  // order in every sweep. Each write is aimed a few places ahead of the
+  // lane's last record in the order of the previous sweep, so that many
+  // writes meet their lane-bin between its read and its write-back.
+  task automatic aimed_floor_writes(input int lane, input int count);
+    logic [7:0] mask;
+    int targets [$];
+    int aimed;
+    mask = 8'h01 << lane;
+    wr(INT_LEN, 4);
+    wr(floor_address(lane, 0, 1), 32'h0155);
+    traffic = 1;
+    enable_lanes(mask);
+    wait_sweeps(mask, 2);
+
+    aimed = 0;
+    while (aimed < count) begin
+      int position;
+      int bin;
+      entry_t e;
+      position = chk.order[lane].size() - 1 + stimulus.range(2, 16);
+      if (chk.order[lane].size() == 0 || position >= chk.previous_order[lane].size()) begin
+        cycles(2);
+        continue;
+      end
+      bin = chk.previous_order[lane][position];
+      if (lane * 256 + bin inside {targets}) begin
+        cycles(2);
+        continue;
+      end
+      e.seeded = stimulus.range(0, 1);
+      e.floor = stimulus.range(1, 32'h003F_FFFF);
+      memory_write(floor_address(lane, bin, 0), {5'b0, e.seeded, e.floor[25:0]});
+      targets.push_back(lane * 256 + bin);
+      aimed++;
+    end
+    wait_sweeps(mask, 2);
+    disable_lanes(mask);
+    traffic = 0;
+
+    foreach (targets[i]) begin
+      entry_t e;
+      read_entry(lane, targets[i] % 256, e);
+      if (e != chk.final_entry(targets[i]))
+        bench_fail($sformatf("floor entry %0d after aimed writes: %s, expected %s", targets[i], entry_text(e),
+                             entry_text(chk.final_entry(targets[i]))));
+    end
+    check_counters(mask);
+  endtask
 
   task automatic test_floor_access();
     int floor_reads [$];
@@ -1075,6 +1184,7 @@ module skt_tb;
                   chk.limit_pending[index] ? chk.limit_new[index] : chk.limit[index], "limit after traffic");
     end
     check_counters(8'hFF);
+    aimed_floor_writes(5, 60);
     finish($sformatf("floor_access: %0d records checked, worst memory access %0d core cycles",
                      chk.records, worst_latency));
   endtask
@@ -1263,6 +1373,76 @@ module skt_tb;
     end
   endtask
 
+  // A few coefficients at odd and even indices, each index bit set and clear
+  task automatic write_window_sparse(input int lane);
+    int indices [12] = '{0, 1, 2, 4, 8, 16, 32, 64, 128, 255, 170, 85};
+    foreach (indices[i]) begin
+      int unsigned w;
+      w = stimulus.range(9000, 60000);
+      expect_write_resp(WINDOW + 16'(lane * 16'h400 + indices[i] * 4), w, 4'hF, OKAY, "window write to a disabled lane");
+    end
+  endtask
+
+  task automatic core_reset_in_traffic();
+    #(period_ns / 4.0);
+    for (int l = 0; l < 8; l++) lane_accept[l] = 0;
+    core_rst_n = 1'b0;
+    chk.core_reset();
+    cycles(16);
+    core_rst_n = 1'b1;
+    for (int l = 0; l < 8; l++) lane_run[l] = 0;
+  endtask
+
+  // Core resets in traffic, first after an odd number of window writes to
+  // every lane, the last of them not 65535, so that a window request left
+  // out of step with the lane's acknowledge shows in the records that
+  // follow, then with a window write to lane 5 in progress
+  task automatic window_core_reset();
+    logic [1:0] resp;
+    int latency;
+    for (int l = 0; l < 8; l++) begin
+      if (window_writes[l] % 2 == 0)
+        expect_write_resp(WINDOW + 16'(l * 16'h400 + (29 * l + 3) * 4), 32'd20000 + 16'(l), 4'hF, OKAY,
+                          "window write to a disabled lane");
+    end
+    if (window_last == 16'hFFFF) bench_fail("bench stimulus: last window write before the core reset is 65535");
+    traffic = 1;
+    enable_lanes(8'hFF);
+    cycles(stimulus.range(1500, 2500));
+    core_reset_in_traffic();
+    $display("[%0t] core_rst_n after window writes", $time);
+    wait_init();
+    settle_lanes(8'hFF);
+    start_lanes(8'hFF);
+    wait_sweeps(8'hFF, 1);
+    disable_lanes(8'h20);
+    cycles(stimulus.range(500, 1500));
+
+    fork
+      begin
+        write_resp(WINDOW + 16'(5 * 16'h400 + 9 * 4), 32'hFFFF, 4'hF, resp, latency);
+        if (resp != OKAY) bench_fail($sformatf("window write across a core reset answered %0d", resp));
+      end
+      begin
+        cycles(stimulus.range(3, 10));
+        core_reset_in_traffic();
+        $display("[%0t] core_rst_n with a window write to lane 5 in progress", $time);
+      end
+    join
+    wait_init();
+    settle_lanes(8'hDF);
+    start_lanes(8'hDF);
+    wait_sweeps(8'hDF, 1);
+    disable_lanes(8'hDF);
+
+    // Windows written again after the reset
+    for (int l = 0; l < 8; l++) write_window_sparse(l);
+    enable_lanes(8'hFF);
+    wait_sweeps(8'hFF, 1);
+    disable_lanes(8'hFF);
+    traffic = 0;
+  endtask
+
   task automatic test_window();
     logic [15:0] unmapped [11] = '{16'h0034, 16'h0038, 16'h003C, 16'h0080, 16'h0FFC, 16'h3000, 16'h3FFC,
                                    16'h6000, 16'h7FFC, 16'hC000, 16'hFFFC};
@@ -1331,7 +1511,7 @@ module skt_tb;
     end
     expect_read(KURT_LO, 32'h1234, "KURT_LO after unmapped writes");
 
-    // Non-rectangular window on lane 2, rectangular on lane 4
+    // Full window on lane 2, a few coefficients on the other lanes but 5
     wr(POWER_SHIFT, 14);
     wr(FLOOR_STEP, 6);
     wr(LIMIT_SHIFT, 8);
@@ -1340,13 +1520,14 @@ module skt_tb;
     wr(INT_LEN, 4);
     wr(IRQ_ENABLE, 4);
     write_window(2, 0);
+    for (int l = 0; l < 8; l++) if (l != 2 && l != 5) write_window_sparse(l);
     traffic = 1;
-    enable_lanes(8'h14);
+    enable_lanes(8'hDF);
     for (int n = 0; n < 3; n++)
       expect_write_resp(WINDOW + 16'(2 * 16'h400 + n * 44), 32'h1111, 4'hF, SLVERR, "window write to an enabled lane");
     expect_write_resp(WINDOW + 16'(4 * 16'h400 + 4), 32'h2222, 4'hF, SLVERR, "window write to an enabled lane");
     expect_write_resp(WINDOW + 16'(5 * 16'h400 + 4), 32'h3333, 4'hF, OKAY, "window write to a disabled lane");
-    wait_sweeps(8'h14, 2);
+    wait_sweeps(8'hDF, 2);
     cycles(20);
     if (!irq) bench_fail("no end-of-sweep interrupt");
 
@@ -1358,10 +1539,11 @@ module skt_tb;
     wr(LANE_ENABLE, lane_mask);
     write_window(2, 3);
     wait_flush(8'h04, flush_count);
-    enable_lanes(8'h04);
-    wait_sweeps(8'h14, 2);
-    disable_lanes(8'h14);
+    enable_lanes(8'h24);
+    wait_sweeps(8'hFF, 2);
+    disable_lanes(8'hFF);
     traffic = 0;
+    window_core_reset();
 
     // Interrupt
     rd(IRQ_STATUS, data);
@@ -1380,7 +1562,7 @@ module skt_tb;
     expect_read(IRQ_STATUS, 0, "IRQ_STATUS after clearing");
     cycles(8);
     if (irq) bench_fail("irq high after IRQ_STATUS was cleared");
-    check_counters(8'h14);
+    check_counters(8'hFF);
     check_parked();
     finish($sformatf("window: %0d records checked", chk.records));
   endtask
@@ -1388,96 +1570,159 @@ module skt_tb;
   // --------------------------------------------------------------------------
   // gaps
   // --------------------------------------------------------------------------
-  // Gaps of lane 6 as the count of words sent in the sequence, then the
-  // gap length in lane cycles. A count below 32 falls in the priming pass
-  // that follows the previous gap.
+  // Gaps as the count of words sent in the sequence, then the gap length
+  // in lane cycles. A count below 32 falls in the priming pass that
+  // follows the previous gap.
   localparam int GAPS = 12;
   int gap_position [GAPS] = '{32, 33,  4, 63, 36, 52, 20, 59, 32, 34, 58, 45};
   int gap_length   [GAPS] = '{ 1,  2,  1,  1,  2,  1,  2,  1, 40, 30, 30,  2};
 
-  task automatic test_gaps();
+  // Gaps at frame boundaries, early and late in frames and in priming
+  // passes, and pauses that leave a running pass with an empty FIFO
+  task automatic gap_sequence(input int lane);
+    for (int g = 0; g < GAPS; g++) begin
+      int frames;
+      if (gap_position[g] >= 32) repeat (stimulus.range(150, 300)) @(negedge lane_clk[lane]);
+      while (chk.lanes[lane].pending.size() != gap_position[g] || chk.lanes[lane].discard != 0)
+        @(negedge lane_clk[lane]);
+      frames = chk.lanes[lane].frames;
+      lane_run[lane] = 0;
+      repeat (gap_length[g]) @(negedge lane_clk[lane]);
+      lane_run[lane] = 1;
+      if (lane == 6)
+        $display("[%0t] lane 6 gap of %0d lane cycles before word %0d of a pass, frame %0d",
+                 $time, gap_length[g], gap_position[g] % 32, frames);
+    end
+  endtask
+
+  function automatic bit lost_in_bounds(int lost, int sent);
+    return lost <= sent - 32 && real'(lost) >= real'(sent - 48) - real'(sent) * 1.0 / (4.0 * period_ns);
+  endfunction
+
+  // A gap, then words far faster than the lane can take, in two bursts:
+  // the first leaves the count between 64 and 127, the second saturates it
+  task automatic overflow(input int lane);
     logic [31:0] data;
     longint words;
     int lost;
     int sent;
+    cycles(lane * 37);
+    @(negedge lane_clk[lane]);
+    lane_run[lane] = 0;
+    repeat (3) @(negedge lane_clk[lane]);
+    lane_accept[lane] = 0;
+    lane_period[lane] = 1000;
+    lane_run[lane] = 1;
+    words = lane_words[lane];
+    while (lane_words[lane] < words + 190) @(negedge lane_clk[lane]);
+    lane_run[lane] = 0;
+    sent = lane_words[lane] - words;
+    repeat (40) @(negedge lane_clk[lane]);
+    rd(LANE_DROPPED + 16'(4 * lane), data);
+    lost = data;
+    $display("[%0t] lane %0d lost %0d of %0d words", $time, lane, lost, sent);
+    if (data[31:8] != 0 || !lost_in_bounds(lost, sent))
+      bench_fail($sformatf("LANE_DROPPED %0d reads %0d after %0d fast words", lane, data, sent));
+    rd(STATUS, data);
+    if (!data[16 + lane]) bench_fail($sformatf("STATUS 0x%08h, lost-word bit of lane %0d clear", data, lane));
+
+    words = lane_words[lane];
+    lane_run[lane] = 1;
+    while (lane_words[lane] < words + 400) @(negedge lane_clk[lane]);
+    lane_run[lane] = 0;
+    lane_period[lane] = LANE_PERIOD_PS;
+    repeat (40) @(negedge lane_clk[lane]);
+    expect_read(LANE_DROPPED + 16'(4 * lane), 255, "LANE_DROPPED saturated");
+
+    // Which words were lost depends on the crossing, so the lane's FIFO
+    // is reset to restart the sequence where the model expects it.
+    lane_rst_n[lane] = 1'b0;
+    repeat (6) @(negedge lane_clk[lane]);
+    lane_rst_n[lane] = 1'b1;
+    repeat (10) @(negedge lane_clk[lane]);
+    expect_read(LANE_DROPPED + 16'(4 * lane), 0, "LANE_DROPPED after the lane reset");
+    rd(STATUS, data);
+    if (data[16 + lane]) bench_fail($sformatf("STATUS 0x%08h after the reset of lane %0d, its lost-word bit set", data, lane));
+    lane_accept[lane] = 1;
+    lane_run[lane] = 1;
+  endtask
+
+  task automatic test_gaps();
+    logic [31:0] data;
     watchdog_cycles = 300000;
     power_on();
     every_bin_occupied();
     wr(INT_LEN, 4);
     wr(IRQ_ENABLE, 2);
     traffic = 1;
-    enable_lanes(8'h43);
-    wait_sweeps(8'h43, 1);
+    enable_lanes(8'hFF);
+    wait_sweeps(8'hFF, 1);
 
     fork
-      // lane 6: gaps at frame boundaries, early and late in frames and in
-      // priming passes
-      for (int g = 0; g < GAPS; g++) begin
-        int frames;
-        if (gap_position[g] >= 32) repeat (stimulus.range(150, 300)) @(negedge lane_clk[6]);
-        while (chk.lanes[6].pending.size() != gap_position[g] || chk.lanes[6].discard != 0)
-          @(negedge lane_clk[6]);
-        frames = chk.lanes[6].frames;
-        lane_run[6] = 0;
-        repeat (gap_length[g]) @(negedge lane_clk[6]);
-        lane_run[6] = 1;
-        $display("[%0t] lane 6 gap of %0d lane cycles before word %0d of a pass, frame %0d",
-                 $time, gap_length[g], gap_position[g] % 32, frames);
-      end
-
-      // lane 1: a gap, then words far faster than the lane can take
-      begin
-        cycles(stimulus.range(100, 400));
-        @(negedge lane_clk[1]);
-        lane_run[1] = 0;
-        repeat (3) @(negedge lane_clk[1]);
-        lane_accept[1] = 0;
-        lane_period[1] = 1000;
-        lane_run[1] = 1;
-        words = lane_words[1];
-        while (lane_words[1] < words + 300) @(negedge lane_clk[1]);
-        lane_run[1] = 0;
-        sent = lane_words[1] - words;
-        lane_period[1] = LANE_PERIOD_PS;
-        repeat (40) @(negedge lane_clk[1]);
-        rd(LANE_DROPPED + 16'd4, data);
-        lost = data;
-        $display("[%0t] lane 1 lost %0d of %0d words", $time, lost, sent);
-        if (data[31:8] != 0 || lost > sent - 32 || real'(lost) < real'(sent - 48) - real'(sent) / (4.0 * period_ns))
-          bench_fail($sformatf("LANE_DROPPED 1 reads %0d after %0d fast words", data, sent));
-        rd(STATUS, data);
-        if (data[23:16] != 8'h02) bench_fail($sformatf("STATUS 0x%08h, lost-word bits should be 0x02", data));
-        rd(IRQ_STATUS, data);
-        if (!data[1] || !irq) bench_fail($sformatf("no lost-word interrupt: IRQ_STATUS 0x%08h irq %b", data, irq));
-
-        // Which words were lost depends on the crossing, so the lane's FIFO
-        // is reset to restart the sequence where the model expects it.
-        lane_rst_n[1] = 1'b0;
-        repeat (6) @(negedge lane_clk[1]);
-        lane_rst_n[1] = 1'b1;
-        repeat (10) @(negedge lane_clk[1]);
-        expect_read(LANE_DROPPED + 16'd4, 0, "LANE_DROPPED 1 after the lane reset");
-        rd(STATUS, data);
-        if (data[23:16] != 8'h00) bench_fail($sformatf("STATUS 0x%08h after the lane reset, lost-word bits should be 0", data));
-        lane_accept[1] = 1;
-        lane_run[1] = 1;
-      end
+      gap_sequence(0);
+      gap_sequence(1);
+      gap_sequence(2);
+      gap_sequence(3);
+      gap_sequence(4);
+      gap_sequence(5);
+      gap_sequence(6);
+      gap_sequence(7);
     join
-    wait_sweeps(8'h43, 2);
-    disable_lanes(8'h43);
+    wait_sweeps(8'hFF, 1);
+    rd(STATUS, data);
+    if (data[23:16] != 0 || !data[0]) bench_fail($sformatf("STATUS 0x%08h after valid gaps", data));
+
+    fork
+      overflow(0);
+      overflow(1);
+      overflow(2);
+      overflow(3);
+      overflow(4);
+      overflow(5);
+      overflow(6);
+      overflow(7);
+    join
+    rd(IRQ_STATUS, data);
+    if (!data[1] || !irq) bench_fail($sformatf("no lost-word interrupt: IRQ_STATUS 0x%08h irq %b", data, irq));
+    wait_sweeps(8'hFF, 2);
+    disable_lanes(8'hFF);
     traffic = 0;
 
-    expect_read(LANE_DROPPED + 16'd4, 0, "LANE_DROPPED 1 after the stream resumed");
-    expect_read(LANE_DROPPED + 16'd0, 0, "LANE_DROPPED 0");
-    expect_read(LANE_DROPPED + 16'd24, 0, "LANE_DROPPED 6 after valid gaps");
+    for (int l = 0; l < 8; l++) expect_read(LANE_DROPPED + 16'(4 * l), 0, "LANE_DROPPED after the stream resumed");
     rd(STATUS, data);
     if (data[23:16] != 8'h00) bench_fail($sformatf("STATUS 0x%08h, no lane should show lost words", data));
     rd(IRQ_STATUS, data);
     if (!data[1]) bench_fail($sformatf("lost-word interrupt status cleared by itself: IRQ_STATUS 0x%08h", data));
-    if (chk.lanes[6].gaps != GAPS) bench_fail($sformatf("lane 6 model saw %0d gaps, %0d were made", chk.lanes[6].gaps, GAPS));
-    check_counters(8'h43);
+    for (int l = 0; l < 8; l++)
+      if (chk.lanes[l].gaps != GAPS) bench_fail($sformatf("lane %0d model saw %0d gaps, %0d were made", l, chk.lanes[l].gaps, GAPS));
+    check_counters(8'hFF);
     check_parked();
     finish($sformatf("gaps: %0d records checked", chk.records));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // long_integration
+  // --------------------------------------------------------------------------
+  // Two lanes fed a little below the transform rate, so that 200 frames
+  // pass quickly, with thresholds around the kurtosis of noise over 200
+  // frames and every bin recorded
+  task automatic test_long_integration();
+    watchdog_cycles = 150000;
+    power_on();
+    wr(INT_LEN, 200);
+    noise_thresholds(32'h3A5D, 32'h4A6B);
+    limits_zero(8'h18);
+    lane_period[3] = $rtoi(period_ns * 1000.0 * 4.2);
+    lane_period[4] = $rtoi(period_ns * 1000.0 * 4.3);
+    traffic = 1;
+    enable_lanes(8'h18);
+    wait_sweeps(8'h18, 1);
+    disable_lanes(8'h18);
+    traffic = 0;
+    check_kurtosis_split();
+    check_counters(8'h18);
+    check_parked();
+    finish($sformatf("long_integration: %0d records checked", chk.records));
   endtask
 
   initial begin
@@ -1512,6 +1757,7 @@ module skt_tb;
       "init_access":   test_init_access();
       "window":        test_window();
       "gaps":          test_gaps();
+      "long_integration": test_long_integration();
       default:         bench_fail($sformatf("unknown test %s", test_name));
     endcase
   end

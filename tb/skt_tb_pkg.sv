@@ -480,10 +480,14 @@ package skt_tb_pkg;
     int              bin_records[8];
     int              skipped[8];
     int              last_bin[8];
+    int              order[8][$];
+    int              previous_order[8][$];
     int              bin_count[2048];
     int              seeded_count[2048];
 
     longint unsigned dropped_fields;
+    int              kurt_true;
+    int              kurt_false;
     int              records;
     bit              quiet;
 
@@ -519,6 +523,7 @@ package skt_tb_pkg;
         sweep_partial[l] = 0;
         sweep_end[l] = 0;
         next_sweep[l] = 0;
+        order[l].delete();
       end
     endfunction
 
@@ -634,6 +639,11 @@ package skt_tb_pkg;
                    $time, r.lane, r.bin, first, first + int'(r.m) - 1, start);
       end
       last_bin[r.lane] = r.bin;
+      order[r.lane].push_back(r.bin);
+      if (!r.partial) begin
+        if (r.kurt_ok) kurt_true++;
+        else kurt_false++;
+      end
       bin_count[index]++;
       if (r.seeded) seeded_count[index]++;
 
@@ -745,6 +755,8 @@ package skt_tb_pkg;
         records_since_normal[r.lane] = 0;
       end
       eos_total[r.lane]++;
+      previous_order[r.lane] = order[r.lane];
+      order[r.lane].delete();
       dropped_fields += r.dropped;
       next_sweep[r.lane] = r.sweep + 1;
       for (int b = 0; b < 256; b++) seen[r.lane * 256 + b] = 0;
