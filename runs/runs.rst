@@ -10,7 +10,8 @@ Kampen-SKT runs
 Every run that decided something is listed below, with the stage it reached
 and its figures at that stage. Slack is setup at the slow corner on
 core_clk unless noted, hold is the worst hold slack, and area is the
-standard-cell area. A record of each run follows the table.
+design area that the layout tool reports, macros included (the synthesis
+rows give the cell area). A record of each run follows the table.
 
 ====  ==========  ========  ==========  ========  =========  ========  =====  ==========  ============================
 Run   Level       Stage     WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC    Area (um2)  Record
@@ -20,6 +21,8 @@ Run   Level       Stage     WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC    Ar
 1     skt_top     synth     -167 (est)  -         -          -         -      11,333      Run 1, section 3
 2     skt_lane    place     -270.4      -1,896    -78.8      -         -      16,375      Run 2, first placement
 2     skt_lane    route     -64.0       -6.9      -2.1       0         0      18,551      Run 2, routed views
+3     skt_top     place     -214.9      -26.0     -23.2      -         -      -           Run 3, top to GDS
+3     skt_top     route     -255.0      -93.0     -5.1       0         1      247,715     Run 3, top to GDS
 ====  ==========  ========  ==========  ========  =========  ========  =====  ==========  ============================
 
 "est" marks the synthesis tool's estimate of the layout's slack. The hold
