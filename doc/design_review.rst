@@ -81,7 +81,8 @@ following table.
      - serious
      - axi_clk_out is driven from a leaf of the axi_clk tree within 30 ps of
        the register file's port flops (Specification, section 7).
-     - sign-off timing
+     - trunk measurement of run 3 (10.7 ps at the slow corner); sign-off
+       timing not run yet
    * - R7
      - The 131 ingest ports of each lane lay under its partition, with no
        top-level area for the port buffers that sign-off needs.
@@ -89,14 +90,15 @@ following table.
      - A top-level strip of about 8 um along the south edge holds the port
        buffers, and the partition's ingest pins are on its south edge
        (Specification, section 7, and Interface specification, section 2).
-     - floorplan check script, sign-off timing
+     - floorplan check script (passes at both levels); sign-off
+       electrical check not run yet
    * - R8
      - A budget of 550 ps of logic per stage left out skew, clock derates and
        the scan flop's overheads, which leave about 430 ps.
      - serious
      - Stages are designed to about 430 ps of logic at the slow corner in
        RVT and LVT (Specification, section 7).
-     - placed timing
+     - placed timing of runs 2 and 3, still short and listed as pending
    * - R9
      - Forwarding logic in the accumulators could never act, because a bin
        is read again at least 128 cycles after its write.
@@ -118,14 +120,14 @@ following table.
      - minor
      - Block skew is limited to 120 ps on flat timing of both levels
        (Specification, section 7).
-     - flat timing script
+     - flat timing script, not written yet and listed as pending
    * - R12
      - A divide-by-2 declaration of the 25% duty axi_clk hid its
        falling-edge and pulse-width checks.
      - minor
      - axi_clk is declared with core_clk edges 1, 2 and 5 (Specification,
        section 6.1).
-     - sign-off timing
+     - sign-off timing (pulse width), not run yet
    * - R13
      - With one FFT path, two accumulator banks per path gave 256 words for
        512.
@@ -156,7 +158,7 @@ following table.
      - serious
      - A floor is seeded only by an integration that the kurtosis test
        judges noise-like (Specification, section 2.7).
-     - test=workload
+     - test=init_access (a carrier present from start-up)
    * - R17
      - The flush pass applied full-integration thresholds to bins holding
        one or two frames.
@@ -173,14 +175,16 @@ following table.
      - The partition's constraints give the two pins source latencies 25 ps
        apart in both directions, the spread allowed at the partition pins
        (Specification, section 7).
-     - sign-off timing, flat timing script
+     - partition constraints with a 25 ps source-latency window; flat
+       timing script not written yet and listed as pending
    * - R19
      - Asynchronous assertion of core_rst_n could cut an axi_clk pulse
        short.
      - serious
      - The divider clears synchronously from a copy of core_rst_n that is
        synchronized in assertion and release (Specification, section 6.2).
-     - test=reset_cdc, sign-off timing
+     - test=resets (every axi_clk_out pulse asserted whole); sign-off
+       timing not run yet
    * - R20
      - The initialization pass overwrote limits and floors written just
        after a reset.
