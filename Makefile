@@ -17,6 +17,7 @@ export FLOW_HOME PDK_ROOT
 include tools/tools.mk
 include flow/flow.mk
 include flow/gate.mk
+include flow/report.mk
 
 # ============================================================================
 # Levels
@@ -233,7 +234,8 @@ $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
 # The whole sign-off of both levels, from the layout up; the lane comes first
 # because the top reads its run.
 .PHONY: signoff
-signoff: layout-skt_lane layout-skt_top check-floorplan-skt_lane check-floorplan-skt_top
+signoff: layout-skt_lane layout-skt_top check-floorplan-skt_lane check-floorplan-skt_top \
+         gate-skt_lane gate-skt_top vt-share-skt_lane vt-share-skt_top xcheck flat-timing trunk-report
 	signoff run signoff/skt_lane.toml $(SIGNOFF_JOBS)
 	signoff run signoff/skt_top.toml $(SIGNOFF_JOBS)
 
@@ -242,6 +244,7 @@ signoff: layout-skt_lane layout-skt_top check-floorplan-skt_lane check-floorplan
 # ============================================================================
 
 CI_STEPS := model xcheck xcheck-case vt-share-case gate-case check-floorplan-case \
+            flat-timing-case trunk-report-case \
             function-skt_lane function-skt_top mutants-skt_top \
             layout-skt_lane gate-skt_lane early-skt_lane equiv-skt_lane \
             vt-share-skt_lane check-floorplan-skt_lane \

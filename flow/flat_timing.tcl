@@ -1,0 +1,223 @@
+# ----------------------------------------------------------------------------
+# flat_timing.tcl : parasitics and flat timing of both levels
+# ----------------------------------------------------------------------------
+
+set flat_step  $::env(FLAT_STEP)
+set platform   $::env(FLOW_PLATFORM)
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+
+# ============================================================================
+# Parasitics of one level
+# ============================================================================
+
+# The platform's rules hold a single process model, so one extraction
+# serves every corner and is written once under each corner's name.
+if {$flat_step eq "extract"} {
+  set build $::env(FLOW_BUILD)
+  read_db $build/final.odb
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  foreach corner {slow fast} {
+    write_spef $build/final.$corner.spef
+  }
+  exit 0
+}
+
+# ============================================================================
+# Flat timing of one corner and mode
+# ============================================================================
+
+set corner    $::env(FLAT_CORNER)
+set mode      $::env(FLAT_MODE)
+set code      [dict get {slow SS fast FF} $corner]
+set lane_dir  $::env(FLAT_LANE)
+set top_dir   $::env(FLAT_TOP)
+set out_path  $::env(FLAT_OUT)
+set lanes     {0 1 2 3 4 5 6 7}
+
+# Report items
+set items {setup_wns_ps hold_wns_ps}
+if {$mode eq "func"} {
+  lappend items core_flops core_latency_min_ps core_latency_max_ps \
+                axi_flops axi_latency_min_ps axi_latency_max_ps
+} else {
+  lappend items scan_flops scan_latency_min_ps scan_latency_max_ps
+}
+lappend items block_skew_ps top_skew_ps
+foreach lane $lanes {
+  lappend items lane${lane}_skew_ps
+}
+set values [dict create]
+foreach item $items {
+  dict set values $item unknown
+}
+
+# The whole file is written again after each figure, so that a crash
+# leaves the figures not yet measured as unknown.
+proc flat_set {item value} {
+  dict set ::values $item $value
+  file mkdir [file dirname $::out_path]
+  set out [open $::out_path.new w]
+  foreach name $::items {
+    puts $out [format "%-36s %s" $name/$::mode/$::code [dict get $::values $name]]
+  }
+  close $out
+  file rename -force $::out_path.new $::out_path
+  puts "flat: $item/$::mode/$::code $value"
+}
+
+file delete -force $out_path
+flat_set setup_wns_ps unknown
+
+# Libraries
+set lib_dir $platform/lib/NLDM
+define_corners $corner
+foreach vt {RVT LVT SLVT} {
+  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${code}_nldm_$release.lib.gz
+  }
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+}
+
+# The memories have a typical view only, used at both corners.
+foreach cell {fakeregfile_64x64 fakeregfile_128x64 fakeram7_128x64
+              fakeram7_2048x39 fakeram_256x128 fakeram_256x64} {
+  read_liberty $lib_dir/$cell.lib
+}
+
+# Netlists and parasitics
+read_verilog $lane_dir/final.v
+read_verilog $top_dir/final.v
+link_design skt_top
+
+read_spef $top_dir/final.$corner.spef
+foreach lane $lanes {
+  read_spef -path u_lane$lane $lane_dir/final.$corner.spef
+}
+
+# Constraints
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# The lanes' own constraints apply inside them: scan is idle in functional
+# mode, and each ingest FIFO crossing is bounded to one core cycle with no
+# hold check, which the top's constraints leave to the lane's timing view.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+  foreach lane $lanes {
+    set_max_delay 680 -ignore_clock_latency -from [get_clocks lane_clk$lane] -to [get_clocks core_clk]
+    set_max_delay 680 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lane_clk$lane]
+    set_false_path -hold -from [get_clocks lane_clk$lane] -to [get_clocks core_clk]
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lane_clk$lane]
+  }
+}
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+  if {[llength [info procs hook_setup]] > 0} {
+    hook_setup
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------------
+
+# Slack is rounded down, so that a miss of a few femtoseconds stays
+# negative, and a timer with no path gives a huge one.
+proc flat_ps {seconds} {
+  if {abs($seconds) > 1e-3} {
+    return unknown
+  }
+  return [format %.1f [expr {floor($seconds * 1e13) / 10.0}]]
+}
+
+set scene [sta::find_scene $corner]
+flat_set setup_wns_ps [flat_ps [sta::worst_slack_scene $scene max]]
+flat_set hold_wns_ps [flat_ps [sta::worst_slack_scene $scene min]]
+
+# ----------------------------------------------------------------------------
+# Clock insertion at the flops
+# ----------------------------------------------------------------------------
+
+# Insertion is taken midway between early and late arrival at the clock
+# pin, as the flow's clock report takes it. Memories and clock gates are no
+# flops of the tree.
+proc flat_insertion {clock {skip {}}} {
+  set found [dict create]
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    if {[dict exists $skip [get_full_name $pin]]} {
+      continue
+    }
+    set cell [get_property [$pin instance] ref_name]
+    if {[string match ICG* $cell] || [string match fake* $cell]} {
+      continue
+    }
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early]} {
+      continue
+    }
+    dict set found [get_full_name $pin] [expr {($late + $early) / 2.0}]
+  }
+  return $found
+}
+
+proc flat_spread {times} {
+  if {[llength $times] == 0} {
+    return unknown
+  }
+  return [format %.1f [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+}
+
+proc flat_limits {group times} {
+  flat_set ${group}_flops [llength $times]
+  if {[llength $times] == 0} {
+    return
+  }
+  flat_set ${group}_latency_min_ps [format %.1f [tcl::mathfunc::min {*}$times]]
+  flat_set ${group}_latency_max_ps [format %.1f [tcl::mathfunc::max {*}$times]]
+}
+
+# In shift every flop is on scan_clk; in functional mode the axi_clk flops
+# are held apart, since their insertion runs through the divider.
+set main_clock [expr {$mode eq "func" ? "core_clk" : "scan_clk"}]
+set main_group [expr {$mode eq "func" ? "core" : "scan"}]
+
+# Flops of other clocks are left out of the core clock's in functional
+# mode. core_clk passes the divider's gate beside axi_clk, and case analysis
+# does not close the ingest clock mux in the flat view, so core_clk reaches
+# the ingest FIFO beside lane_clk. The arrival there would be the other
+# clock's.
+set other_flops [dict create]
+if {$mode eq "func"} {
+  set axi_insertion [flat_insertion axi_clk]
+  flat_limits axi [dict values $axi_insertion]
+  foreach pin [dict keys $axi_insertion] {
+    dict set other_flops $pin 1
+  }
+  foreach pin [all_registers -rise_clock [get_clocks lane_clk*] -edge_triggered -clock_pins] {
+    dict set other_flops [get_full_name $pin] 1
+  }
+}
+set insertion [flat_insertion $main_clock $other_flops]
+flat_limits $main_group [dict values $insertion]
+
+# Block, lane and top spreads of the main clock
+set by_lane [dict create]
+set top_times {}
+dict for {pin time} $insertion {
+  if {[regexp {^u_lane([0-9])/} $pin -> lane]} {
+    dict lappend by_lane $lane $time
+  } else {
+    lappend top_times $time
+  }
+}
+flat_set block_skew_ps [flat_spread [dict values $insertion]]
+flat_set top_skew_ps [flat_spread $top_times]
+foreach lane $lanes {
+  if {[dict exists $by_lane $lane]} {
+    flat_set lane${lane}_skew_ps [flat_spread [dict get $by_lane $lane]]
+  }
+}
+
+puts [read [open $out_path]]

@@ -1,0 +1,102 @@
+# ----------------------------------------------------------------------------
+# report.mk : flat timing and clock trunk reports of the top
+# ----------------------------------------------------------------------------
+
+REPORT_PENDING ?= signoff/pending
+REPORT_DIR     := build/skt_top/reports
+REPORT_MODES   := func shift
+REPORT_CORNERS := slow fast
+
+# Neither target depends on the layout: both read whatever final database
+# each level holds, so that a report never starts a layout run.
+report_environment = FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_HOOKS=$(FLOW_HOOKS) FLOW_THREADS=$(THREADS)
+
+# ============================================================================
+# Flat timing
+# ============================================================================
+
+# Parasitics of each level, then one session for each corner and mode. A
+# session that fails leaves its figures unknown, which the check refuses.
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(REPORT_DIR)
+	@for level in $(LAYOUT_LEVELS); do \
+	  echo "parasitics of $$level"; \
+	  $(report_environment) FLAT_STEP=extract FLOW_BUILD=build/$$level \
+	    $(call layout_run,flow/flat_timing.tcl,build/$$level/flat_extract.log) \
+	    || { tail -20 build/$$level/flat_extract.log; exit 1; }; \
+	done
+	@rm -f $(REPORT_DIR)/flat_timing.*.txt
+	@for corner in $(REPORT_CORNERS); do \
+	  for mode in $(REPORT_MODES); do \
+	    echo "flat timing, $$mode at $$corner"; \
+	    $(report_environment) FLAT_STEP=time FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	      FLAT_LANE=build/skt_lane FLAT_TOP=build/skt_top FLAT_SDC=constraints/skt_top_$$mode.sdc \
+	      FLAT_OUT=$(REPORT_DIR)/flat_timing.$$mode.$$corner.txt \
+	      $(call layout_run,flow/flat_timing.tcl,build/skt_top/flat_$${mode}_$$corner.log) \
+	      || tail -20 build/skt_top/flat_$${mode}_$$corner.log; \
+	  done; \
+	done
+	@for corner in $(REPORT_CORNERS); do for mode in $(REPORT_MODES); do \
+	  cat $(REPORT_DIR)/flat_timing.$$mode.$$corner.txt 2>/dev/null || true; \
+	done; done > $(REPORT_DIR)/flat_timing.txt
+	python3 scripts/flat_check.py $(REPORT_DIR)/flat_timing.txt --pending $(REPORT_PENDING)
+
+# The kept report has figures beyond their limits and one figure unknown,
+# and the check must refuse each of them.
+flat_case_faults := block_skew_ps/func/SS lane3_skew_ps/func/FF hold_wns_ps/shift/FF
+
+.PHONY: flat-timing-case
+flat-timing-case:
+	@mkdir -p build/report_case
+	@if python3 scripts/flat_check.py tests/cases/flat_timing_bad.txt \
+	    --pending tests/cases/report_pending_unlisted > build/report_case/flat.log 2>&1; then \
+	  cat build/report_case/flat.log; echo "the flat timing check passed figures beyond their limits"; exit 1; \
+	fi
+	@for item in $(flat_case_faults); do \
+	  grep -q "^FAIL $$item:" build/report_case/flat.log \
+	    || { cat build/report_case/flat.log; echo "the flat timing check missed $$item"; exit 1; }; \
+	done
+	@echo "the flat timing check refused the bad report on: $(flat_case_faults)"
+
+# ============================================================================
+# Clock trunk
+# ============================================================================
+
+.PHONY: trunk-report
+trunk-report:
+	@mkdir -p $(REPORT_DIR)
+	@rm -f $(REPORT_DIR)/trunk.*.txt
+	@for corner in $(REPORT_CORNERS); do \
+	  echo "trunk at $$corner"; \
+	  if [[ ! -f build/skt_top/final.$$corner.spef || build/skt_top/final.odb -nt build/skt_top/final.$$corner.spef ]]; then \
+	    $(report_environment) FLAT_STEP=extract FLOW_BUILD=build/skt_top \
+	      $(call layout_run,flow/flat_timing.tcl,build/skt_top/flat_extract.log) \
+	      || { tail -20 build/skt_top/flat_extract.log; exit 1; }; \
+	  fi; \
+	  $(report_environment) TRUNK_CORNER=$$corner FLOW_BUILD=build/skt_top FLOW_LANE=$(LANE_VIEWS) \
+	    TRUNK_SDC=constraints/skt_top_func.sdc TRUNK_OUT=$(REPORT_DIR)/trunk.$$corner.txt \
+	    $(call layout_run,flow/trunk_report.tcl,build/skt_top/trunk_$$corner.log) \
+	    || tail -20 build/skt_top/trunk_$$corner.log; \
+	done
+	@for corner in $(REPORT_CORNERS); do \
+	  cat $(REPORT_DIR)/trunk.$$corner.txt 2>/dev/null || true; \
+	done > $(REPORT_DIR)/trunk.txt
+	python3 scripts/trunk_check.py $(REPORT_DIR)/trunk.txt --pending $(REPORT_PENDING)
+
+# The kept report has a late lane pin, which widens the spread and passes
+# 330 ps, and a forwarded clock off its flops.
+trunk_case_faults := lane_pins_max_ps/SS lane_pins_spread_ps/SS axi_clk_out_late_offset_ps/FF
+
+.PHONY: trunk-report-case
+trunk-report-case:
+	@mkdir -p build/report_case
+	@if python3 scripts/trunk_check.py tests/cases/trunk_bad.txt \
+	    --pending tests/cases/report_pending_unlisted > build/report_case/trunk.log 2>&1; then \
+	  cat build/report_case/trunk.log; echo "the trunk check passed arrivals beyond their limits"; exit 1; \
+	fi
+	@for item in $(trunk_case_faults); do \
+	  grep -q "^FAIL $$item:" build/report_case/trunk.log \
+	    || { cat build/report_case/trunk.log; echo "the trunk check missed $$item"; exit 1; }; \
+	done
+	@echo "the trunk check refused the bad report on: $(trunk_case_faults)"
