@@ -44,8 +44,8 @@ simulate = $(SIM_TOOL) sim -f $1 --top $2 --seed $3 $4
 # Equivalence
 # ============================================================================
 
-# $(call prove,LEVEL,NETLIST,FILE_LIST,MACROS,BLACK_BOXES,CLOCKS)
+# $(call prove,LEVEL,NETLIST,FILE_LIST,MACROS,BLACK_BOXES,CLOCKS,RESETS)
 # Proves the netlist against the RTL with scan_en held at 0 and the scan
 # outputs taken off both sides.
 prove = tools/eqcheck/run --level $1 --netlist $2 --files $3 --macros "$4" \
-	--boxes "$5" --clocks "$6" --threads $(THREADS) --out build/$1/eqcheck
+	--boxes "$5" --clocks "$6" --resets "$7" --threads $(THREADS) --out build/$1/eqcheck
