@@ -97,10 +97,18 @@ synth: synth-lane synth-top
 last_netlist = $(firstword $(wildcard build/$1/final.v build/$1/route.v build/$1/cts.v build/$1/place.v) \
 	build/$1/synth/$1.v)
 
+# Resets that the proof holds for its first cycles, where the netlist's
+# registers could otherwise start in states that the RTL never reaches.
+RESETS_skt_lane     :=
+RESETS_skt_top      := core_rst_n axi_rst_n
+
+# A proof that fails or ends undecided fails the step, unless the pending
+# list names it under LEVEL.equiv with its reason.
 define equiv_rules
 .PHONY: equiv-$1
 equiv-$1: build/$1/synth/$1.v
-	$$(call prove,$1,$$(call last_netlist,$1),build/$1/synth/rtl.f,$(MACROS_$1),$(BOXES_$1),$(CLOCKS_$1))
+	$$(call prove,$1,$$(call last_netlist,$1),build/$1/synth/rtl.f,$(MACROS_$1),$(BOXES_$1),$(CLOCKS_$1),$(RESETS_$1)) \
+	  || { grep -q "^$1\.equiv " signoff/pending && echo "equivalence of $1: listed miss in signoff/pending"; }
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))

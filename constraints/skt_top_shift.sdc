@@ -50,7 +50,9 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk scan_cl
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 
-set shift_inputs [get_ports -filter "direction == input" {lane_data* lane_valid* s_axil_* m_axis_tready scan_in*}]
+# In shift the partitions' ingest clock muxes select the free core clock, so
+# the lane clocks reach no register and are held to the scan budget as inputs.
+set shift_inputs [get_ports -filter "direction == input" {lane_clk* lane_data* lane_valid* s_axil_* m_axis_tready scan_in*}]
 set_input_delay {*}$outside -max 4000 $shift_inputs
 set_input_delay {*}$outside -min    0 $shift_inputs
 

@@ -92,7 +92,7 @@ endef
 
 # Each view of the lane is written in a session of its own, one corner at a
 # time, so that no corner's delays leak into another's view.
-flow_finish_views = $(foreach view,$(if $(filter skt_lane,$1),lef slow fast), \
+flow_finish_views = $(foreach view,$(if $(filter skt_lane,$1),lef slow fast typical), \
 	$(call flow_environment,$1) FLOW_VIEW=$(view) $(call layout_run,flow/finish.tcl,build/$1/finish_$(view).log) \
 	  || { tail -20 build/$1/finish_$(view).log; exit 1; };) \
 	klayout -zz -r scripts/merge_gds.py -rd platform=$(FLOW_PLATFORM) -rd def=build/$1/final.def \

@@ -32,7 +32,7 @@ if {![info exists flow_corners]} {
 }
 define_corners {*}$flow_corners
 foreach corner $flow_corners {
-  set code [dict get {slow SS fast FF} $corner]
+  set code [dict get {slow SS fast FF typical TT} $corner]
   foreach vt $vt_names {
     foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
       read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${code}_nldm_$release.lib.gz

@@ -49,7 +49,7 @@ output_ns = [0.0, 0.34]
 name   = "skt_lane"
 lef    = "$lane/skt_lane.lef"
 gds    = "$lane/skt_lane.gds"
-lib    = { slow = "$lane/skt_lane_slow.lib", fast = "$lane/skt_lane_fast.lib" }
+lib    = { slow = "$lane/skt_lane_slow.lib", typical = "$lane/skt_lane_typical.lib", fast = "$lane/skt_lane_fast.lib" }
 report = "build/signoff/skt_lane/report.json"
 
 # ----------------------------------------------------------------------------
