@@ -23,6 +23,8 @@ Run   Level       Stage     WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC    Ar
 2     skt_lane    route     -64.0       -6.9      -2.1       0         0      18,551      Run 2, routed views
 3     skt_top     place     -214.9      -26.0     -23.2      -         -      -           Run 3, top to GDS
 3     skt_top     route     -255.0      -93.0     -5.1       0         1      247,715     Run 3, top to GDS
+4     skt_lane    route     -39.1       -4.7      -2.4       0         0      18,423      Run 4, clean checkout
+4     skt_top     route     -268.5      -78.9     +3.1       0         0      246,378     Run 4, clean checkout
 ====  ==========  ========  ==========  ========  =========  ========  =====  ==========  ============================
 
 "est" marks the synthesis tool's estimate of the layout's slack. The hold
