@@ -3,9 +3,9 @@
    r004_clean_checkout.rst : both levels rebuilt from a clean checkout
    ----------------------------------------------------------------------------
 
-=====================================
+==========================================
 Run 4: both levels from a clean checkout
-=====================================
+==========================================
 
 The continuous-integration suite was run from a fresh clone with an empty
 home folder, as CI runs it: synthesis of both levels, the lane through
