@@ -91,10 +91,12 @@ set_output_delay {*}$outside -min   0 $core_outputs
 # ============================================================================
 
 # Both resets are asserted asynchronously and released through the lane's
-# own synchronizers. The bound keeps the assertion within one core cycle of
-# every flop, and the release is timed from the synchronizer outputs.
+# own synchronizers, and the release is timed from the synchronizer outputs.
+# The top bounds the assertion at two core cycles from its ports, well inside
+# the minimum reset length of 16. The lane takes 900 ps of that and leaves
+# 460 ps for the top's wire to the farthest lane.
 set resets [get_ports {core_rst_n lane_rst_n}]
-set_max_delay 680 -ignore_clock_latency -from $resets
+set_max_delay 900 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # ============================================================================

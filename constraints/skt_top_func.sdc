@@ -117,7 +117,10 @@ set_output_delay {*}$outside -min   0 $core_outputs
 
 # Every reset is asserted asynchronously and released through a two-flop
 # synchronizer in its domain (inside the partitions for the lane resets).
-# The bound keeps the assertion within one core cycle of every flop.
+# The bound keeps the assertion within two core cycles of every synchronizer,
+# well inside the minimum reset length of 16 core cycles. The release skew
+# between domains is a cycle in any case, since each synchronizer resolves on
+# its own.
 set resets [get_ports {core_rst_n axi_rst_n lane_rst_n*}]
-set_max_delay 680 -ignore_clock_latency -from $resets
+set_max_delay 1360 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

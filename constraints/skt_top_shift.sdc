@@ -66,5 +66,5 @@ set_output_delay {*}$outside -min    0 $shift_outputs
 
 # The resets stay asynchronous in shift and keep the functional bound.
 set resets [get_ports {core_rst_n axi_rst_n lane_rst_n*}]
-set_max_delay 680 -ignore_clock_latency -from $resets
+set_max_delay 1360 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

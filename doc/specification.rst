@@ -332,9 +332,12 @@ asserts that no bank address is read while a write to it is pending.
 3.5 Readout link
 ----------------
 
-The link carries one item per transfer (``rd_valid`` and ``rd_ready`` both
-high on a core clock edge). A bin item has ``rd_last`` low and the following
-fields in ``rd_data``.
+The link carries one item per transfer. The top raises ``rd_ready`` for one
+cycle while ``rd_valid`` is high and takes ``rd_data`` at that edge. The lane
+registers ``rd_ready`` at its port and removes the item at the next edge.
+The top asks again only after a sample of ``rd_valid`` taken after the
+removal, so a link passes at most one item every four core cycles. A bin item
+has ``rd_last`` low and the following fields in ``rd_data``.
 
 =========  =========  ==============================
 Bits       Field      Content

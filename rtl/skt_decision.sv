@@ -15,6 +15,7 @@ module skt_decision
   input  logic         access_grant,
   output logic         access_wait,
   output logic         access_floor,
+  output logic [10:0]  access_index,
   output logic         init_done,
 
   // Configuration
@@ -125,6 +126,33 @@ module skt_decision
     end
   end
 
+  // Access request stage
+  // The register file's request is registered before any logic reads it,
+  // because it crosses the north strip from the axi_clk domain. Its fields
+  // are held while the request is high, so the stage only delays it.
+  logic         request_valid;
+  logic         request_write;
+  logic         request_limit;
+  logic [10:0]  request_index;
+  logic [38:0]  request_wdata;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= acc_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_write <= acc_write;
+    request_limit <= acc_limit;
+    request_index <= acc_index;
+    request_wdata <= acc_wdata;
+  end
+
+  assign access_index = request_index;
+
   // Memory access handshake
   logic         acc_req_q;
   logic         acc_active;
@@ -140,7 +168,7 @@ module skt_decision
       acc_stage  <= '0;
       acc_ack    <= 1'b0;
     end else begin
-      acc_req_q <= acc_req;
+      acc_req_q <= request_valid;
       acc_stage <= {acc_stage[3:0], access_grant};
       if (access_grant) begin
         acc_active <= 1'b1;
@@ -155,8 +183,8 @@ module skt_decision
     end
   end
 
-  assign access_floor = acc_req_q & ~acc_ack & ~acc_active & ~acc_limit;
-  assign access_wait  = acc_req_q & ~acc_ack & ~acc_active & init_done & (acc_limit | ~hazard);
+  assign access_floor = acc_req_q & ~acc_ack & ~acc_active & ~request_limit;
+  assign access_wait  = acc_req_q & ~acc_ack & ~acc_active & init_done & (request_limit | ~hazard);
 
   // Lane-bins in flight
   // A floor access to an entry between read and write-back waits, so that
@@ -169,10 +197,10 @@ module skt_decision
   logic [FLIGHT:0] flight_match;
 
   always_comb begin
-    flight_match[0] = item_read && ({item.lane, item.bin} == acc_index);
+    flight_match[0] = item_read && ({item.lane, item.bin} == request_index);
     for (int s = 1; s <= FLIGHT; s++) begin
       flight_match[s] = stage_valid[s] && !stage_item[s].last
-                     && ({stage_item[s].lane, stage_item[s].bin} == acc_index);
+                     && ({stage_item[s].lane, stage_item[s].bin} == request_index);
     end
   end
 
@@ -196,10 +224,10 @@ module skt_decision
 
   // Write-backs fall between slots, so they never meet a read of the same cycle.
   always_comb begin
-    floor_en    = init_active | item_read | (access_grant & ~acc_limit) | writeback_valid;
-    floor_we    = init_active | writeback_valid | (access_grant & acc_write);
+    floor_en    = init_active | item_read | (access_grant & ~request_limit) | writeback_valid;
+    floor_we    = init_active | writeback_valid | (access_grant & request_write);
     floor_addr  = {item.lane, item.bin};
-    floor_wdata = acc_wdata;
+    floor_wdata = request_wdata;
     if (init_active) begin
       floor_addr  = init_addr;
       floor_wdata = '0;
@@ -207,7 +235,7 @@ module skt_decision
       floor_addr  = writeback_addr;
       floor_wdata = writeback_entry;
     end else if (access_grant) begin
-      floor_addr = acc_index;
+      floor_addr = request_index;
     end
   end
 
@@ -229,7 +257,7 @@ module skt_decision
   logic [127:0] limit_rdata;
 
   always_comb begin
-    limit_en    = (init_active & ~|init_addr[10:8]) | item_read | (access_grant & acc_limit) | limit_write_valid;
+    limit_en    = (init_active & ~|init_addr[10:8]) | item_read | (access_grant & request_limit) | limit_write_valid;
     limit_we    = init_active | limit_write_valid;
     limit_addr  = item.bin;
     limit_wdata = limit_write_word;
@@ -237,7 +265,7 @@ module skt_decision
       limit_addr  = init_addr[7:0];
       limit_wdata = '1;
     end else if (limit_write_valid || access_grant) begin
-      limit_addr = acc_index[7:0];
+      limit_addr = request_index[7:0];
     end
   end
 
@@ -255,17 +283,17 @@ module skt_decision
   logic [2:0]   acc_lane;
   logic [127:0] limit_merged;
 
-  assign acc_lane = acc_index[10:8];
+  assign acc_lane = request_index[10:8];
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      limit_merged[16*lane +: 16] = (acc_lane == 3'(lane)) ? acc_wdata[15:0] : limit_rdata[16*lane +: 16];
+      limit_merged[16*lane +: 16] = (acc_lane == 3'(lane)) ? request_wdata[15:0] : limit_rdata[16*lane +: 16];
     end
   end
 
   always_ff @(posedge clk) begin
     if (acc_stage[READ_WAIT-2]) begin
-      if (acc_limit) begin
+      if (request_limit) begin
         acc_rdata <= 39'(limit_rdata[16*acc_lane +: 16]);
       end else begin
         acc_rdata <= floor_rdata;
@@ -278,7 +306,7 @@ module skt_decision
     if (!rst_n) begin
       limit_write_valid <= 1'b0;
     end else begin
-      limit_write_valid <= acc_stage[READ_WAIT-1] & acc_limit & acc_write;
+      limit_write_valid <= acc_stage[READ_WAIT-1] & request_limit & request_write;
     end
   end
 
@@ -408,6 +436,6 @@ module skt_decision
   end
 
   assign busy = init_active | item_valid | access_grant | (|stage_valid) | writeback_valid | rec_valid
-              | acc_req | acc_req_q | acc_active | acc_ack | limit_write_valid;
+              | acc_req | request_valid | acc_req_q | acc_active | acc_ack | limit_write_valid;
 
 endmodule

@@ -73,8 +73,20 @@ module skt_readout
   // ==========================================================================
   // Output register
   // ==========================================================================
-  assign taken = rd_valid & rd_ready;
-  assign load  = (~rd_valid | rd_ready) & (count != '0);
+  // rd_ready is registered at the port, so an item taken by the top leaves
+  // the register at the edge after the top's ready pulse.
+  logic            ready_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= rd_ready;
+    end
+  end
+
+  assign taken = rd_valid & ready_q;
+  assign load  = (~rd_valid | ready_q) & (count != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -86,7 +98,7 @@ module skt_readout
       head     <= head + 2'(load);
       tail     <= tail + arrivals;
       count    <= count + 3'(arrivals) - 3'(load);
-      rd_valid <= load | (rd_valid & ~rd_ready);
+      rd_valid <= load | (rd_valid & ~ready_q);
     end
   end
 

@@ -190,7 +190,8 @@ module skt_top
 
   // Lane configuration and status stage
   // The lanes sit far from the register file, so both directions take one
-  // register on the free core clock.
+  // register on the free core clock, and the configuration a second one
+  // beside each lane.
   logic [7:0]   lane_enable_q;
   logic [9:0]   int_len_q;
   logic [4:0]   power_shift_q;
@@ -215,6 +216,142 @@ module skt_top
     parked_q      <= stat_parked;
   end
 
+  // Per-lane configuration stage
+  logic [7:0]   cfg_enable;
+  logic [9:0]   cfg_int_len [8];
+  logic [4:0]   cfg_power_shift [8];
+  logic [7:0]   cfg_win_req;
+  logic [7:0]   cfg_win_addr [8];
+  logic [15:0]  cfg_win_data [8];
+
+  skt_lane_cfg u_cfg0 (
+    .clk              (root_clk),
+    .enable           (lane_enable_q[0]),
+    .int_len          (int_len_q),
+    .power_shift      (power_shift_q),
+    .win_req          (win_req_q[0]),
+    .win_addr         (win_addr_q),
+    .win_data         (win_data_q),
+    .lane_enable      (cfg_enable[0]),
+    .lane_int_len     (cfg_int_len[0]),
+    .lane_power_shift (cfg_power_shift[0]),
+    .lane_win_req     (cfg_win_req[0]),
+    .lane_win_addr    (cfg_win_addr[0]),
+    .lane_win_data    (cfg_win_data[0])
+  );
+
+  skt_lane_cfg u_cfg1 (
+    .clk              (root_clk),
+    .enable           (lane_enable_q[1]),
+    .int_len          (int_len_q),
+    .power_shift      (power_shift_q),
+    .win_req          (win_req_q[1]),
+    .win_addr         (win_addr_q),
+    .win_data         (win_data_q),
+    .lane_enable      (cfg_enable[1]),
+    .lane_int_len     (cfg_int_len[1]),
+    .lane_power_shift (cfg_power_shift[1]),
+    .lane_win_req     (cfg_win_req[1]),
+    .lane_win_addr    (cfg_win_addr[1]),
+    .lane_win_data    (cfg_win_data[1])
+  );
+
+  skt_lane_cfg u_cfg2 (
+    .clk              (root_clk),
+    .enable           (lane_enable_q[2]),
+    .int_len          (int_len_q),
+    .power_shift      (power_shift_q),
+    .win_req          (win_req_q[2]),
+    .win_addr         (win_addr_q),
+    .win_data         (win_data_q),
+    .lane_enable      (cfg_enable[2]),
+    .lane_int_len     (cfg_int_len[2]),
+    .lane_power_shift (cfg_power_shift[2]),
+    .lane_win_req     (cfg_win_req[2]),
+    .lane_win_addr    (cfg_win_addr[2]),
+    .lane_win_data    (cfg_win_data[2])
+  );
+
+  skt_lane_cfg u_cfg3 (
+    .clk              (root_clk),
+    .enable           (lane_enable_q[3]),
+    .int_len          (int_len_q),
+    .power_shift      (power_shift_q),
+    .win_req          (win_req_q[3]),
+    .win_addr         (win_addr_q),
+    .win_data         (win_data_q),
+    .lane_enable      (cfg_enable[3]),
+    .lane_int_len     (cfg_int_len[3]),
+    .lane_power_shift (cfg_power_shift[3]),
+    .lane_win_req     (cfg_win_req[3]),
+    .lane_win_addr    (cfg_win_addr[3]),
+    .lane_win_data    (cfg_win_data[3])
+  );
+
+  skt_lane_cfg u_cfg4 (
+    .clk              (root_clk),
+    .enable           (lane_enable_q[4]),
+    .int_len          (int_len_q),
+    .power_shift      (power_shift_q),
+    .win_req          (win_req_q[4]),
+    .win_addr         (win_addr_q),
+    .win_data         (win_data_q),
+    .lane_enable      (cfg_enable[4]),
+    .lane_int_len     (cfg_int_len[4]),
+    .lane_power_shift (cfg_power_shift[4]),
+    .lane_win_req     (cfg_win_req[4]),
+    .lane_win_addr    (cfg_win_addr[4]),
+    .lane_win_data    (cfg_win_data[4])
+  );
+
+  skt_lane_cfg u_cfg5 (
+    .clk              (root_clk),
+    .enable           (lane_enable_q[5]),
+    .int_len          (int_len_q),
+    .power_shift      (power_shift_q),
+    .win_req          (win_req_q[5]),
+    .win_addr         (win_addr_q),
+    .win_data         (win_data_q),
+    .lane_enable      (cfg_enable[5]),
+    .lane_int_len     (cfg_int_len[5]),
+    .lane_power_shift (cfg_power_shift[5]),
+    .lane_win_req     (cfg_win_req[5]),
+    .lane_win_addr    (cfg_win_addr[5]),
+    .lane_win_data    (cfg_win_data[5])
+  );
+
+  skt_lane_cfg u_cfg6 (
+    .clk              (root_clk),
+    .enable           (lane_enable_q[6]),
+    .int_len          (int_len_q),
+    .power_shift      (power_shift_q),
+    .win_req          (win_req_q[6]),
+    .win_addr         (win_addr_q),
+    .win_data         (win_data_q),
+    .lane_enable      (cfg_enable[6]),
+    .lane_int_len     (cfg_int_len[6]),
+    .lane_power_shift (cfg_power_shift[6]),
+    .lane_win_req     (cfg_win_req[6]),
+    .lane_win_addr    (cfg_win_addr[6]),
+    .lane_win_data    (cfg_win_data[6])
+  );
+
+  skt_lane_cfg u_cfg7 (
+    .clk              (root_clk),
+    .enable           (lane_enable_q[7]),
+    .int_len          (int_len_q),
+    .power_shift      (power_shift_q),
+    .win_req          (win_req_q[7]),
+    .win_addr         (win_addr_q),
+    .win_data         (win_data_q),
+    .lane_enable      (cfg_enable[7]),
+    .lane_int_len     (cfg_int_len[7]),
+    .lane_power_shift (cfg_power_shift[7]),
+    .lane_win_req     (cfg_win_req[7]),
+    .lane_win_addr    (cfg_win_addr[7]),
+    .lane_win_data    (cfg_win_data[7])
+  );
+
   // Readout arbiter
   logic [7:0]   rd_valid;
   logic [7:0]   rd_ready;
@@ -222,6 +359,7 @@ module skt_top
   logic [131:0] rd_data [8];
   logic         access_wait;
   logic         access_floor;
+  logic [10:0]  access_index;
   logic         access_grant;
   logic         item_valid;
   logic [2:0]   item_lane;
@@ -239,7 +377,7 @@ module skt_top
     .hold         (~init_done),
     .access_wait  (access_wait),
     .access_floor (access_floor),
-    .access_index (acc_index),
+    .access_index (access_index),
     .access_grant (access_grant),
     .item_valid   (item_valid),
     .item_lane    (item_lane),
@@ -265,6 +403,7 @@ module skt_top
     .access_grant (access_grant),
     .access_wait  (access_wait),
     .access_floor (access_floor),
+    .access_index (access_index),
     .init_done    (init_done),
     .kurt_lo      (kurt_lo),
     .kurt_hi      (kurt_hi),
@@ -322,12 +461,12 @@ module skt_top
     .lane_data       (lane_data0),
     .lane_valid      (lane_valid0),
     .gate_en         (lane_gate_en[0]),
-    .cfg_enable      (lane_enable_q[0]),
-    .cfg_int_len     (int_len_q),
-    .cfg_power_shift (power_shift_q),
-    .cfg_win_req     (win_req_q[0]),
-    .cfg_win_addr    (win_addr_q),
-    .cfg_win_data    (win_data_q),
+    .cfg_enable      (cfg_enable[0]),
+    .cfg_int_len     (cfg_int_len[0]),
+    .cfg_power_shift (cfg_power_shift[0]),
+    .cfg_win_req     (cfg_win_req[0]),
+    .cfg_win_addr    (cfg_win_addr[0]),
+    .cfg_win_data    (cfg_win_data[0]),
     .stat_win_ack    (stat_win_ack[0]),
     .rd_valid        (rd_valid[0]),
     .rd_ready        (rd_ready[0]),
@@ -351,12 +490,12 @@ module skt_top
     .lane_data       (lane_data1),
     .lane_valid      (lane_valid1),
     .gate_en         (lane_gate_en[1]),
-    .cfg_enable      (lane_enable_q[1]),
-    .cfg_int_len     (int_len_q),
-    .cfg_power_shift (power_shift_q),
-    .cfg_win_req     (win_req_q[1]),
-    .cfg_win_addr    (win_addr_q),
-    .cfg_win_data    (win_data_q),
+    .cfg_enable      (cfg_enable[1]),
+    .cfg_int_len     (cfg_int_len[1]),
+    .cfg_power_shift (cfg_power_shift[1]),
+    .cfg_win_req     (cfg_win_req[1]),
+    .cfg_win_addr    (cfg_win_addr[1]),
+    .cfg_win_data    (cfg_win_data[1]),
     .stat_win_ack    (stat_win_ack[1]),
     .rd_valid        (rd_valid[1]),
     .rd_ready        (rd_ready[1]),
@@ -380,12 +519,12 @@ module skt_top
     .lane_data       (lane_data2),
     .lane_valid      (lane_valid2),
     .gate_en         (lane_gate_en[2]),
-    .cfg_enable      (lane_enable_q[2]),
-    .cfg_int_len     (int_len_q),
-    .cfg_power_shift (power_shift_q),
-    .cfg_win_req     (win_req_q[2]),
-    .cfg_win_addr    (win_addr_q),
-    .cfg_win_data    (win_data_q),
+    .cfg_enable      (cfg_enable[2]),
+    .cfg_int_len     (cfg_int_len[2]),
+    .cfg_power_shift (cfg_power_shift[2]),
+    .cfg_win_req     (cfg_win_req[2]),
+    .cfg_win_addr    (cfg_win_addr[2]),
+    .cfg_win_data    (cfg_win_data[2]),
     .stat_win_ack    (stat_win_ack[2]),
     .rd_valid        (rd_valid[2]),
     .rd_ready        (rd_ready[2]),
@@ -409,12 +548,12 @@ module skt_top
     .lane_data       (lane_data3),
     .lane_valid      (lane_valid3),
     .gate_en         (lane_gate_en[3]),
-    .cfg_enable      (lane_enable_q[3]),
-    .cfg_int_len     (int_len_q),
-    .cfg_power_shift (power_shift_q),
-    .cfg_win_req     (win_req_q[3]),
-    .cfg_win_addr    (win_addr_q),
-    .cfg_win_data    (win_data_q),
+    .cfg_enable      (cfg_enable[3]),
+    .cfg_int_len     (cfg_int_len[3]),
+    .cfg_power_shift (cfg_power_shift[3]),
+    .cfg_win_req     (cfg_win_req[3]),
+    .cfg_win_addr    (cfg_win_addr[3]),
+    .cfg_win_data    (cfg_win_data[3]),
     .stat_win_ack    (stat_win_ack[3]),
     .rd_valid        (rd_valid[3]),
     .rd_ready        (rd_ready[3]),
@@ -438,12 +577,12 @@ module skt_top
     .lane_data       (lane_data4),
     .lane_valid      (lane_valid4),
     .gate_en         (lane_gate_en[4]),
-    .cfg_enable      (lane_enable_q[4]),
-    .cfg_int_len     (int_len_q),
-    .cfg_power_shift (power_shift_q),
-    .cfg_win_req     (win_req_q[4]),
-    .cfg_win_addr    (win_addr_q),
-    .cfg_win_data    (win_data_q),
+    .cfg_enable      (cfg_enable[4]),
+    .cfg_int_len     (cfg_int_len[4]),
+    .cfg_power_shift (cfg_power_shift[4]),
+    .cfg_win_req     (cfg_win_req[4]),
+    .cfg_win_addr    (cfg_win_addr[4]),
+    .cfg_win_data    (cfg_win_data[4]),
     .stat_win_ack    (stat_win_ack[4]),
     .rd_valid        (rd_valid[4]),
     .rd_ready        (rd_ready[4]),
@@ -467,12 +606,12 @@ module skt_top
     .lane_data       (lane_data5),
     .lane_valid      (lane_valid5),
     .gate_en         (lane_gate_en[5]),
-    .cfg_enable      (lane_enable_q[5]),
-    .cfg_int_len     (int_len_q),
-    .cfg_power_shift (power_shift_q),
-    .cfg_win_req     (win_req_q[5]),
-    .cfg_win_addr    (win_addr_q),
-    .cfg_win_data    (win_data_q),
+    .cfg_enable      (cfg_enable[5]),
+    .cfg_int_len     (cfg_int_len[5]),
+    .cfg_power_shift (cfg_power_shift[5]),
+    .cfg_win_req     (cfg_win_req[5]),
+    .cfg_win_addr    (cfg_win_addr[5]),
+    .cfg_win_data    (cfg_win_data[5]),
     .stat_win_ack    (stat_win_ack[5]),
     .rd_valid        (rd_valid[5]),
     .rd_ready        (rd_ready[5]),
@@ -496,12 +635,12 @@ module skt_top
     .lane_data       (lane_data6),
     .lane_valid      (lane_valid6),
     .gate_en         (lane_gate_en[6]),
-    .cfg_enable      (lane_enable_q[6]),
-    .cfg_int_len     (int_len_q),
-    .cfg_power_shift (power_shift_q),
-    .cfg_win_req     (win_req_q[6]),
-    .cfg_win_addr    (win_addr_q),
-    .cfg_win_data    (win_data_q),
+    .cfg_enable      (cfg_enable[6]),
+    .cfg_int_len     (cfg_int_len[6]),
+    .cfg_power_shift (cfg_power_shift[6]),
+    .cfg_win_req     (cfg_win_req[6]),
+    .cfg_win_addr    (cfg_win_addr[6]),
+    .cfg_win_data    (cfg_win_data[6]),
     .stat_win_ack    (stat_win_ack[6]),
     .rd_valid        (rd_valid[6]),
     .rd_ready        (rd_ready[6]),
@@ -525,12 +664,12 @@ module skt_top
     .lane_data       (lane_data7),
     .lane_valid      (lane_valid7),
     .gate_en         (lane_gate_en[7]),
-    .cfg_enable      (lane_enable_q[7]),
-    .cfg_int_len     (int_len_q),
-    .cfg_power_shift (power_shift_q),
-    .cfg_win_req     (win_req_q[7]),
-    .cfg_win_addr    (win_addr_q),
-    .cfg_win_data    (win_data_q),
+    .cfg_enable      (cfg_enable[7]),
+    .cfg_int_len     (cfg_int_len[7]),
+    .cfg_power_shift (cfg_power_shift[7]),
+    .cfg_win_req     (cfg_win_req[7]),
+    .cfg_win_addr    (cfg_win_addr[7]),
+    .cfg_win_data    (cfg_win_data[7]),
     .stat_win_ack    (stat_win_ack[7]),
     .rd_valid        (rd_valid[7]),
     .rd_ready        (rd_ready[7]),
