@@ -34,6 +34,43 @@ proc flow_macros {} {
   return $macros
 }
 
+# Best offset of the lane's M5 strap pairs over the memories as placed: free
+# M5 between each pin edge and the nearest pair outside the memory, and
+# inside it. Returns the offset of the first strap's centre and the worst
+# margin beyond the clearances.
+proc flow_strap_offset {strap_pitch strap_extent pin_clearance} {
+  set core_left [flow_microns [[[flow_block] getCoreArea] xMin]]
+  set edges {}
+  foreach inst [flow_macros] {
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+      lappend edges west [flow_microns [$box xMax]]
+    } else {
+      lappend edges east [flow_microns [$box xMin]]
+    }
+  }
+  set best_offset 0.300
+  set best_margin -1e9
+  for {set step 0} {$step < 450} {incr step} {
+    set offset [expr {$step * 0.012}]
+    set margin 1e9
+    foreach {side edge} $edges {
+      if {$side eq "west"} {
+        set outward [expr {fmod($core_left + $offset - 0.06 - $edge + 100 * $strap_pitch, $strap_pitch)}]
+      } else {
+        set outward [expr {fmod($edge - ($core_left + $offset - 0.06 + $strap_extent) + 100 * $strap_pitch, $strap_pitch)}]
+      }
+      set inward [expr {$strap_pitch - $strap_extent - $outward}]
+      set margin [tcl::mathfunc::min $margin [expr {$outward - $pin_clearance}] [expr {$inward - 0.3}]]
+    }
+    if {$margin > $best_margin} {
+      set best_margin $margin
+      set best_offset $offset
+    }
+  }
+  return [list $best_offset $best_margin]
+}
+
 proc flow_macros_matching {pattern} {
   set found {}
   foreach inst [flow_macros] {

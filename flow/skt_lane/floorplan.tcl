@@ -96,6 +96,35 @@ foreach {column orient} [list $west_column MY $east_column R0] {
   }
 }
 
+# The M5 strap pairs must clear every pin edge, and the widths of the
+# memories do not always allow an offset that clears both columns. The east
+# column is moved west by the number of M3 pitches, up to one strap pitch,
+# that leaves the widest margin.
+proc east_column_shift {column steps} {
+  foreach inst $column {
+    set location [$inst getLocation]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {[lindex $location 0] - $steps * [flow_dbu $::pin_track_pitch]}] [lindex $location 1]
+    $inst setPlacementStatus FIRM
+  }
+}
+
+set best_step 0
+set best_margin [lindex [flow_strap_offset $strap_pitch $strap_extent $pin_clearance] 1]
+set steps [expr {int($strap_pitch / $pin_track_pitch)}]
+for {set step 1} {$step < $steps} {incr step} {
+  east_column_shift $east_column 1
+  set margin [lindex [flow_strap_offset $strap_pitch $strap_extent $pin_clearance] 1]
+  if {$margin > $best_margin + 1e-6} {
+    set best_margin $margin
+    set best_step $step
+  }
+}
+east_column_shift $east_column [expr {$best_step - ($steps - 1)}]
+set east_shift [expr {$best_step * $pin_track_pitch}]
+set strap_margin $best_margin
+puts [format "floorplan: east memories moved %.3f um west, strap margin %.2f um" $east_shift $strap_margin]
+
 # Hold buffers gather at the memory pins, so the strip in front of each pin
 # edge is kept half empty.
 foreach inst [flow_macros] {

@@ -14,34 +14,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # faults there. The offset is chosen so that every pin edge has at least
 # 2 um of free M5 in front of it and the pair over the memory stays clear
 # of the pins.
-set strap_pitch    5.4
-set strap_extent   [expr {0.12 + 0.072 + 0.12}]
-set pin_clearance  2.0
-set core_left      [flow_microns [[[flow_block] getCoreArea] xMin]]
-set best_offset    0.300
-set best_margin    -1e9
-for {set step 0} {$step < 450} {incr step} {
-  set offset [expr {$step * 0.012}]
-  set margin 1e9
-  foreach inst [flow_macros] {
-    set box [$inst getBBox]
-    # Free M5 between the pin edge and the nearest pair outside the memory,
-    # and inside it. The offset is that of the first strap's centre.
-    if {[$inst getOrient] eq "MY"} {
-      set edge [flow_microns [$box xMax]]
-      set outward [expr {fmod($core_left + $offset - 0.06 - $edge + 100 * $strap_pitch, $strap_pitch)}]
-    } else {
-      set edge [flow_microns [$box xMin]]
-      set outward [expr {fmod($edge - ($core_left + $offset - 0.06 + $strap_extent) + 100 * $strap_pitch, $strap_pitch)}]
-    }
-    set inward [expr {$strap_pitch - $strap_extent - $outward}]
-    set margin [tcl::mathfunc::min $margin [expr {$outward - $pin_clearance}] [expr {$inward - 0.3}]]
-  }
-  if {$margin > $best_margin} {
-    set best_margin $margin
-    set best_offset $offset
-  }
-}
+lassign [flow_strap_offset $strap_pitch $strap_extent $pin_clearance] best_offset best_margin
 puts [format "pdn: M5 straps at offset %.3f um, %.2f um beyond the pin clearance" $best_offset $best_margin]
 
 # Standard cell grid

@@ -41,3 +41,6 @@ set hold_margin           0
 
 # Power
 set ir_drop_share_pct     1.0
+set strap_pitch           5.4
+set strap_extent          [expr {0.12 + 0.072 + 0.12}]
+set pin_clearance         2.0
