@@ -215,9 +215,15 @@ SIGNOFF_JOBS   := -j $(THREADS)
 
 # Mutants need a passing testbench: with no mutant on, every run must pass.
 define function_rules
-.PHONY: function-$1 mutants-$1
+.PHONY: function-$1 coverage-$1 mutants-$1
 function-$1:
 	signoff run signoff/$1.toml --only lock,design,bench $(SIGNOFF_JOBS) --out build/signoff/$1.function
+
+# Line and branch coverage of the testbench, judged by the sign-off run.
+coverage-$1:
+	signoff run signoff/$1.toml --only coverage $(SIGNOFF_JOBS) --out build/signoff/$1.coverage
+	@python3 -c 'import json,sys; sys.exit(json.load(open(sys.argv[1]))["checks"]["coverage"]["status"] != "pass")' \
+	  build/signoff/$1.coverage/report.json || { echo "coverage of $1 below the limit or not measured"; exit 1; }
 
 mutants-$1:
 	@python3 -c 'import json,sys; sys.exit(json.load(open(sys.argv[1]))["checks"]["bench"]["status"] != "pass")' \
@@ -253,7 +259,7 @@ signoff: layout-skt_lane layout-skt_top check-floorplan-skt_lane check-floorplan
 
 CI_STEPS := model xcheck xcheck-case vt-share-case gate-case check-floorplan-case \
             flat-timing-case trunk-report-case \
-            function-skt_lane function-skt_top mutants-skt_top \
+            function-skt_lane function-skt_top coverage-skt_top mutants-skt_top \
             layout-skt_lane gate-skt_lane early-skt_lane equiv-skt_lane \
             vt-share-skt_lane check-floorplan-skt_lane \
             layout-skt_top gate-skt_top early-skt_top equiv-skt_top \
