@@ -18,6 +18,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/gate.mk
 include flow/report.mk
+include flow/scan_flush.mk
 
 # ============================================================================
 # Levels
@@ -249,7 +250,8 @@ $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
 # because the top reads its run.
 .PHONY: signoff
 signoff: layout-skt_lane layout-skt_top check-floorplan-skt_lane check-floorplan-skt_top \
-         gate-skt_lane gate-skt_top vt-share-skt_lane vt-share-skt_top xcheck flat-timing trunk-report
+         gate-skt_lane gate-skt_top vt-share-skt_lane vt-share-skt_top xcheck flat-timing trunk-report \
+         scan-flush-skt_lane scan-flush-skt_top
 	signoff run signoff/skt_lane.toml $(SIGNOFF_JOBS)
 	signoff run signoff/skt_top.toml $(SIGNOFF_JOBS)
 
@@ -261,9 +263,9 @@ CI_STEPS := model xcheck xcheck-case vt-share-case gate-case check-floorplan-cas
             flat-timing-case trunk-report-case \
             function-skt_lane function-skt_top coverage-skt_top mutants-skt_top \
             layout-skt_lane gate-skt_lane early-skt_lane equiv-skt_lane \
-            vt-share-skt_lane check-floorplan-skt_lane \
+            vt-share-skt_lane check-floorplan-skt_lane scan-flush-skt_lane scan-flush-case \
             layout-skt_top gate-skt_top early-skt_top equiv-skt_top \
-            vt-share-skt_top check-floorplan-skt_top
+            vt-share-skt_top check-floorplan-skt_top scan-flush-skt_top
 
 # Each step runs whatever failed before it; the summary line comes last.
 .PHONY: test ci
