@@ -37,7 +37,9 @@ set lanes     {0 1 2 3 4 5 6 7}
 # Report items
 set items {setup_wns_ps hold_wns_ps}
 if {$mode eq "func"} {
-  lappend items core_flops core_latency_min_ps core_latency_max_ps \
+  lappend items gate_enable_setup_ps gate_enable_hold_ps \
+                power_full_mw power_parked_mw idle_share_pct \
+                core_flops core_latency_min_ps core_latency_max_ps \
                 axi_flops axi_latency_min_ps axi_latency_max_ps
 } else {
   lappend items scan_flops scan_latency_min_ps scan_latency_max_ps
@@ -104,6 +106,13 @@ set_propagated_clock [all_clocks]
 # hold check, which the top's constraints leave to the lane's timing view.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
+
+  # With scan_en at 0 a scan flop samples D alone, but the kit's checks at
+  # SI carry no condition on SE, so the chains' hops would be timed as
+  # functional paths. The equivalence proofs hold scan_en at 0 and show that
+  # no SI reaches the function; the hops are timed in shift.
+  set scan_cells [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+  set_false_path -to [get_pins -of_objects $scan_cells -filter "name == SI"]
   foreach lane $lanes {
     set_max_delay 680 -ignore_clock_latency -from [get_clocks lane_clk$lane] -to [get_clocks core_clk]
     set_max_delay 680 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lane_clk$lane]
@@ -134,6 +143,44 @@ proc flat_ps {seconds} {
 set scene [sta::find_scene $corner]
 flat_set setup_wns_ps [flat_ps [sta::worst_slack_scene $scene max]]
 flat_set hold_wns_ps [flat_ps [sta::worst_slack_scene $scene min]]
+
+# Worst paths of each group beside the figures
+set path_file [file rootname $out_path].paths.rpt
+report_checks -path_delay max -group_path_count 2 > $path_file
+report_checks -path_delay min -group_path_count 2 >> $path_file
+
+# ----------------------------------------------------------------------------
+# Regional clock gate enables
+# ----------------------------------------------------------------------------
+
+# The nine regional gates are the decision pipeline's and the lanes'. Their
+# enables are ordinary setup and hold endpoints against the gate's clock.
+proc flat_pin_slack {pins delay} {
+  set worst {}
+  foreach pin $pins {
+    set slack [get_property $pin [expr {$delay eq "max" ? "slack_max" : "slack_min"}]]
+    if {![string is double -strict $slack]} {
+      return unknown
+    }
+    if {$worst eq {} || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq {} || abs($worst) > 1e6} {
+    return unknown
+  }
+  return [format %.1f [expr {floor($worst * 10.0) / 10.0}]]
+}
+
+if {$mode eq "func"} {
+  set enables [get_pins {u_clock_root.u_decision_gate.u_icg/ENA u_clock_root.u_lane_gate*.u_icg/ENA}]
+  if {[llength $enables] != 9} {
+    puts "flat: [llength $enables] regional gate enables found, 9 expected"
+  } else {
+    flat_set gate_enable_setup_ps [flat_pin_slack $enables max]
+    flat_set gate_enable_hold_ps [flat_pin_slack $enables min]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Clock insertion at the flops
@@ -217,6 +264,36 @@ flat_set top_skew_ps [flat_spread $top_times]
 foreach lane $lanes {
   if {[dict exists $by_lane $lane]} {
     flat_set lane${lane}_skew_ps [flat_spread [dict get $by_lane $lane]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Idle power
+# ----------------------------------------------------------------------------
+
+# A vectorless estimate of the standard cells' power. Full load opens every
+# regional gate, with a toggle rate of 0.1 a cycle at every register output
+# and input. Parked lanes close the nine regional gates, the free branches
+# and the lane clocks keep running, and no register output or input toggles.
+# Memories are left out.
+proc flat_cell_power {} {
+  set power [sta::design_power [sta::find_scene $::corner]]
+  return [expr {([lindex $power 3] - [lindex $power 19] - [lindex $power 23]) * 1e3}]
+}
+
+if {$mode eq "func" && [llength $enables] == 9} {
+  set_case_analysis 1 $enables
+  set_power_activity -global -activity 0.1 -duty 0.5
+  set full [flat_cell_power]
+  flat_set power_full_mw [format %.2f $full]
+
+  unset_case_analysis $enables
+  set_case_analysis 0 $enables
+  set_power_activity -global -activity 0 -duty 0
+  set parked [flat_cell_power]
+  flat_set power_parked_mw [format %.2f $parked]
+  if {$full > 0} {
+    flat_set idle_share_pct [format %.2f [expr {ceil(1e4 * $parked / $full) / 100.0}]]
   }
 }
 

@@ -7,6 +7,8 @@ import os
 import sys
 
 KEY = "skt_top.flat_timing"
+GATE_KEY = "skt_top.gate_enable_slack"
+POWER_KEY = "skt_top.idle_power"
 MODES = ("func", "shift")
 CORNERS = ("SS", "FF")
 LANES = range(8)
@@ -18,6 +20,11 @@ SLACKS = {
     "hold_wns_ps":  ("min", 0.0),
 }
 CLOCK_FUNC = {
+    "gate_enable_setup_ps": ("min", 0.0),
+    "gate_enable_hold_ps":  ("min", 0.0),
+    "power_full_mw":        (None, None),
+    "power_parked_mw":      (None, None),
+    "idle_share_pct":       ("max", 15.0),
     "core_flops":          ("count", None),
     "core_latency_min_ps": (None, None),
     "core_latency_max_ps": ("max", 650.0),
@@ -97,6 +104,18 @@ def number(text):
     return value if value == value and abs(value) != float("inf") else None
 
 
+def key_of(item):
+    if item.startswith("gate_enable_"):
+        return GATE_KEY
+    if item.startswith("idle_share_"):
+        return POWER_KEY
+    return KEY
+
+
+def unit_of(item):
+    return "%" if item.split("/")[0].endswith("_pct") else " ps"
+
+
 # Judgement
 def judge(values, listed):
     verdicts = []
@@ -113,20 +132,20 @@ def judge(values, listed):
             limit = "at least one flop"
         elif kind == "min":
             beyond = value < bound
-            limit = f"at least {bound:g} ps"
+            limit = f"at least {bound:g}{unit_of(item)}"
         elif kind == "max":
             beyond = value > bound
-            limit = f"at most {bound:g} ps"
+            limit = f"at most {bound:g}{unit_of(item)}"
         else:
             verdicts.append((item, text, "no limit"))
             continue
         if not beyond:
             verdicts.append((item, text, "ok"))
-        elif listed:
-            verdicts.append((item, text, f"listed {KEY} ({limit})"))
+        elif listed[key_of(item)]:
+            verdicts.append((item, text, f"listed {key_of(item)} ({limit})"))
         else:
             verdicts.append((item, text, "FAIL"))
-            problems.append(f"{item}: {text} against {limit}, and no pending row {KEY}")
+            problems.append(f"{item}: {text} against {limit}, and no pending row {key_of(item)}")
     return verdicts, problems
 
 
@@ -138,18 +157,21 @@ def main():
     args = parser.parse_args()
 
     values, errors = read_report(args.report)
-    rows, pending_errors = read_pending(args.pending, KEY)
-    errors += pending_errors
+    rows = {}
+    for key in (KEY, GATE_KEY, POWER_KEY):
+        rows[key], pending_errors = read_pending(args.pending, key)
+        errors += pending_errors
     known = expected_items()
     errors += [f"{args.report}: {name} is no figure of the flat timing" for name in values if name not in known]
 
-    verdicts, problems = judge(values, bool(rows))
+    verdicts, problems = judge(values, {key: bool(found) for key, found in rows.items()})
     width = max(len(item) for item, _, _ in verdicts)
     print(f"flat timing from {args.report}")
     for item, value, verdict in verdicts:
         print(f"  {item:<{width}}  {value:>10}  {verdict}")
-    for row in rows:
-        print(f"pending {KEY}: {row}")
+    for key, found in rows.items():
+        for row in found:
+            print(f"pending {key}: {row}")
     for error in errors:
         print(f"ERROR {error}")
     for problem in problems:
@@ -159,7 +181,7 @@ def main():
     if errors or problems:
         print(f"flat timing: {len(errors) + len(problems)} unlisted problems")
         return 1
-    print(f"flat timing: pass, {misses} figures beyond their limits listed under {KEY}")
+    print(f"flat timing: pass, {misses} figures beyond their limits listed under {KEY}, {GATE_KEY} or {POWER_KEY}")
     return 0
 
 

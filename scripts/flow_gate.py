@@ -65,6 +65,14 @@ def read_pending(path, level):
         if not text or text.startswith("#"):
             continue
         fields = text.split(None, 1)
+        # The layout's own slack, which can differ from sign-off's, has a
+        # row of its own.
+        if fields[0] == f"{level}.layout_slack":
+            if len(fields) < 2:
+                errors.append(f"{path}:{number}: {fields[0]} has no reason")
+            else:
+                rows.append((fields[0], "slack", "*"))
+            continue
         parts = fields[0].split(":", 2)
         if len(parts) < 2 or not matches(level, parts[0]):
             continue
