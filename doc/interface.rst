@@ -203,6 +203,13 @@ Floor read against the pipeline               The snapshot is taken before the p
                                               after its write-back, never between.
 Limit write against the pipeline              A decision uses the limit held when the pipeline reads it;
                                               order against a decision in flight is free.
+Threshold change against the pipeline         Each of KURT_LO, KURT_HI, POWER_THR, LIMIT_SHIFT and
+                                              FLOOR_STEP is read at its own decision stage, within 32
+                                              core cycles after the arbiter takes the lane-bin. Records
+                                              leave in the order of decision, so after a write of one of
+                                              these registers, or axi_rst_n, the records judged with its
+                                              earlier value all leave before the first record judged
+                                              with its later value.
 Memory access while the pipeline is full      The access takes the next slot given up by the arbiter, and
                                               its response follows the address handshake within 64 core
                                               cycles (section 6).
@@ -226,12 +233,12 @@ steps, with their longest durations in core cycles.
 ==============================================  ======
 Step                                            Cycles
 ==============================================  ======
-Request crossing into the core clock domain     4
+Request crossing into the core clock domain     5
 Write-back of the same lane-bin in flight       16
 Wait for a slot given up by the arbiter         34
 Memory read or write through its wrapper        4
 Response crossing back to axi_clk               4
 ==============================================  ======
 
-The sum, 62 core cycles, is rounded to a bound of 64 core cycles from the
+The sum, 63 core cycles, is rounded to a bound of 64 core cycles from the
 address handshake to the response.

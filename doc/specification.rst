@@ -333,10 +333,11 @@ asserts that no bank address is read while a write to it is pending.
 ----------------
 
 The link carries one item per transfer. The top raises ``rd_ready`` for one
-cycle while ``rd_valid`` is high and takes ``rd_data`` at that edge. The lane
-registers ``rd_ready`` at its port and removes the item at the next edge.
+cycle while ``rd_valid`` is high and takes ``rd_data`` at that edge.
+``rd_ready`` passes a register beside the lane at the top and another at the
+lane's port, and the lane removes the item at the edge after the second.
 The top asks again only after a sample of ``rd_valid`` taken after the
-removal, so a link passes at most one item every four core cycles. A bin item
+removal, so a link passes at most one item every five core cycles. A bin item
 has ``rd_last`` low and the following fields in ``rd_data``.
 
 =========  =========  ==============================

@@ -28,12 +28,14 @@ module skt_arbiter (
   localparam int SLOT_SPACING = 17;
 
   // Link capture
-  // The captured rd_valid is one edge late and the lane removes an item an
-  // edge after the ready pulse, so a lane is asked again only after a sample
-  // taken past that removal.
+  // The captured rd_valid is one edge late, and the lane removes an item two
+  // edges after the ready pulse (a register beside the lane and one at its
+  // port), so a lane is asked again only after a sample taken past that
+  // removal.
   logic [7:0]   valid_seen;
   logic [7:0]   ready_wait;
   logic [7:0]   ready_wait_2;
+  logic [7:0]   ready_wait_3;
   logic [7:0]   held;
   logic [7:0]   held_last;
   logic [131:0] held_data [8];
@@ -45,12 +47,14 @@ module skt_arbiter (
       rd_ready     <= '0;
       ready_wait   <= '0;
       ready_wait_2 <= '0;
+      ready_wait_3 <= '0;
       held         <= '0;
     end else begin
       valid_seen   <= rd_valid;
       ready_wait   <= rd_ready;
       ready_wait_2 <= ready_wait;
-      rd_ready     <= valid_seen & ~rd_ready & ~ready_wait & ~ready_wait_2 & ~held;
+      ready_wait_3 <= ready_wait_2;
+      rd_ready     <= valid_seen & ~rd_ready & ~ready_wait & ~ready_wait_2 & ~ready_wait_3 & ~held;
       held         <= (held & ~take) | (rd_valid & rd_ready);
     end
   end
@@ -193,6 +197,6 @@ module skt_arbiter (
     end
   end
 
-  assign busy = |rd_valid | |valid_seen | |rd_ready | |ready_wait | |ready_wait_2 | |held | item_valid | access_grant;
+  assign busy = |valid_seen | |rd_ready | |ready_wait | |ready_wait_2 | |ready_wait_3 | |held | item_valid | access_grant;
 
 endmodule

@@ -1,10 +1,11 @@
 // ----------------------------------------------------------------------------
-// skt_lane_cfg.sv : configuration register stage beside one lane
+// skt_lane_stage.sv : register stage beside one lane
 // ----------------------------------------------------------------------------
-module skt_lane_cfg (
+module skt_lane_stage (
   input  logic        clk,
+  input  logic        rst_n,
 
-  // From the shared configuration stage
+  // Configuration from the shared stage
   input  logic        enable,
   input  logic [9:0]  int_len,
   input  logic [4:0]  power_shift,
@@ -12,15 +13,34 @@ module skt_lane_cfg (
   input  logic [7:0]  win_addr,
   input  logic [15:0] win_data,
 
-  // To the lane
+  // Configuration to the lane
   output logic        lane_enable,
   output logic [9:0]  lane_int_len,
   output logic [4:0]  lane_power_shift,
   output logic        lane_win_req,
   output logic [7:0]  lane_win_addr,
-  output logic [15:0] lane_win_data
+  output logic [15:0] lane_win_data,
+
+  // Readout handshake
+  input  logic        rd_ready,
+  output logic        lane_rd_ready,
+  input  logic        lane_rd_valid,
+  output logic        rd_valid_seen,
+
+  // Status from the lane
+  input  logic        lane_win_ack,
+  input  logic [31:0] lane_frames,
+  input  logic [7:0]  lane_dropped,
+  input  logic        lane_parked,
+
+  // Status to the shared stage
+  output logic        win_ack,
+  output logic [31:0] frames,
+  output logic [7:0]  dropped,
+  output logic        parked
 );
 
+  // Configuration copies
   // Every lane has a copy of its own, so that the copy is placed beside its
   // partition and the wire across the die takes a cycle of its own. The keep
   // stops synthesis from joining the eight equal copies into one.
@@ -46,5 +66,24 @@ module skt_lane_cfg (
   assign lane_win_req     = win_req_q;
   assign lane_win_addr    = win_addr_q;
   assign lane_win_data    = win_data_q;
+
+  // Readout handshake
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_rd_ready <= 1'b0;
+      rd_valid_seen <= 1'b0;
+    end else begin
+      lane_rd_ready <= rd_ready;
+      rd_valid_seen <= lane_rd_valid;
+    end
+  end
+
+  // Status
+  always_ff @(posedge clk) begin
+    win_ack <= lane_win_ack;
+    frames  <= lane_frames;
+    dropped <= lane_dropped;
+    parked  <= lane_parked;
+  end
 
 endmodule

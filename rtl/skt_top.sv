@@ -190,8 +190,7 @@ module skt_top
 
   // Lane configuration and status stage
   // The lanes sit far from the register file, so both directions take one
-  // register on the free core clock, and the configuration a second one
-  // beside each lane.
+  // register on the free core clock here and a second one beside each lane.
   logic [7:0]   lane_enable_q;
   logic [9:0]   int_len_q;
   logic [4:0]   power_shift_q;
@@ -216,16 +215,26 @@ module skt_top
     parked_q      <= stat_parked;
   end
 
-  // Per-lane configuration stage
+  // Per-lane register stage
   logic [7:0]   cfg_enable;
   logic [9:0]   cfg_int_len [8];
   logic [4:0]   cfg_power_shift [8];
   logic [7:0]   cfg_win_req;
   logic [7:0]   cfg_win_addr [8];
   logic [15:0]  cfg_win_data [8];
+  logic [7:0]   lane_rd_valid;
+  logic [7:0]   lane_rd_ready;
+  logic [7:0]   lane_valid_seen;
+  logic [7:0]   lane_win_ack;
+  logic [31:0]  lane_frames [8];
+  logic [7:0]   lane_dropped [8];
+  logic [7:0]   lane_parked;
+  logic [7:0]   rd_valid;
+  logic [7:0]   rd_ready;
 
-  skt_lane_cfg u_cfg0 (
+  skt_lane_stage u_stage0 (
     .clk              (root_clk),
+    .rst_n            (rst_n),
     .enable           (lane_enable_q[0]),
     .int_len          (int_len_q),
     .power_shift      (power_shift_q),
@@ -237,11 +246,24 @@ module skt_top
     .lane_power_shift (cfg_power_shift[0]),
     .lane_win_req     (cfg_win_req[0]),
     .lane_win_addr    (cfg_win_addr[0]),
-    .lane_win_data    (cfg_win_data[0])
+    .lane_win_data    (cfg_win_data[0]),
+    .rd_ready         (rd_ready[0]),
+    .lane_rd_ready    (lane_rd_ready[0]),
+    .lane_rd_valid    (rd_valid[0]),
+    .rd_valid_seen    (lane_valid_seen[0]),
+    .lane_win_ack     (lane_win_ack[0]),
+    .lane_frames      (lane_frames[0]),
+    .lane_dropped     (lane_dropped[0]),
+    .lane_parked      (lane_parked[0]),
+    .win_ack          (stat_win_ack[0]),
+    .frames           (stat_frames[0]),
+    .dropped          (stat_dropped[0]),
+    .parked           (stat_parked[0])
   );
 
-  skt_lane_cfg u_cfg1 (
+  skt_lane_stage u_stage1 (
     .clk              (root_clk),
+    .rst_n            (rst_n),
     .enable           (lane_enable_q[1]),
     .int_len          (int_len_q),
     .power_shift      (power_shift_q),
@@ -253,11 +275,24 @@ module skt_top
     .lane_power_shift (cfg_power_shift[1]),
     .lane_win_req     (cfg_win_req[1]),
     .lane_win_addr    (cfg_win_addr[1]),
-    .lane_win_data    (cfg_win_data[1])
+    .lane_win_data    (cfg_win_data[1]),
+    .rd_ready         (rd_ready[1]),
+    .lane_rd_ready    (lane_rd_ready[1]),
+    .lane_rd_valid    (rd_valid[1]),
+    .rd_valid_seen    (lane_valid_seen[1]),
+    .lane_win_ack     (lane_win_ack[1]),
+    .lane_frames      (lane_frames[1]),
+    .lane_dropped     (lane_dropped[1]),
+    .lane_parked      (lane_parked[1]),
+    .win_ack          (stat_win_ack[1]),
+    .frames           (stat_frames[1]),
+    .dropped          (stat_dropped[1]),
+    .parked           (stat_parked[1])
   );
 
-  skt_lane_cfg u_cfg2 (
+  skt_lane_stage u_stage2 (
     .clk              (root_clk),
+    .rst_n            (rst_n),
     .enable           (lane_enable_q[2]),
     .int_len          (int_len_q),
     .power_shift      (power_shift_q),
@@ -269,11 +304,24 @@ module skt_top
     .lane_power_shift (cfg_power_shift[2]),
     .lane_win_req     (cfg_win_req[2]),
     .lane_win_addr    (cfg_win_addr[2]),
-    .lane_win_data    (cfg_win_data[2])
+    .lane_win_data    (cfg_win_data[2]),
+    .rd_ready         (rd_ready[2]),
+    .lane_rd_ready    (lane_rd_ready[2]),
+    .lane_rd_valid    (rd_valid[2]),
+    .rd_valid_seen    (lane_valid_seen[2]),
+    .lane_win_ack     (lane_win_ack[2]),
+    .lane_frames      (lane_frames[2]),
+    .lane_dropped     (lane_dropped[2]),
+    .lane_parked      (lane_parked[2]),
+    .win_ack          (stat_win_ack[2]),
+    .frames           (stat_frames[2]),
+    .dropped          (stat_dropped[2]),
+    .parked           (stat_parked[2])
   );
 
-  skt_lane_cfg u_cfg3 (
+  skt_lane_stage u_stage3 (
     .clk              (root_clk),
+    .rst_n            (rst_n),
     .enable           (lane_enable_q[3]),
     .int_len          (int_len_q),
     .power_shift      (power_shift_q),
@@ -285,11 +333,24 @@ module skt_top
     .lane_power_shift (cfg_power_shift[3]),
     .lane_win_req     (cfg_win_req[3]),
     .lane_win_addr    (cfg_win_addr[3]),
-    .lane_win_data    (cfg_win_data[3])
+    .lane_win_data    (cfg_win_data[3]),
+    .rd_ready         (rd_ready[3]),
+    .lane_rd_ready    (lane_rd_ready[3]),
+    .lane_rd_valid    (rd_valid[3]),
+    .rd_valid_seen    (lane_valid_seen[3]),
+    .lane_win_ack     (lane_win_ack[3]),
+    .lane_frames      (lane_frames[3]),
+    .lane_dropped     (lane_dropped[3]),
+    .lane_parked      (lane_parked[3]),
+    .win_ack          (stat_win_ack[3]),
+    .frames           (stat_frames[3]),
+    .dropped          (stat_dropped[3]),
+    .parked           (stat_parked[3])
   );
 
-  skt_lane_cfg u_cfg4 (
+  skt_lane_stage u_stage4 (
     .clk              (root_clk),
+    .rst_n            (rst_n),
     .enable           (lane_enable_q[4]),
     .int_len          (int_len_q),
     .power_shift      (power_shift_q),
@@ -301,11 +362,24 @@ module skt_top
     .lane_power_shift (cfg_power_shift[4]),
     .lane_win_req     (cfg_win_req[4]),
     .lane_win_addr    (cfg_win_addr[4]),
-    .lane_win_data    (cfg_win_data[4])
+    .lane_win_data    (cfg_win_data[4]),
+    .rd_ready         (rd_ready[4]),
+    .lane_rd_ready    (lane_rd_ready[4]),
+    .lane_rd_valid    (rd_valid[4]),
+    .rd_valid_seen    (lane_valid_seen[4]),
+    .lane_win_ack     (lane_win_ack[4]),
+    .lane_frames      (lane_frames[4]),
+    .lane_dropped     (lane_dropped[4]),
+    .lane_parked      (lane_parked[4]),
+    .win_ack          (stat_win_ack[4]),
+    .frames           (stat_frames[4]),
+    .dropped          (stat_dropped[4]),
+    .parked           (stat_parked[4])
   );
 
-  skt_lane_cfg u_cfg5 (
+  skt_lane_stage u_stage5 (
     .clk              (root_clk),
+    .rst_n            (rst_n),
     .enable           (lane_enable_q[5]),
     .int_len          (int_len_q),
     .power_shift      (power_shift_q),
@@ -317,11 +391,24 @@ module skt_top
     .lane_power_shift (cfg_power_shift[5]),
     .lane_win_req     (cfg_win_req[5]),
     .lane_win_addr    (cfg_win_addr[5]),
-    .lane_win_data    (cfg_win_data[5])
+    .lane_win_data    (cfg_win_data[5]),
+    .rd_ready         (rd_ready[5]),
+    .lane_rd_ready    (lane_rd_ready[5]),
+    .lane_rd_valid    (rd_valid[5]),
+    .rd_valid_seen    (lane_valid_seen[5]),
+    .lane_win_ack     (lane_win_ack[5]),
+    .lane_frames      (lane_frames[5]),
+    .lane_dropped     (lane_dropped[5]),
+    .lane_parked      (lane_parked[5]),
+    .win_ack          (stat_win_ack[5]),
+    .frames           (stat_frames[5]),
+    .dropped          (stat_dropped[5]),
+    .parked           (stat_parked[5])
   );
 
-  skt_lane_cfg u_cfg6 (
+  skt_lane_stage u_stage6 (
     .clk              (root_clk),
+    .rst_n            (rst_n),
     .enable           (lane_enable_q[6]),
     .int_len          (int_len_q),
     .power_shift      (power_shift_q),
@@ -333,11 +420,24 @@ module skt_top
     .lane_power_shift (cfg_power_shift[6]),
     .lane_win_req     (cfg_win_req[6]),
     .lane_win_addr    (cfg_win_addr[6]),
-    .lane_win_data    (cfg_win_data[6])
+    .lane_win_data    (cfg_win_data[6]),
+    .rd_ready         (rd_ready[6]),
+    .lane_rd_ready    (lane_rd_ready[6]),
+    .lane_rd_valid    (rd_valid[6]),
+    .rd_valid_seen    (lane_valid_seen[6]),
+    .lane_win_ack     (lane_win_ack[6]),
+    .lane_frames      (lane_frames[6]),
+    .lane_dropped     (lane_dropped[6]),
+    .lane_parked      (lane_parked[6]),
+    .win_ack          (stat_win_ack[6]),
+    .frames           (stat_frames[6]),
+    .dropped          (stat_dropped[6]),
+    .parked           (stat_parked[6])
   );
 
-  skt_lane_cfg u_cfg7 (
+  skt_lane_stage u_stage7 (
     .clk              (root_clk),
+    .rst_n            (rst_n),
     .enable           (lane_enable_q[7]),
     .int_len          (int_len_q),
     .power_shift      (power_shift_q),
@@ -349,12 +449,22 @@ module skt_top
     .lane_power_shift (cfg_power_shift[7]),
     .lane_win_req     (cfg_win_req[7]),
     .lane_win_addr    (cfg_win_addr[7]),
-    .lane_win_data    (cfg_win_data[7])
+    .lane_win_data    (cfg_win_data[7]),
+    .rd_ready         (rd_ready[7]),
+    .lane_rd_ready    (lane_rd_ready[7]),
+    .lane_rd_valid    (rd_valid[7]),
+    .rd_valid_seen    (lane_valid_seen[7]),
+    .lane_win_ack     (lane_win_ack[7]),
+    .lane_frames      (lane_frames[7]),
+    .lane_dropped     (lane_dropped[7]),
+    .lane_parked      (lane_parked[7]),
+    .win_ack          (stat_win_ack[7]),
+    .frames           (stat_frames[7]),
+    .dropped          (stat_dropped[7]),
+    .parked           (stat_parked[7])
   );
 
   // Readout arbiter
-  logic [7:0]   rd_valid;
-  logic [7:0]   rd_ready;
   logic [7:0]   rd_last;
   logic [131:0] rd_data [8];
   logic         access_wait;
@@ -425,12 +535,14 @@ module skt_top
   );
 
   // Decision clock enable
-  // Held open in reset so that the gated flops see it.
+  // Held open in reset so that the gated flops see it. A lane's rd_valid
+  // counts through its register beside the lane, since the lane holds it
+  // until the item is taken.
   always_ff @(posedge root_clk) begin
     if (!rst_n) begin
       decision_gate_en <= 1'b1;
     end else begin
-      decision_gate_en <= arbiter_busy | decision_busy;
+      decision_gate_en <= arbiter_busy | decision_busy | (|lane_valid_seen);
     end
   end
 
@@ -467,14 +579,14 @@ module skt_top
     .cfg_win_req     (cfg_win_req[0]),
     .cfg_win_addr    (cfg_win_addr[0]),
     .cfg_win_data    (cfg_win_data[0]),
-    .stat_win_ack    (stat_win_ack[0]),
+    .stat_win_ack    (lane_win_ack[0]),
     .rd_valid        (rd_valid[0]),
-    .rd_ready        (rd_ready[0]),
+    .rd_ready        (lane_rd_ready[0]),
     .rd_last         (rd_last[0]),
     .rd_data         (rd_data[0]),
-    .stat_frames     (stat_frames[0]),
-    .stat_dropped    (stat_dropped[0]),
-    .stat_parked     (stat_parked[0]),
+    .stat_frames     (lane_frames[0]),
+    .stat_dropped    (lane_dropped[0]),
+    .stat_parked     (lane_parked[0]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[3:0]),
@@ -496,14 +608,14 @@ module skt_top
     .cfg_win_req     (cfg_win_req[1]),
     .cfg_win_addr    (cfg_win_addr[1]),
     .cfg_win_data    (cfg_win_data[1]),
-    .stat_win_ack    (stat_win_ack[1]),
+    .stat_win_ack    (lane_win_ack[1]),
     .rd_valid        (rd_valid[1]),
-    .rd_ready        (rd_ready[1]),
+    .rd_ready        (lane_rd_ready[1]),
     .rd_last         (rd_last[1]),
     .rd_data         (rd_data[1]),
-    .stat_frames     (stat_frames[1]),
-    .stat_dropped    (stat_dropped[1]),
-    .stat_parked     (stat_parked[1]),
+    .stat_frames     (lane_frames[1]),
+    .stat_dropped    (lane_dropped[1]),
+    .stat_parked     (lane_parked[1]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[7:4]),
@@ -525,14 +637,14 @@ module skt_top
     .cfg_win_req     (cfg_win_req[2]),
     .cfg_win_addr    (cfg_win_addr[2]),
     .cfg_win_data    (cfg_win_data[2]),
-    .stat_win_ack    (stat_win_ack[2]),
+    .stat_win_ack    (lane_win_ack[2]),
     .rd_valid        (rd_valid[2]),
-    .rd_ready        (rd_ready[2]),
+    .rd_ready        (lane_rd_ready[2]),
     .rd_last         (rd_last[2]),
     .rd_data         (rd_data[2]),
-    .stat_frames     (stat_frames[2]),
-    .stat_dropped    (stat_dropped[2]),
-    .stat_parked     (stat_parked[2]),
+    .stat_frames     (lane_frames[2]),
+    .stat_dropped    (lane_dropped[2]),
+    .stat_parked     (lane_parked[2]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[11:8]),
@@ -554,14 +666,14 @@ module skt_top
     .cfg_win_req     (cfg_win_req[3]),
     .cfg_win_addr    (cfg_win_addr[3]),
     .cfg_win_data    (cfg_win_data[3]),
-    .stat_win_ack    (stat_win_ack[3]),
+    .stat_win_ack    (lane_win_ack[3]),
     .rd_valid        (rd_valid[3]),
-    .rd_ready        (rd_ready[3]),
+    .rd_ready        (lane_rd_ready[3]),
     .rd_last         (rd_last[3]),
     .rd_data         (rd_data[3]),
-    .stat_frames     (stat_frames[3]),
-    .stat_dropped    (stat_dropped[3]),
-    .stat_parked     (stat_parked[3]),
+    .stat_frames     (lane_frames[3]),
+    .stat_dropped    (lane_dropped[3]),
+    .stat_parked     (lane_parked[3]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[15:12]),
@@ -583,14 +695,14 @@ module skt_top
     .cfg_win_req     (cfg_win_req[4]),
     .cfg_win_addr    (cfg_win_addr[4]),
     .cfg_win_data    (cfg_win_data[4]),
-    .stat_win_ack    (stat_win_ack[4]),
+    .stat_win_ack    (lane_win_ack[4]),
     .rd_valid        (rd_valid[4]),
-    .rd_ready        (rd_ready[4]),
+    .rd_ready        (lane_rd_ready[4]),
     .rd_last         (rd_last[4]),
     .rd_data         (rd_data[4]),
-    .stat_frames     (stat_frames[4]),
-    .stat_dropped    (stat_dropped[4]),
-    .stat_parked     (stat_parked[4]),
+    .stat_frames     (lane_frames[4]),
+    .stat_dropped    (lane_dropped[4]),
+    .stat_parked     (lane_parked[4]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[19:16]),
@@ -612,14 +724,14 @@ module skt_top
     .cfg_win_req     (cfg_win_req[5]),
     .cfg_win_addr    (cfg_win_addr[5]),
     .cfg_win_data    (cfg_win_data[5]),
-    .stat_win_ack    (stat_win_ack[5]),
+    .stat_win_ack    (lane_win_ack[5]),
     .rd_valid        (rd_valid[5]),
-    .rd_ready        (rd_ready[5]),
+    .rd_ready        (lane_rd_ready[5]),
     .rd_last         (rd_last[5]),
     .rd_data         (rd_data[5]),
-    .stat_frames     (stat_frames[5]),
-    .stat_dropped    (stat_dropped[5]),
-    .stat_parked     (stat_parked[5]),
+    .stat_frames     (lane_frames[5]),
+    .stat_dropped    (lane_dropped[5]),
+    .stat_parked     (lane_parked[5]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[23:20]),
@@ -641,14 +753,14 @@ module skt_top
     .cfg_win_req     (cfg_win_req[6]),
     .cfg_win_addr    (cfg_win_addr[6]),
     .cfg_win_data    (cfg_win_data[6]),
-    .stat_win_ack    (stat_win_ack[6]),
+    .stat_win_ack    (lane_win_ack[6]),
     .rd_valid        (rd_valid[6]),
-    .rd_ready        (rd_ready[6]),
+    .rd_ready        (lane_rd_ready[6]),
     .rd_last         (rd_last[6]),
     .rd_data         (rd_data[6]),
-    .stat_frames     (stat_frames[6]),
-    .stat_dropped    (stat_dropped[6]),
-    .stat_parked     (stat_parked[6]),
+    .stat_frames     (lane_frames[6]),
+    .stat_dropped    (lane_dropped[6]),
+    .stat_parked     (lane_parked[6]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[27:24]),
@@ -670,14 +782,14 @@ module skt_top
     .cfg_win_req     (cfg_win_req[7]),
     .cfg_win_addr    (cfg_win_addr[7]),
     .cfg_win_data    (cfg_win_data[7]),
-    .stat_win_ack    (stat_win_ack[7]),
+    .stat_win_ack    (lane_win_ack[7]),
     .rd_valid        (rd_valid[7]),
-    .rd_ready        (rd_ready[7]),
+    .rd_ready        (lane_rd_ready[7]),
     .rd_last         (rd_last[7]),
     .rd_data         (rd_data[7]),
-    .stat_frames     (stat_frames[7]),
-    .stat_dropped    (stat_dropped[7]),
-    .stat_parked     (stat_parked[7]),
+    .stat_frames     (lane_frames[7]),
+    .stat_dropped    (lane_dropped[7]),
+    .stat_parked     (lane_parked[7]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[31:28]),
