@@ -287,17 +287,37 @@ module skt_tb;
     return $rtoi((to - from) / period_ns + 0.5);
   endfunction
 
+  // Thresholds in the order of the checker's fields
+  function automatic int threshold_field(logic [15:0] addr);
+    case (addr)
+      KURT_LO:     return 0;
+      KURT_HI:     return 1;
+      POWER_THR:   return 2;
+      LIMIT_SHIFT: return 3;
+      FLOOR_STEP:  return 4;
+      default:     return -1;
+    endcase
+  endfunction
+
+  function automatic int unsigned threshold_value(logic [15:0] addr, logic [31:0] data);
+    return (addr == LIMIT_SHIFT || addr == FLOOR_STEP) ? 32'(data[3:0]) : 32'(data[15:0]);
+  endfunction
+
+  // A threshold write is announced to the checker before it is issued
+  function automatic void announce_write(logic [15:0] addr, logic [31:0] data);
+    if (threshold_field(addr) >= 0) chk.change(threshold_field(addr), threshold_value(addr, data));
+  endfunction
+
   // Follow the configuration in the model
   function automatic void note_write(logic [15:0] addr, logic [31:0] data);
     int index;
     case (addr)
       INT_LEN:     int_len = (data[9:0] < 2) ? 2 : data[9:0];
       POWER_SHIFT: for (int l = 0; l < 8; l++) chk.lanes[l].power_shift = data[4:0];
-      KURT_LO:     chk.cfg.kurt_lo = data[15:0];
-      KURT_HI:     chk.cfg.kurt_hi = data[15:0];
-      POWER_THR:   chk.cfg.power_thr = data[15:0];
-      LIMIT_SHIFT: chk.cfg.limit_shift = data[3:0];
-      FLOOR_STEP:  chk.cfg.floor_step = data[3:0];
+      KURT_LO, KURT_HI, POWER_THR, LIMIT_SHIFT, FLOOR_STEP: begin
+        chk.change(threshold_field(addr), threshold_value(addr, data));
+        chk.settle(threshold_field(addr));
+      end
       default: begin
         if (addr >= WINDOW && addr < 16'h3000) begin
           chk.lanes[(addr - WINDOW) / 16'h400].window[((addr - WINDOW) % 16'h400) / 4] = data[15:0];
@@ -344,6 +364,7 @@ module skt_tb;
   task automatic wr(input logic [15:0] addr, input logic [31:0] data);
     logic [1:0] resp;
     int cycles;
+    announce_write(addr, data);
     write_resp(addr, data, 4'hF, resp, cycles);
     if (resp != OKAY) bench_fail($sformatf("write 0x%04h = 0x%08h answered %0d", addr, data, resp));
     note_write(addr, data);
@@ -366,6 +387,7 @@ module skt_tb;
                                    input logic [1:0] expected, input string what);
     logic [1:0] resp;
     int cycles;
+    if (expected == OKAY && strb == 4'hF) announce_write(addr, data);
     write_resp(addr, data, strb, resp, cycles);
     if (resp != expected) bench_fail($sformatf("%s: write 0x%04h strobe %h answered %0d, expected %0d", what, addr, strb, resp, expected));
     if (resp == OKAY) note_write(addr, data);
@@ -716,15 +738,20 @@ module skt_tb;
     expect_read(IRQ_STATUS, 0, when);
   endtask
 
+  // At the assertion of axi_rst_n; the thresholds are settled at its release
   function automatic void config_reset();
     int_len = 64;
     lane_mask = '0;
-    chk.cfg.kurt_lo = 'h3000;
-    chk.cfg.kurt_hi = 'h5000;
-    chk.cfg.power_thr = 'h2000;
-    chk.cfg.limit_shift = 8;
-    chk.cfg.floor_step = 6;
+    chk.change(threshold_field(KURT_LO), 'h3000);
+    chk.change(threshold_field(KURT_HI), 'h5000);
+    chk.change(threshold_field(POWER_THR), 'h2000);
+    chk.change(threshold_field(LIMIT_SHIFT), 8);
+    chk.change(threshold_field(FLOOR_STEP), 6);
     for (int l = 0; l < 8; l++) chk.lanes[l].power_shift = 16;
+  endfunction
+
+  function automatic void thresholds_settled();
+    for (int f = 0; f < THRESHOLDS; f++) chk.settle(f);
   endfunction
 
   // Memory access held over initialization. The register file serves one
@@ -831,15 +858,19 @@ module skt_tb;
     end
     axi_rst_n = 1'b0;
     config_reset();
-
-    // The last frames of the lanes without limits are decided on the reset
-    // thresholds and give no record, so their entries are no longer known
-    for (int i = 0; i < 2048; i++) if (!(i / 256 inside {0, 5})) chk.known[i] = 0;
     cycles(8);
     axi_rst_n = 1'b1;
+    thresholds_settled();
     $display("[%0t] axi_rst_n alone", $time);
     expect_reset_values("register after axi_rst_n");
     wait_flush(8'hFF, flush_count);
+
+    // The last frame of the lanes without limits can be decided on the reset
+    // thresholds and give no record, so their entries are no longer known.
+    // Each lane-bin is decided at most once in that frame and the flush
+    // leaves entries alone, so the records up to here still start from the
+    // known entry.
+    for (int i = 0; i < 2048; i++) if (!(i / 256 inside {0, 5})) chk.known[i] = 0;
     expect_read(limit_address(0, 7), 0, "limit kept over axi_rst_n");
     read_entry(5, 9, e);
     if (e != chk.mirror[5 * 256 + 9]) bench_fail($sformatf("floor entry over axi_rst_n: %s, expected %s",
@@ -892,8 +923,12 @@ module skt_tb;
     core_rst_n = 1'b0;
     axi_rst_n = 1'b0;
     lane_rst_n = '0;
-    chk.core_reset();
+
+    // Nothing decided before the core reset leaves after it, so the reset
+    // values are settled at once and the earlier ones dropped
     config_reset();
+    thresholds_settled();
+    chk.core_reset();
     cycles(26);
     core_rst_n = 1'b1;
     lane_rst_n = '1;

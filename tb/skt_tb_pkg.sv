@@ -26,6 +26,9 @@ package skt_tb_pkg;
     int unsigned floor_step;
   } cfg_t;
 
+  // Registers read at the decision stages, in this order
+  localparam int           THRESHOLDS = 5;
+
   typedef struct {
     bit          seeded;
     int unsigned floor;
@@ -318,6 +321,27 @@ package skt_tb_pkg;
     return r;
   endfunction
 
+  function automatic string threshold_name(int field);
+    case (field)
+      0:       return "KURT_LO";
+      1:       return "KURT_HI";
+      2:       return "POWER_THR";
+      3:       return "LIMIT_SHIFT";
+      default: return "FLOOR_STEP";
+    endcase
+  endfunction
+
+  function automatic cfg_t with_threshold(cfg_t c, int field, int unsigned value);
+    case (field)
+      0:       c.kurt_lo = value;
+      1:       c.kurt_hi = value;
+      2:       c.power_thr = value;
+      3:       c.limit_shift = value;
+      default: c.floor_step = value;
+    endcase
+    return c;
+  endfunction
+
   function automatic string entry_text(entry_t e);
     return $sformatf("seeded %0d floor %0d duty %0d", e.seeded, e.floor, e.duty);
   endfunction
@@ -442,6 +466,59 @@ package skt_tb_pkg;
   endclass
 
   // ==========================================================================
+  // Threshold windows
+  // ==========================================================================
+  // The values of one threshold that a record may have been judged with,
+  // oldest first, the last in force. An earlier value is refused once the
+  // record count passes its entry in refused_after.
+  class threshold_window;
+    localparam longint UNSETTLED = 64'h7FFF_FFFF_FFFF_FFFF;
+
+    int unsigned values[$];
+    longint      refused_after[$];
+
+    function new(int unsigned value);
+      values.push_back(value);
+    endfunction
+
+    function int count();
+      return values.size();
+    endfunction
+
+    function int unsigned value(int place);
+      return values[place];
+    endfunction
+
+    function void add(int unsigned next);
+      if (next == values[values.size() - 1]) return;
+      values.push_back(next);
+      refused_after.push_back(UNSETTLED);
+    endfunction
+
+    function void settle(longint last_record);
+      foreach (refused_after[i]) if (refused_after[i] == UNSETTLED) refused_after[i] = last_record;
+    endfunction
+
+    function void drop_oldest();
+      void'(values.pop_front());
+      void'(refused_after.pop_front());
+    endfunction
+
+    function void expire(longint record);
+      while (values.size() > 1 && refused_after[0] < record) drop_oldest();
+    endfunction
+
+    function void drop_settled();
+      while (values.size() > 1 && refused_after[0] != UNSETTLED) drop_oldest();
+    endfunction
+
+    function string text();
+      text = "";
+      foreach (values[i]) text = {text, $sformatf(" 0x%0h", values[i])};
+    endfunction
+  endclass
+
+  // ==========================================================================
   // Record checker
   // ==========================================================================
   typedef enum int { STRICT, LOSSY, LOOSE } track_t;
@@ -449,8 +526,8 @@ package skt_tb_pkg;
   class record_checker;
     lane_model       lanes[8];
     cfg_t            cfg;
-    cfg_t            cfg_old;
-    bit              cfg_old_valid;
+
+    threshold_window windows[THRESHOLDS];
 
     // floor entries and limits as the bench expects them
     entry_t          mirror[2048];
@@ -498,7 +575,62 @@ package skt_tb_pkg;
       cfg.power_thr = 'h2000;
       cfg.limit_shift = 8;
       cfg.floor_step = 6;
+      for (int f = 0; f < THRESHOLDS; f++) windows[f] = new(threshold(f));
       core_reset();
+    endfunction
+
+    function int unsigned threshold(int field);
+      case (field)
+        0:       return cfg.kurt_lo;
+        1:       return cfg.kurt_hi;
+        2:       return cfg.power_thr;
+        3:       return cfg.limit_shift;
+        default: return cfg.floor_step;
+      endcase
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Threshold changes against the decision pipeline
+    // ------------------------------------------------------------------------
+    // A change is announced before its write is issued, because a record
+    // judged with the new value can leave before the write response. The
+    // earlier value stays admissible until the change is settled, at the
+    // write response or the release of axi_rst_n, and for DECIDED_AHEAD
+    // records after that.
+    //
+    // Records decided before the change are at most the 256 that the record
+    // queue holds and the 16 lane-bins that the arbiter takes, one every
+    // second core cycle, in the 32 core cycles of the decision stages. The
+    // count is used as the simpler sound bound. Closing the window at the
+    // first lane-bin taken after the change would need the time at which
+    // every readout left its lane.
+    localparam longint DECIDED_AHEAD = 256 + 16;
+
+    function void change(int field, int unsigned value);
+      windows[field].add(value);
+      cfg = with_threshold(cfg, field, value);
+    endfunction
+
+    // The announced values of a field are in force in the design
+    function void settle(int field);
+      windows[field].settle(longint'(records) + DECIDED_AHEAD);
+    endfunction
+
+    function void expire();
+      for (int f = 0; f < THRESHOLDS; f++) windows[f].expire(longint'(records));
+    endfunction
+
+    // Records decided before a core reset are lost, so its settled earlier
+    // values go. A write that has not been answered may still land after it.
+    function void drop_settled();
+      for (int f = 0; f < THRESHOLDS; f++) windows[f].drop_settled();
+    endfunction
+
+    function string thresholds_tried();
+      string text;
+      text = "";
+      for (int f = 0; f < THRESHOLDS; f++) text = {text, (f == 0) ? " " : ", ", threshold_name(f), windows[f].text()};
+      return text;
     endfunction
 
     // Everything that a core reset clears
@@ -515,6 +647,7 @@ package skt_tb_pkg;
         seen[i] = 0;
       end
       history.delete();
+      drop_settled();
       for (int l = 0; l < 8; l++) begin
         lanes[l].reset();
         flushing[l] = 0;
@@ -596,6 +729,10 @@ package skt_tb_pkg;
       bit flush;
       decision_t d;
       bit matched;
+      bit took_written;
+      bit took_limit;
+      int combinations;
+      int lowest [THRESHOLDS];
 
       index = r.lane * 256 + r.bin;
       lm = lanes[r.lane];
@@ -653,49 +790,83 @@ package skt_tb_pkg;
       if (write_pending[index]) bases.push_back(written[index]);
       limits.push_back(limit[index]);
       if (limit_pending[index]) limits.push_back(limit_new[index]);
+
+      // and every combination of admissible threshold values
+      expire();
+      combinations = 1;
+      for (int f = 0; f < THRESHOLDS; f++) begin
+        combinations *= windows[f].count();
+        lowest[f] = windows[f].count();
+      end
       matched = 0;
-      if (bases.size() == 0) begin
-        // history unknown: check what does not depend on the entry
-        foreach (limits[j]) begin
-          d = decide(s1, s2, r.m, flush, mirror[index], limits[j], cfg);
-          if (d.partial == r.partial && d.kurt_ok == r.kurt_ok && d.over_limit == r.over_limit &&
-              r.occupied == (!r.partial && (!r.kurt_ok || r.over_floor)) && (r.seeded || !r.over_floor))
-            matched = 1;
-          if (cfg_old_valid) begin
-            d = decide(s1, s2, r.m, flush, mirror[index], limits[j], cfg_old);
+      took_written = 0;
+      took_limit = 0;
+      for (int c = 0; c < combinations; c++) begin
+        cfg_t trial;
+        int choice [THRESHOLDS];
+        int rest;
+        bit repeated;
+        bit explained;
+        trial = cfg;
+        rest = c;
+        repeated = 0;
+        for (int f = 0; f < THRESHOLDS; f++) begin
+          choice[f] = rest % windows[f].count();
+          rest = rest / windows[f].count();
+          for (int k = 0; k < choice[f]; k++) if (windows[f].value(k) == windows[f].value(choice[f])) repeated = 1;
+          trial = with_threshold(trial, f, windows[f].value(choice[f]));
+        end
+        // a value written twice is tried at its earlier place only
+        if (repeated) continue;
+
+        explained = 0;
+        if (bases.size() == 0) begin
+          // history unknown: check what does not depend on the entry
+          foreach (limits[j]) begin
+            d = decide(s1, s2, r.m, flush, mirror[index], limits[j], trial);
             if (d.partial == r.partial && d.kurt_ok == r.kurt_ok && d.over_limit == r.over_limit &&
                 r.occupied == (!r.partial && (!r.kurt_ok || r.over_floor)) && (r.seeded || !r.over_floor))
-              matched = 1;
+              explained = 1;
           end
-        end
-      end else begin
-        foreach (bases[i]) foreach (limits[j]) begin
-          entry_t base;
-          base = bases[i];
-          d = decide(s1, s2, r.m, flush, base, limits[j], cfg);
-          // dropped records of this bin still counted as occupied
-          if (shifted && track[r.lane] == LOSSY && d.occupied && r.duty > d.entry.duty)
-            d.entry.duty = r.duty;
-          if (decision_matches(d, r)) begin
-            matched = 1;
-            if (write_pending[index] && i == bases.size() - 1 && base == written[index]) write_pending[index] = 0;
-            if (limit_pending[index] && j == 1) begin
-              limit[index] = limit_new[index];
-              limit_pending[index] = 0;
+        end else begin
+          foreach (bases[i]) foreach (limits[j]) begin
+            d = decide(s1, s2, r.m, flush, bases[i], limits[j], trial);
+            // dropped records of this bin still counted as occupied
+            if (shifted && track[r.lane] == LOSSY && d.occupied && r.duty > d.entry.duty)
+              d.entry.duty = r.duty;
+            if (decision_matches(d, r)) begin
+              explained = 1;
+              if (write_pending[index] && i == bases.size() - 1 && bases[i] == written[index]) took_written = 1;
+              if (limit_pending[index] && j == 1) took_limit = 1;
             end
           end
-          if (!matched && cfg_old_valid) begin
-            d = decide(s1, s2, r.m, flush, base, limits[j], cfg_old);
-            if (decision_matches(d, r)) matched = 1;
-          end
+        end
+        if (explained) begin
+          matched = 1;
+          for (int f = 0; f < THRESHOLDS; f++) if (choice[f] < lowest[f]) lowest[f] = choice[f];
         end
       end
+
       if (!matched) begin
         d = decide(s1, s2, r.m, flush, bases.size() ? bases[0] : mirror[index], limits[0], cfg);
-        bench_fail($sformatf("decision: %s (frames %0d..%0d, S2 %0d); expected occ %0d lim %0d part %0d kok %0d ovf %0d %s, limit %0d, entry before %s",
+        bench_fail($sformatf("decision: %s (frames %0d..%0d, S2 %0d); expected occ %0d lim %0d part %0d kok %0d ovf %0d %s, limit %0d, entry before %s; thresholds tried%s",
                              record_text(r), first, first + int'(r.m) - 1, s2, d.occupied, d.over_limit,
                              d.partial, d.kurt_ok, d.over_floor, entry_text(d.entry), limits[0],
-                             entry_text(bases.size() ? bases[0] : mirror[index])));
+                             entry_text(bases.size() ? bases[0] : mirror[index]), thresholds_tried()));
+      end
+
+      // Values older than the oldest that explains the record are gone for
+      // good, since records leave in the order of decision
+      for (int f = 0; f < THRESHOLDS && matched; f++) begin
+        if (lowest[f] > 0 && !quiet)
+          $display("[%0t] %s 0x%0h alone from record %0d on: %s", $time, threshold_name(f),
+                   windows[f].value(lowest[f]), records, record_text(r));
+        repeat (lowest[f]) windows[f].drop_oldest();
+      end
+      if (took_written) write_pending[index] = 0;
+      if (took_limit) begin
+        limit[index] = limit_new[index];
+        limit_pending[index] = 0;
       end
 
       // Entry after the update, as shown by the record
