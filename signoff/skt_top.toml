@@ -119,3 +119,12 @@ scheme = "other"
 from   = ["core_rst_n", "axi_rst_n", "lane_rst_n*"]
 modes  = ["shift"]
 reason = "in shift every synchronizer is clocked by scan_clk; the resets are held inactive by the tester"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "the widest writable field is the floor word's 27 bits; AXI4-Lite keeps its 32-bit data bus"
