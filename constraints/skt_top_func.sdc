@@ -48,6 +48,9 @@ foreach lane {0 1 2 3 4 5 6 7} {
 # follows its enable.
 set_case_analysis 0 [get_ports test_mode]
 
+# Scan is idle in functional mode, so the scan ports and SI pins carry no path.
+set_case_analysis 0 [get_ports scan_en]
+
 # ============================================================================
 # Derates
 # ============================================================================

@@ -109,8 +109,15 @@ reason = "scan flops and chains are added by the layout flow; the RTL has the po
 # ----------------------------------------------------------------------------
 
 [[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "lane_rst_n*"]
+to     = ["u_lane*.core_rst_n", "u_lane*.lane_rst_n"]
+modes  = ["func"]
+reason = "each lane releases both resets through its own two-flop synchronizers, which the lane's own run judges"
+
+[[crossing]]
 scheme = "reset"
-from   = ["core_rst_n", "axi_rst_n", "lane_rst_n*"]
+from   = ["core_rst_n", "axi_rst_n"]
 modes  = ["func"]
 reason = "asynchronous resets, each released through a two-flop synchronizer in its domain"
 
