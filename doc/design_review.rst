@@ -81,8 +81,8 @@ following table.
      - serious
      - axi_clk_out is driven from a leaf of the axi_clk tree within 30 ps of
        the register file's port flops (Specification, section 7).
-     - trunk measurement of run 3 (10.7 ps at the slow corner); sign-off
-       timing not run yet
+     - trunk report of run 5 (11.6 ps at the slow corner, 6.7 ps at the
+       fast corner)
    * - R7
      - The 131 ingest ports of each lane lay under its partition, with no
        top-level area for the port buffers that sign-off needs.
@@ -91,14 +91,15 @@ following table.
        buffers, and the partition's ingest pins are on its south edge
        (Specification, section 7, and Interface specification, section 2).
      - floorplan check script (passes at both levels); sign-off
-       electrical check not run yet
+       electrical check of run 5 (passes at both levels)
    * - R8
      - A budget of 550 ps of logic per stage left out skew, clock derates and
        the scan flop's overheads, which leave about 430 ps.
      - serious
      - Stages are designed to about 430 ps of logic at the slow corner in
        RVT and LVT (Specification, section 7).
-     - placed timing of runs 2 and 3, still short and listed as pending
+     - placed timing of run 5 (lane -28.8 ps, top -9.2 ps, within the
+       -34 ps goal); routed misses listed as pending
    * - R9
      - Forwarding logic in the accumulators could never act, because a bin
        is read again at least 128 cycles after its write.
@@ -120,14 +121,14 @@ following table.
      - minor
      - Block skew is limited to 120 ps on flat timing of both levels
        (Specification, section 7).
-     - flat timing script, not written yet and listed as pending
+     - flat timing of run 5 (58.1 ps at the slow corner)
    * - R12
      - A divide-by-2 declaration of the 25% duty axi_clk hid its
        falling-edge and pulse-width checks.
      - minor
      - axi_clk is declared with core_clk edges 1, 2 and 5 (Specification,
        section 6.1).
-     - sign-off timing (pulse width), not run yet
+     - sign-off timing of run 5 (pulse-width items pass at both levels)
    * - R13
      - With one FFT path, two accumulator banks per path gave 256 words for
        512.

@@ -25,6 +25,10 @@ Run   Level       Stage     WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC    Ar
 3     skt_top     route     -255.0      -93.0     -5.1       0         1      247,715     Run 3, top to GDS
 4     skt_lane    route     -39.1       -4.7      -2.4       0         0      18,423      Run 4, clean checkout
 4     skt_top     route     -268.5      -78.9     +3.1       0         0      246,378     Run 4, clean checkout
+5     skt_lane    place     -28.8       -10.9     -          -         -      17,809      Run 5, link stages
+5     skt_lane    route     -34.3       -6.5      -2.6       0         0      18,525      Run 5, link stages
+5     skt_top     place     -9.2        -0.0      -          -         -      246,099     Run 5, link stages
+5     skt_top     route     -189.7      -11.5     +3.3       0         0      248,271     Run 5, link stages
 ====  ==========  ========  ==========  ========  =========  ========  =====  ==========  ============================
 
 "est" marks the synthesis tool's estimate of the layout's slack. The hold

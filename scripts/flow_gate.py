@@ -65,13 +65,13 @@ def read_pending(path, level):
         if not text or text.startswith("#"):
             continue
         fields = text.split(None, 1)
-        # The layout's own slack, which can differ from sign-off's, has a
-        # row of its own.
-        if fields[0] == f"{level}.layout_slack":
+        # The layout's own figures, which can differ from sign-off's, have
+        # rows of their own (LEVEL.layout_CHECK).
+        if fields[0].startswith(f"{level}.layout_"):
             if len(fields) < 2:
                 errors.append(f"{path}:{number}: {fields[0]} has no reason")
             else:
-                rows.append((fields[0], "slack", "*"))
+                rows.append((fields[0], fields[0][len(level) + len(".layout_"):], "*"))
             continue
         parts = fields[0].split(":", 2)
         if len(parts) < 2 or not matches(level, parts[0]):
