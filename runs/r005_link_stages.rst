@@ -42,16 +42,16 @@ Both levels were built with eight threads. Slacks are setup and hold at the
 slow and fast corner in ps, as the layout tool reports them; the placement
 rows are with ideal clocks.
 
-==========  ==========  =============  ==============  ========  =====  ========
-Level       Stage       WNS / TNS      Hold            Cells     Util.  DRC
-==========  ==========  =============  ==============  ========  =====  ========
-skt_lane    place       -28.8 / -10.9  -53.2 (ideal)   100,805   64%    -
-skt_lane    cts         -98.9 / -35.1  -5.4            106,730   66%    -
-skt_lane    route       -34.3 / -6.5   -2.6            108,072   66%    0
-skt_top     place       -9.2 / -0.0    -25.6 (ideal)   58,014    76%    -
-skt_top     cts         -129.0 / -16.7 +1.2            63,908    76%    -
-skt_top     route       -189.7 / -11.5 +3.3            78,900    77%    0
-==========  ==========  =============  ==============  ========  =====  ========
+==========  ==========  ===============  ==============  ========  =====  ========
+Level       Stage       WNS / TNS        Hold            Cells     Util.  DRC
+==========  ==========  ===============  ==============  ========  =====  ========
+skt_lane    place       -28.8 / -10.9    -53.2 (ideal)   100,805   64%    -
+skt_lane    cts         -98.9 / -35.1    -5.4            106,730   66%    -
+skt_lane    route       -34.3 / -6.5     -2.6            108,072   66%    0
+skt_top     place       -9.2 / -0.0      -25.6 (ideal)   58,014    76%    -
+skt_top     cts         -129.0 / -16.7   +1.2            63,908    76%    -
+skt_top     route       -189.7 / -11.5   +3.3            78,900    77%    0
+==========  ==========  ===============  ==============  ========  =====  ========
 
 TNS is in ns. Both levels now meet the placed-timing goal. The routed top
 improved from -268.5 to -189.7 ps; its worst paths are now m_axis_tready
