@@ -30,3 +30,9 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.100]
+
+# Outline, fixed at RTL freeze from 62% starting utilization (98.01 x 293.49 um)
+
+[[goal]]
+figure = "die_area_um2"
+max = 28765

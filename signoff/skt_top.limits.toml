@@ -91,3 +91,9 @@ max = 128
 [[goal]]
 figure = "bench_dropped_samples"
 max = 0
+
+# Outline, fixed at RTL freeze from 62% starting utilization of the lanes (964.06 x 337.50 um)
+
+[[goal]]
+figure = "die_area_um2"
+max = 325371
