@@ -114,6 +114,18 @@ set core_outputs [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast scan_out*}
 set_output_delay {*}$outside -max 340 $core_outputs
 set_output_delay {*}$outside -min   0 $core_outputs
 
+# Scan paths carry no data in functional mode, because scan_en is held at 0:
+# no functional register or output takes a scan input, and no scan output
+# carries functional data. The equivalence proofs of both levels, made with
+# scan_en at 0 and the scan outputs left out, show it for the netlists. Only
+# their setup is left out here, on the top's scan ports and on the lanes'
+# scan pins, whose timing views time them as inputs and outputs of core_clk.
+# Shift mode times these paths in full, and hold stays timed in both modes.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
+set_false_path -setup -to [get_pins u_lane*/scan_in*]
+set_false_path -setup -through [get_pins u_lane*/scan_out*]
+
 # ============================================================================
 # Resets
 # ============================================================================
@@ -127,3 +139,9 @@ set_output_delay {*}$outside -min   0 $core_outputs
 set resets [get_ports {core_rst_n axi_rst_n lane_rst_n*}]
 set_max_delay 1360 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
+
+# The lanes' reset pins have no check in the lane's timing view, since the
+# lane times its own share of the assertion bound (900 ps) from its pins.
+# The top's wire to them keeps the rest of the bound.
+set lane_resets [get_pins {u_lane*/core_rst_n u_lane*/lane_rst_n}]
+set_max_delay 460 -ignore_clock_latency -from $resets -to $lane_resets

@@ -13,6 +13,25 @@ set_clock_uncertainty -setup 100 [get_clocks scan_clk]
 set_clock_uncertainty -hold    8 [get_clocks scan_clk]
 
 # ============================================================================
+# Forwarded clock
+# ============================================================================
+
+# In shift the divider's gate is held open, so axi_clk follows scan_clk and
+# axi_clk_out forwards it. The port carries a clock in both modes and is not
+# timed as data. The clock is defined at the gate's output, as in functional
+# mode, so that the registers of the AXI4-Lite side are clocked by it in
+# every timer.
+set axi_gate_output [get_pins u_clock_root.u_axi_gate.u_icg/GCLK]
+create_generated_clock -name axi_clk -source [get_ports scan_clk] -master_clock scan_clk \
+    -divide_by 1 $axi_gate_output
+
+create_generated_clock -name axi_clk_out -source $axi_gate_output -master_clock axi_clk \
+    -divide_by 1 [get_ports axi_clk_out]
+
+set_clock_uncertainty -setup 100 [get_clocks {axi_clk axi_clk_out}]
+set_clock_uncertainty -hold    8 [get_clocks {axi_clk axi_clk_out}]
+
+# ============================================================================
 # Mode
 # ============================================================================
 
@@ -56,7 +75,7 @@ set shift_inputs [get_ports -filter "direction == input" {lane_clk* lane_data* l
 set_input_delay {*}$outside -max 4000 $shift_inputs
 set_input_delay {*}$outside -min    0 $shift_inputs
 
-set shift_outputs [all_outputs]
+set shift_outputs [get_ports -filter "direction == output" {scan_out* m_axis_* s_axil_* irq}]
 set_output_delay {*}$outside -max 4000 $shift_outputs
 set_output_delay {*}$outside -min    0 $shift_outputs
 

@@ -11,19 +11,21 @@ LAYOUT_LEVELS  := skt_lane skt_top
 # Inputs of each stage
 # ============================================================================
 
-flow_common        := flow/lib.tcl flow/setup.tcl
+flow_common        := flow/lib.tcl flow/setup.tcl $(FLOW_HOOKS)
 flow_inputs_floorplan = $(flow_common) flow/scan.tcl flow/$1/settings.tcl \
                         flow/$1/floorplan.tcl flow/$1/pdn.tcl flow/skt_top/settings.tcl \
                         $(if $(filter skt_top,$1),flow/skt_top/trunk.tcl) \
                         build/$1/synth/$1.v constraints/$1_func.sdc
 flow_inputs_place     = $(flow_common) flow/scan.tcl flow/$1/settings.tcl flow/place.tcl
 flow_inputs_cts       = $(flow_common) flow/$1/settings.tcl flow/cts.tcl
+flow_inputs_shift     = $(flow_common) flow/$1/settings.tcl flow/shift.tcl constraints/$1_shift.sdc
 flow_inputs_route     = $(flow_common) flow/$1/settings.tcl flow/route.tcl
 flow_inputs_finish    = $(flow_common) flow/$1/settings.tcl flow/finish.tcl scripts/merge_gds.py
 
 flow_previous_place   := floorplan
 flow_previous_cts     := place
-flow_previous_route   := cts
+flow_previous_shift   := cts
+flow_previous_route   := shift
 flow_previous_finish  := route
 
 # The top reads the lane's abstract and timing views, which the lane's last
@@ -54,7 +56,8 @@ endef
 
 flow_environment = FLOW_LEVEL=$1 FLOW_BUILD=build/$1 FLOW_PLATFORM=$(FLOW_PLATFORM) \
                    FLOW_NETLIST=build/$1/synth/$1.v FLOW_SDC=constraints/$1_func.sdc \
-                   FLOW_LANE=$(LANE_VIEWS) FLOW_HOOKS=$(FLOW_HOOKS) FLOW_THREADS=$(THREADS)
+                   FLOW_LANE=$(LANE_VIEWS) FLOW_HOOKS=$(FLOW_HOOKS) FLOW_THREADS=$(THREADS) \
+                   FLOW_SHIFT_SDC=constraints/$1_shift.sdc
 
 define flow_level_rules
 
@@ -65,12 +68,13 @@ build/$1/floorplan.odb: build/$1/floorplan.hash
 	$(call flow_environment,$1) $$(call layout_run,flow/$1/floorplan.tcl,build/$1/floorplan.log) \
 	  || { tail -20 build/$1/floorplan.log; exit 1; }
 
-$(foreach stage,place cts route finish,$(call flow_stage_rule,$1,$(stage)))
+$(foreach stage,place cts shift route finish,$(call flow_stage_rule,$1,$(stage)))
 
-.PHONY: layout-$1 floorplan-$1 place-$1 cts-$1 route-$1
+.PHONY: layout-$1 floorplan-$1 place-$1 cts-$1 shift-$1 route-$1
 floorplan-$1: build/$1/floorplan.odb
 place-$1: build/$1/place.odb
 cts-$1: build/$1/cts.odb
+shift-$1: build/$1/shift.odb
 route-$1: build/$1/route.odb
 layout-$1: build/$1/final.odb
 endef

@@ -2,7 +2,7 @@
 # route.tcl : global and detailed routing with repair between
 # ----------------------------------------------------------------------------
 
-set flow_input cts
+set flow_input shift
 set flow_clocks_propagated 1
 source [file join [file dirname [info script]] setup.tcl]
 
