@@ -10,7 +10,7 @@ if {$flow_view eq ""} {
   # Final database
   # --------------------------------------------------------------------------
 
-  set flow_input route
+  set flow_input eco
   set flow_clocks_propagated 1
   source [file join [file dirname [info script]] setup.tcl]
 
@@ -63,5 +63,6 @@ if {$flow_view eq ""} {
   source [file join [file dirname [info script]] setup.tcl]
 
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  write_spef $flow_build/${flow_level}_$flow_view.spef
   write_timing_model -library_name ${flow_level}_$flow_view $flow_build/${flow_level}_$flow_view.lib
 }

@@ -20,13 +20,15 @@ flow_inputs_place     = $(flow_common) flow/scan.tcl flow/$1/settings.tcl flow/p
 flow_inputs_cts       = $(flow_common) flow/$1/settings.tcl flow/cts.tcl
 flow_inputs_shift     = $(flow_common) flow/$1/settings.tcl flow/shift.tcl constraints/$1_shift.sdc
 flow_inputs_route     = $(flow_common) flow/$1/settings.tcl flow/route.tcl
+flow_inputs_eco       = $(flow_common) flow/$1/settings.tcl flow/eco.tcl
 flow_inputs_finish    = $(flow_common) flow/$1/settings.tcl flow/finish.tcl scripts/merge_gds.py
 
 flow_previous_place   := floorplan
 flow_previous_cts     := place
 flow_previous_shift   := cts
 flow_previous_route   := shift
-flow_previous_finish  := route
+flow_previous_eco     := route
+flow_previous_finish  := eco
 
 # The top reads the lane's abstract and timing views, which the lane's last
 # stage writes. LANE_VIEWS may name another folder holding the same three
@@ -68,14 +70,15 @@ build/$1/floorplan.odb: build/$1/floorplan.hash
 	$(call flow_environment,$1) $$(call layout_run,flow/$1/floorplan.tcl,build/$1/floorplan.log) \
 	  || { tail -20 build/$1/floorplan.log; exit 1; }
 
-$(foreach stage,place cts shift route finish,$(call flow_stage_rule,$1,$(stage)))
+$(foreach stage,place cts shift route eco finish,$(call flow_stage_rule,$1,$(stage)))
 
-.PHONY: layout-$1 floorplan-$1 place-$1 cts-$1 shift-$1 route-$1
+.PHONY: layout-$1 floorplan-$1 place-$1 cts-$1 shift-$1 route-$1 eco-$1
 floorplan-$1: build/$1/floorplan.odb
 place-$1: build/$1/place.odb
 cts-$1: build/$1/cts.odb
 shift-$1: build/$1/shift.odb
 route-$1: build/$1/route.odb
+eco-$1: build/$1/eco.odb
 layout-$1: build/$1/final.odb
 endef
 
@@ -94,9 +97,9 @@ endef
 # Hand-off views
 # ============================================================================
 
-# Each view of the lane is written in a session of its own, one corner at a
-# time, so that no corner's delays leak into another's view.
-flow_finish_views = $(foreach view,$(if $(filter skt_lane,$1),lef slow fast typical), \
+# Each view is written in a session of its own, one corner at a time, so
+# that no corner's delays leak into another's view.
+flow_finish_views = $(foreach view,lef slow fast typical, \
 	$(call flow_environment,$1) FLOW_VIEW=$(view) $(call layout_run,flow/finish.tcl,build/$1/finish_$(view).log) \
 	  || { tail -20 build/$1/finish_$(view).log; exit 1; };) \
 	klayout -zz -r scripts/merge_gds.py -rd platform=$(FLOW_PLATFORM) -rd def=build/$1/final.def \
@@ -161,3 +164,29 @@ check-floorplan-case:
 
 .PHONY: flow_force
 flow_force:
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# Every view of both levels, gathered for the chip team. The top's own
+# constraints for the chip stand beside the modes' SDC.
+VIEW_CORNERS := slow fast typical
+VIEW_MODES   := func shift
+
+define view_rules
+.PHONY: views-$1
+views-$1: build/$1/final.odb
+	@mkdir -p build/views/$1
+	cp build/$1/$1.gds build/$1/$1.lef build/views/$1/
+	cp build/$1/final.v build/views/$1/$1.v
+	$$(foreach corner,$(VIEW_CORNERS),cp build/$1/$1_$$(corner).lib build/$1/$1_$$(corner).spef build/views/$1/;)
+	$$(foreach mode,$(VIEW_MODES),cp constraints/$1_$$(mode).sdc build/views/$1/;)
+	$$(if $$(filter skt_top,$1),cp constraints/skt_top_chip.sdc build/views/$1/)
+	@ls build/views/$1
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call view_rules,$(level))))
+
+.PHONY: views
+views: views-skt_lane views-skt_top

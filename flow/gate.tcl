@@ -53,7 +53,7 @@ proc gate_newest {stages} {
 }
 
 set gate_routed 1
-set flow_input [gate_newest {final route}]
+set flow_input [gate_newest {final eco route}]
 if {$flow_input eq ""} {
   set gate_routed 0
   set flow_input [gate_newest {cts place}]
@@ -218,6 +218,11 @@ if {$gate_routed} {
 # sample, so the larger of the two counts.
 set drc_report $gate_build/reports/route_drc.rpt
 set route_log  $gate_build/route.log
+# The ECO stage's router pass, where it made one, is the last.
+if {[file exists $gate_build/eco.log] && ![regexp -line {^eco: nothing changed} [read [open $gate_build/eco.log]]]} {
+  set drc_report $gate_build/reports/eco_drc.rpt
+  set route_log  $gate_build/eco.log
+}
 set drc_fresh [expr {[file exists $drc_report] && (![file exists $gate_build/cts.odb]
                    || [file mtime $drc_report] >= [file mtime $gate_build/cts.odb])}]
 if {$gate_routed && $drc_fresh && [file exists $route_log]} {
