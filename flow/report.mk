@@ -66,27 +66,43 @@ flat-timing-case:
 .PHONY: trunk-report
 trunk-report:
 	@mkdir -p $(REPORT_DIR)
-	@rm -f $(REPORT_DIR)/trunk.*.txt
+	@rm -f $(REPORT_DIR)/trunk.*.txt $(REPORT_DIR)/trunk.*.enables.rpt
+	@if [[ ! -f build/skt_top/final.slow.spef || build/skt_top/final.odb -nt build/skt_top/final.slow.spef ]]; then \
+	  echo "parasitics of skt_top"; \
+	  $(report_environment) FLAT_STEP=extract FLOW_BUILD=build/skt_top \
+	    $(call layout_run,flow/flat_timing.tcl,build/skt_top/flat_extract.log) \
+	    || { tail -20 build/skt_top/flat_extract.log; exit 1; }; \
+	fi
 	@for corner in $(REPORT_CORNERS); do \
-	  echo "trunk at $$corner"; \
-	  if [[ ! -f build/skt_top/final.$$corner.spef || build/skt_top/final.odb -nt build/skt_top/final.$$corner.spef ]]; then \
-	    $(report_environment) FLAT_STEP=extract FLOW_BUILD=build/skt_top \
-	      $(call layout_run,flow/flat_timing.tcl,build/skt_top/flat_extract.log) \
-	      || { tail -20 build/skt_top/flat_extract.log; exit 1; }; \
-	  fi; \
-	  $(report_environment) TRUNK_CORNER=$$corner FLOW_BUILD=build/skt_top FLOW_LANE=$(LANE_VIEWS) \
-	    TRUNK_SDC=constraints/skt_top_func.sdc TRUNK_OUT=$(REPORT_DIR)/trunk.$$corner.txt \
-	    $(call layout_run,flow/trunk_report.tcl,build/skt_top/trunk_$$corner.log) \
-	    || tail -20 build/skt_top/trunk_$$corner.log; \
+	  for mode in $(REPORT_MODES); do \
+	    echo "trunk, $$mode at $$corner"; \
+	    $(report_environment) TRUNK_CORNER=$$corner TRUNK_MODE=$$mode FLOW_BUILD=build/skt_top FLOW_LANE=$(LANE_VIEWS) \
+	      TRUNK_SDC=constraints/skt_top_$$mode.sdc TRUNK_OUT=$(REPORT_DIR)/trunk.$$mode.$$corner.txt \
+	      $(call layout_run,flow/trunk_report.tcl,build/skt_top/trunk_$${mode}_$$corner.log) \
+	      || tail -20 build/skt_top/trunk_$${mode}_$$corner.log; \
+	  done; \
 	done
-	@for corner in $(REPORT_CORNERS); do \
-	  cat $(REPORT_DIR)/trunk.$$corner.txt 2>/dev/null || true; \
-	done > $(REPORT_DIR)/trunk.txt
+	@for corner in $(REPORT_CORNERS); do for mode in $(REPORT_MODES); do \
+	  cat $(REPORT_DIR)/trunk.$$mode.$$corner.txt 2>/dev/null || true; \
+	done; done > $(REPORT_DIR)/trunk.txt
 	python3 scripts/trunk_check.py $(REPORT_DIR)/trunk.txt --pending $(REPORT_PENDING)
 
-# The kept report has a late lane pin, which widens the spread and passes
-# 330 ps, and a forwarded clock off its flops.
-trunk_case_faults := lane_pins_max_ps/SS lane_pins_spread_ps/SS axi_clk_out_late_offset_ps/FF
+# The table of the integration notes, from the last trunk report. It is
+# generated and kept with its generator.
+TRUNK_TABLE := doc/trunk_table.rst
+
+.PHONY: trunk-table
+trunk-table:
+	python3 scripts/trunk_table.py $(REPORT_DIR)/trunk.txt --out $(TRUNK_TABLE) --pending $(REPORT_PENDING)
+
+# The kept report plants faults in both modes: late lane pins, which pass
+# 330 ps or the 25 ps spread, a forwarded clock off its flops, two regional
+# gate enables short of setup and hold, a group spread that disagrees with
+# its pins and a figure not measured. The check must refuse each of them and
+# nothing else.
+trunk_case_faults := lane_pins_max_ps/func/SS lane_pins_spread_ps/func/SS axi_clk_out_late_offset_ps/func/FF \
+                     lane_gate_out_spread_ps/func/FF lane4_enable_setup_ps/func/SS decision_enable_hold_ps/func/FF \
+                     lane_pins_spread_ps/shift/SS axi_clk_out_early_offset_ps/shift/FF top_tap_ps/shift/FF
 
 .PHONY: trunk-report-case
 trunk-report-case:
@@ -99,4 +115,6 @@ trunk-report-case:
 	  grep -q "^FAIL $$item:" build/report_case/trunk.log \
 	    || { cat build/report_case/trunk.log; echo "the trunk check missed $$item"; exit 1; }; \
 	done
+	@[[ $$(grep -c "^FAIL " build/report_case/trunk.log) -eq $(words $(trunk_case_faults)) ]] \
+	  || { cat build/report_case/trunk.log; echo "the trunk check refused more than the planted faults"; exit 1; }
 	@echo "the trunk check refused the bad report on: $(trunk_case_faults)"
