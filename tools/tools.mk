@@ -46,6 +46,9 @@ simulate = $(SIM_TOOL) sim -f $1 --top $2 --seed $3 $4
 
 # $(call prove,LEVEL,NETLIST,FILE_LIST,MACROS,BLACK_BOXES,CLOCKS,RESETS)
 # Proves the netlist against the RTL with scan_en held at 0 and the scan
-# outputs taken off both sides.
-prove = tools/eqcheck/run --level $1 --netlist $2 --files $3 --macros "$4" \
-	--boxes "$5" --clocks "$6" --resets "$7" --threads $(THREADS) --out build/$1/eqcheck
+# outputs taken off both sides. A layout netlist is proved in two stages: the
+# synthesized netlist against the RTL, then the layout netlist against the
+# synthesized one.
+prove = tools/eqcheck/run --level $1 --netlist $2 --synthesized build/$1/synth/$1.v \
+	--files $3 --macros "$4" --boxes "$5" --clocks "$6" --resets "$7" \
+	--threads $(THREADS) --out build/$1/eqcheck
