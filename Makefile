@@ -103,13 +103,13 @@ last_netlist = $(firstword $(wildcard build/$1/final.v build/$1/route.v build/$1
 RESETS_skt_lane     :=
 RESETS_skt_top      := core_rst_n axi_rst_n
 
-# A proof that fails or ends undecided fails the step, unless the pending
-# list names it under LEVEL.equiv with its reason.
+# A proof that fails or ends undecided fails the step. The synthesized
+# netlist is made first, so that a layout netlist older than the RTL fails
+# the second stage rather than pass against old RTL.
 define equiv_rules
 .PHONY: equiv-$1
 equiv-$1: build/$1/synth/$1.v
-	$$(call prove,$1,$$(call last_netlist,$1),build/$1/synth/rtl.f,$(MACROS_$1),$(BOXES_$1),$(CLOCKS_$1),$(RESETS_$1)) \
-	  || { grep -q "^$1\.equiv " signoff/pending && echo "equivalence of $1: listed miss in signoff/pending"; }
+	$$(call prove,$1,$$(call last_netlist,$1),build/$1/synth/rtl.f,$(MACROS_$1),$(BOXES_$1),$(CLOCKS_$1),$(RESETS_$1))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
