@@ -83,7 +83,6 @@ set_output_delay {*}$outside -min    0 $shift_outputs
 # Resets
 # ============================================================================
 
-# The resets stay asynchronous in shift and keep the functional bound.
-set resets [get_ports {core_rst_n axi_rst_n lane_rst_n*}]
-set_max_delay 1360 -ignore_clock_latency -from $resets
-set_false_path -hold -from $resets
+# In shift every reset synchronizer passes its port's reset straight through,
+# and the tester holds the reset ports inactive, so no reset net switches.
+set_case_analysis 1 [get_ports {core_rst_n axi_rst_n lane_rst_n*}]

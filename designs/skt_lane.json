@@ -71,6 +71,7 @@
       "rtl/skt_decision_power.sv",
       "rtl/skt_decision.sv",
       "rtl/skt_record_queue.sv",
+      "rtl/skt_stream_slice.sv",
       "rtl/skt_lane_stage.sv",
       "rtl/skt_regfile.sv",
       "rtl/skt_top.sv",

@@ -67,7 +67,8 @@ full, records are dropped whole and counted; the count is readable in
 DROPPED_RECORDS and appears in the next end-of-sweep record that is queued.
 The decision pipeline can queue one record (two beats) every second core
 cycle, so when every bin is reported the DMA must accept a beat in every
-cycle. The queue absorbs a stall of up to 256 records.
+cycle. The queue and the port's register slice absorb a stall of up to 257
+records.
 
 5 Physical
 ==========

@@ -54,7 +54,10 @@ scan_out                   out    36      scan_clk       north   chain outputs, 
 =========================  =====  ======  =============  ======  ===========================================
 
 The lane inputs have no backpressure. The AXI4-Lite port follows the AXI4-Lite
-protocol with one outstanding transaction per channel. Port timing budgets
+protocol with one outstanding transaction per channel. The AXI4-Stream outputs
+are driven directly from the flops of a two-entry register slice, the only
+load of m_axis_tready, and the first beat of a record queued into an empty
+queue is valid on the port six core_clk cycles later. Port timing budgets
 are given in the specification's constraints.
 
 2 Lane partition ports
@@ -115,9 +118,9 @@ Address         Name             Access  Reset       Content
 0x0000          ID               RO      0x534B5401  block identifier and version
 0x0004          LANE_ENABLE      RW      0x00        bit N enables lane N
 0x0008          INT_LEN          RW      64          [9:0] frames per integration; a write below 2 stores 2
-0x000C          POWER_SHIFT      RW      16          [4:0] right shift of the power
-0x0010          KURT_LO          RW      0x3000      [15:0] lower kurtosis threshold, 14 fraction bits
-0x0014          KURT_HI          RW      0x5000      [15:0] upper kurtosis threshold, 14 fraction bits
+0x000C          POWER_SHIFT      RW      16          [4:0] right shift of the power; a write clears the floors
+0x0010          KURT_LO          RW      0x170A      [15:0] lower kurtosis threshold, 14 fraction bits
+0x0014          KURT_HI          RW      0xB000      [15:0] upper kurtosis threshold, 14 fraction bits
 0x0018          POWER_THR        RW      0x2000      [15:0] power test factor over the floor, 12 fraction bits
 0x001C          LIMIT_SHIFT      RW      8           [3:0] left shift applied to limits
 0x0020          FLOOR_STEP       RW      6           [3:0] floor update step, 2^-FLOOR_STEP
@@ -146,6 +149,28 @@ The interrupt status bits are set by the following events: bit 0 when a
 record is dropped, bit 1 when any lane loses an ingest word, bit 2 when an
 end-of-sweep record is queued.
 
+A write to POWER_SHIFT, of any value and the present one included, restarts
+the initialization of the floor memory: every floor entry returns to
+unseeded with a floor and a duty count of 0. Limits are kept. The decision
+pipeline first lets the lane-bins it holds write back, then writes the 2048
+floor entries and takes no lane-bin until it has finished, within 2070 core
+cycles of the write's response. The lanes keep their bins queued meanwhile,
+so none is lost and their M grows. STATUS bit 0 is low from the write's
+response until the pass ends, and register-file accesses to the floor memory
+are held without a response until then, as after a core reset. Limit
+accesses are served during the pass. The write is answered once the decision
+pipeline has taken the request.
+
+The register file answers a write with ``s_axil_bvalid`` one axi_clk cycle
+after the address and data handshake, and a read with ``s_axil_rvalid`` two
+axi_clk cycles after the address handshake. A POWER_SHIFT write takes up to
+three cycles more, and an access to the floor or limit memory the time given
+in section 6. LANE_FRAMES N, LANE_DROPPED N and STATUS bits 23:8 pass a
+register beside the lane, a register of the top's status stage and a
+register on axi_clk beside the register file before the read multiplexer,
+so a read returns the lane's value of up to five core cycles before the read
+word is taken.
+
 4 Resets
 ========
 
@@ -162,7 +187,12 @@ axi_rst_n       8 core_clk cycles (core_rst_n high)          register file and A
 lane_rst_nN     4 lane_clkN cycles and 16 core_clk cycles    both sides of lane N's ingest FIFO
 ==============  ===========================================  ============================================
 
-A reset of one domain alone has the following effects on the others.
+A transfer is a floor or limit read or write, or a window write, between the
+register file and the core. Its fields (lane, address, data and direction)
+are loaded into registers when the register file decodes the transaction and
+are held until the core side acknowledges the transfer's request. The
+transfer is in flight from that request to the acknowledge. A reset of one
+domain alone has the following effects on the others.
 
 * ``core_rst_n``: axi_clk and axi_clk_out stop after a whole pulse, within
   three core cycles of the assertion, and restart after the release. The
@@ -175,10 +205,23 @@ A reset of one domain alone has the following effects on the others.
   response until the initialization has finished (STATUS bit 0). The
   register file serves one access at a time, so an access to another
   register waits behind a held one; software should read STATUS bit 0
-  before its first memory access. Records in the queue are lost.
+  before its first memory access. Records in the queue are lost. A transfer
+  in flight is not made, because the memories and windows are initialized
+  after the release. The register file answers it with SLVERR once axi_clk
+  runs again, and a read so answered returns zero. A transfer decoded but
+  not yet requested is requested after the release and made as usual. A
+  POWER_SHIFT write waiting for its response is answered OKAY, since the
+  initialization after the release clears the floors as well.
 * ``axi_rst_n``: every register returns to its reset value, so all lanes are
   disabled and flush, and AXI4-Lite ports accept nothing until the release.
-  Memories keep their contents.
+  Memories keep their contents. A transfer in flight is completed by the core
+  side with its fields as loaded, so the addressed word is written whole (or
+  read and discarded) and no other memory word changes. No AXI4-Lite
+  response is given for it, and after the release the register file accepts
+  no transaction until its acknowledge has returned. A transfer decoded but
+  not yet requested is dropped. A POWER_SHIFT write cut before its response
+  restarts the floor initialization only if the decision pipeline had taken
+  the request.
 * ``lane_rst_nN``: both sides of lane N's ingest FIFO are held empty, lane
   words are ignored, and a frame in progress is abandoned as at a gap. The
   lane primes again after the release. LANE_DROPPED of lane N and its bit in
@@ -203,18 +246,24 @@ Floor read against the pipeline               The snapshot is taken before the p
                                               after its write-back, never between.
 Limit write against the pipeline              A decision uses the limit held when the pipeline reads it;
                                               order against a decision in flight is free.
-Threshold change against the pipeline         Each of KURT_LO, KURT_HI, POWER_THR, LIMIT_SHIFT and
-                                              FLOOR_STEP is read at its own decision stage, within 32
-                                              core cycles after the arbiter takes the lane-bin. Records
-                                              leave in the order of decision, so after a write of one of
-                                              these registers, or axi_rst_n, the records judged with its
-                                              earlier value all leave before the first record judged
-                                              with its later value.
+Threshold change against the pipeline         Each of INT_LEN (for the partial test), KURT_LO, KURT_HI,
+                                              POWER_THR, LIMIT_SHIFT and FLOOR_STEP is read at its own
+                                              decision stage, within 32 core cycles after the arbiter
+                                              takes the lane-bin. Records leave in the order of decision,
+                                              so after a write of one of these registers, or axi_rst_n,
+                                              the records judged with its earlier value all leave before
+                                              the first record judged with its later value.
 Memory access while the pipeline is full      The access takes the next slot given up by the arbiter, and
                                               its response follows the address handshake within 64 core
                                               cycles (section 6).
 Memory access before initialization ends      Held without a response until initialization has finished,
-                                              then performed as above.
+                                              then performed as above. During the floor initialization
+                                              of a POWER_SHIFT write only floor accesses are held.
+POWER_SHIFT write against the pipeline        Lane-bins taken before the write is answered are decided
+                                              and written back before the first floor entry is cleared.
+                                              The next lane-bin is taken after the pass and reads an
+                                              unseeded entry, unless a floor write presented after the
+                                              POWER_SHIFT response has replaced it.
 Window write to an enabled lane               SLVERR, no write.
 Window write to a disabled lane               Performed before the response, even while a flush runs.
 Write and read presented together             The write is performed first.

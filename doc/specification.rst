@@ -157,7 +157,7 @@ section 5.2.
 For each lane-bin handed to the top (totals S1, S2, M, peak, and the flag
 ``flush``), with floor entry ``{seeded, floor, duty}`` and limit ``limit``:
 
-``partial = flush or (M < 2)``
+``partial = flush or (M < 2) or (2*M < INT_LEN)``
 
 The kurtosis test first scales the sums so that its products stay narrow.
 With ``bitlen(x)`` the number of bits of ``x`` (0 for ``x = 0``):
@@ -184,15 +184,33 @@ With ``bitlen(x)`` the number of bits of ``x`` (0 for ``x = 0``):
 
 ``noise = not partial and kurtosis_ok and not over_floor and (S1 > 0)``
 
-KURT_LO and KURT_HI are unsigned with 14 fraction bits, POWER_THR is
-unsigned with 12 fraction bits. ``floor`` is a 26-bit unsigned power with two
-fraction bits (the mean of P times 4). The estimator
+INT_LEN is the register's value, read at its own decision stage like the
+thresholds (interface specification, section 5). KURT_LO and KURT_HI are
+unsigned with 14 fraction bits, POWER_THR is unsigned with 12 fraction bits.
+``floor`` is a 26-bit unsigned power with two fraction bits (the mean of P
+times 4). The estimator
 ``SK = (M+1)/(M-1) * (M*S2/S1^2 - 1)`` is thus held between KURT_LO and
 KURT_HI without a divide. Since ``S2 <= S1^2``, S2n stays below ``2^48``.
 The scaling keeps at least 23 significant bits of S1 and 29 of ``S1^2``, and
 the cap on Dn only acts when SK exceeds every threshold that can be
 programmed, so the outcome differs from an exact test only for estimates
 within a few parts in ``10^4`` of a threshold.
+
+The reset thresholds, KURT_LO = 0x170A (0.360) and KURT_HI = 0xB000 (2.75),
+keep false alarms on noise rare at the integration lengths that are judged.
+The following table gives the share of integrations of complex Gaussian
+noise, through the rectangular reset window with 50% overlap, that the
+kurtosis test flags. The figures are estimates of the reference model with
+the sums and SK taken in floating point, over 200,000 integrations at each M.
+
+=====  ======================  ==========================================
+M      Integrations flagged    Note
+=====  ======================  ==========================================
+32     0.21%                   least M judged at the reset INT_LEN of 64
+42     0.07%
+64     0.014%
+64     28%                     with thresholds of 0.75 and 1.25
+=====  ======================  ==========================================
 
 The mean power in floor units is formed with a reciprocal table. With ``e``
 the position of the leading one of M (M is at least 2 here),
@@ -215,17 +233,27 @@ otherwise                   unchanged
 
 The difference ``mean - floor`` is taken as a 27-bit signed number and the
 shift is arithmetic. A floor is seeded only by an integration that the
-kurtosis test judges noise-like, so a carrier present at start-up cannot
-become its own floor. Until a lane-bin is seeded it is judged on the
+kurtosis test judges noise-like. A carrier whose statistics in a bin are
+close to Gaussian (an OFDM carrier, whose kurtosis estimate is near 1) passes
+that test, so if it is present from start-up its first integration seeds the
+floor, and it is then reported only by the limit mask. Where such carriers
+are expected, software presets the floors (FLOOR writes of seeded entries at
+the expected noise level) before it enables the lanes, or programs limits
+for the band. Until a lane-bin is seeded it is judged on the
 kurtosis test and the limit mask alone. A partial result (a bin handed over
-by the flush pass, or one with fewer than two frames) moves neither floor nor
-duty count and is never flagged occupied, because the thresholds are set for
-the programmed integration length. The limit test applies to partial results
-too. An integration with zero power (S1 = 0) passes the kurtosis test but is
-not taken as noise, so it cannot seed a floor of zero. The update step is an
+by the flush pass, or one with fewer than two frames or fewer than half of
+INT_LEN) moves neither floor nor duty count and is never flagged occupied,
+because the thresholds are set for the programmed integration length. The
+limit test applies to partial results too. An integration with zero power
+(S1 = 0) passes the kurtosis test but is not taken as noise, so it cannot
+seed a floor of zero. The update step is an
 arithmetic shift, so a floor rises only when the mean exceeds it by at least
 ``2^FLOOR_STEP`` floor units: POWER_SHIFT must be set so that the noise power
-is well above that figure.
+is well above that figure. A write to POWER_SHIFT returns every floor entry
+to unseeded with a floor and a duty count of 0 (interface specification,
+section 3), so that the floors seed again at the new scale. Software that
+changes a tuner's gain writes POWER_SHIFT afterwards, with the same value if
+the shift is kept.
 
 A record is queued for a lane-bin when ``occupied`` or ``over_limit`` is set.
 
@@ -435,7 +463,9 @@ Beat   Bits    Field
 1      31:0    zero
 =====  ======  ==============================================
 
-The record queue holds 256 records. A record that finds the queue full is
+The record queue holds 256 records, and a two-entry register slice at the
+stream port holds the beats of one more, so a stalled stream holds up to 257
+records. A record that finds the queue full is
 dropped whole and counted in the DROPPED_RECORDS register and in the
 dropped-record field of the next end-of-sweep record that is queued. The
 AXI4-Stream never stalls the decision pipeline.
@@ -517,6 +547,25 @@ copy of core_rst_n whose assertion and release both pass a two-flop core_clk
 synchronizer, so that axi_clk stops only after a whole pulse. The reset
 lengths and the effect of each reset alone are given in the interface
 specification.
+
+6.3 Scan
+--------
+
+Each lane has four scan chains on its own scan ports, and the top has four
+of its own, so the block has 36 chains on ports ``scan_in`` and
+``scan_out`` (lane N on bits 4N+3 to 4N, the top on bits 35 to 32). The
+chains of a level are balanced to within one flop. The lane's about 21,400
+scan flops give chains of about 5,360 flops, and the top's about 12,000 give
+about 3,010. All 36 chains shift together, so a pattern is loaded in as
+many scan_clk cycles as the longest chain has flops while the previous one
+is unloaded: about 5,360 cycles, or 53.6 us at the 100 MHz scan clock. The
+measured lengths of each run stand in its run record.
+
+In ``shift`` mode every reset synchronizer passes its reset input straight
+to its output, so that every reset net follows a reset port. The tester
+holds the reset ports inactive during shift, and the shift constraints hold
+them by case analysis. Chains cross between clock trees through lockup
+latches, and no chain ends on the first stage of a synchronizer.
 
 7 Floorplan and clocking
 ========================

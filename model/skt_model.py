@@ -314,11 +314,12 @@ def sweep_item(frames, flush=False):
 # Decision
 # ----------------------------------------------------------------------------
 class Config(NamedTuple):
-    kurt_lo: int = 0x3000
-    kurt_hi: int = 0x5000
+    kurt_lo: int = 0x170A
+    kurt_hi: int = 0xB000
     power_thr: int = 0x2000
     limit_shift: int = 8
     floor_step: int = 6
+    int_len: int = 64
 
 
 class FloorEntry(NamedTuple):
@@ -385,7 +386,7 @@ def update_floor(entry, mean, step):
 
 def decide(totals, flush, entry, limit, config=Config()):
     s1, m = totals.s1, totals.m
-    partial = bool(flush) or m < 2
+    partial = bool(flush) or m < 2 or 2 * m < config.int_len
     kurtosis = kurtosis_ok(totals, config)
     over_floor = entry.seeded and s1 * 16384 > m * entry.floor * config.power_thr
     over_limit = limit != NO_LIMIT and s1 > m * (limit << config.limit_shift)

@@ -306,11 +306,47 @@ def test_noise_kurtosis_is_near_one():
 
 
 def test_integer_test_matches_estimator():
+    for config in (skt.Config(), skt.Config(kurt_lo=0x3000, kurt_hi=0x5000)):
+        low, high = config.kurt_lo / 16384, config.kurt_hi / 16384
+        for totals in noise_totals(20, seed=4):
+            sk = skt.spectral_kurtosis(totals)
+            if abs(sk - low) > 1e-9 and abs(sk - high) > 1e-9:
+                assert skt.kurtosis_ok(totals, config) == (low <= sk <= high)
+
+
+def test_reset_thresholds():
     config = skt.Config()
-    for totals in noise_totals(20, seed=4):
+    assert (config.kurt_lo, config.kurt_hi, config.int_len) == (0x170A, 0xB000, 64)
+    assert config.kurt_lo / 16384 == pytest.approx(0.360, abs=5e-4)
+    assert config.kurt_hi / 16384 == 2.75
+
+
+# Flagged share of complex Gaussian noise, rectangular window, 50% overlap.
+# The sums are taken in floating point, so this checks the thresholds and not
+# the scaled integer test.
+def noise_flag_rate(m, config, integrations=200000, seed=21):
+    generator = numpy.random.default_rng(seed)
+    low, high = config.kurt_lo / 16384, config.kurt_hi / 16384
+    starts = numpy.arange(m)[:, None] * skt.HALF + numpy.arange(skt.BINS)[None, :]
+    flagged = 0
+    runs = -(-integrations // skt.BINS)
+    for _ in range(runs):
+        count = skt.HALF * (m + 1)
+        samples = generator.standard_normal(count) + 1j * generator.standard_normal(count)
+        spectra = numpy.fft.fft(samples[starts], axis=1)
+        powers = spectra.real ** 2 + spectra.imag ** 2
+        totals = skt.Totals(powers.sum(axis=0), (powers * powers).sum(axis=0), m)
         sk = skt.spectral_kurtosis(totals)
-        if abs(sk - 0.75) > 1e-9 and abs(sk - 1.25) > 1e-9:
-            assert skt.kurtosis_ok(totals, config) == (0.75 <= sk <= 1.25)
+        flagged += int(numpy.sum((sk < low) | (sk > high)))
+    return flagged / (runs * skt.BINS)
+
+
+def test_noise_false_alarms_at_reset_thresholds():
+    config = skt.Config()
+    assert 0.0015 < noise_flag_rate(32, config) < 0.0030
+    assert 0.0004 < noise_flag_rate(42, config) < 0.0011
+    assert noise_flag_rate(64, config) < 0.0003
+    assert 0.25 < noise_flag_rate(64, skt.Config(kurt_lo=0x3000, kurt_hi=0x5000)) < 0.31
 
 
 def test_single_frame_is_partial():
@@ -321,6 +357,20 @@ def test_single_frame_is_partial():
     assert decision.over_floor
     assert not decision.occupied and not decision.noise and not decision.queued
     assert decision.entry == entry
+
+
+def test_short_integration_is_partial():
+    carrier = lambda m: skt.totals_of([1 << 20] * m)
+    entry = skt.FloorEntry(True, 1000, 3)
+    cases = [(64, 31, True), (64, 32, False), (63, 31, True), (63, 32, False),
+             (1023, 511, True), (1023, 512, False), (2, 1, True), (2, 2, False)]
+    for int_len, m, partial in cases:
+        config = skt.Config(int_len=int_len)
+        decision = skt.decide(carrier(m), False, entry, limit=100, config=config)
+        assert decision.partial == partial
+        assert decision.occupied != partial
+        assert decision.over_limit and decision.queued
+        assert (decision.entry == entry) == partial
 
 
 def test_flush_is_partial_but_checks_limit():

@@ -18,6 +18,7 @@ module skt_clock_root (
 
   logic reset_meta;
   logic reset_seen;
+  logic divider_rst_n;
   logic axi_toggle;
 
   // Root select
@@ -38,8 +39,12 @@ module skt_clock_root (
   end
   /* verilator lint_on SYNCASYNCNET */
 
+  // In scan shift the divider's clear follows core_rst_n, like the outputs
+  // of the other reset synchronizers.
+  assign divider_rst_n = test_mode ? core_rst_n : reset_seen;
+
   always_ff @(posedge root_clk) begin
-    if (!reset_seen) begin
+    if (!divider_rst_n) begin
       axi_toggle <= 1'b0;
     end else begin
       axi_toggle <= ~axi_toggle;

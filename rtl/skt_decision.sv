@@ -18,7 +18,14 @@ module skt_decision
   output logic [10:0]  access_index,
   output logic         init_done,
 
+  // Floor re-initialization and core reset notice
+  input  logic         init_req,
+  output logic         init_ack,
+  output logic         core_restart,
+  input  logic         restart_seen,
+
   // Configuration
+  input  logic [9:0]   int_len,
   input  logic [15:0]  kurt_lo,
   input  logic [15:0]  kurt_hi,
   input  logic [15:0]  power_thr,
@@ -74,6 +81,7 @@ module skt_decision
   assign item_read  = item_valid & ~item_last;
 
   // Configuration, taken into the core clock
+  logic [9:0]   cfg_int_len;
   logic [15:0]  cfg_kurt_lo;
   logic [15:0]  cfg_kurt_hi;
   logic [15:0]  cfg_power_thr;
@@ -81,6 +89,7 @@ module skt_decision
   logic [3:0]   cfg_floor_step;
 
   always_ff @(posedge clk) begin
+    cfg_int_len     <= int_len;
     cfg_kurt_lo     <= kurt_lo;
     cfg_kurt_hi     <= kurt_hi;
     cfg_power_thr   <= power_thr;
@@ -109,19 +118,72 @@ module skt_decision
   end
 
   // Initialization pass
+  // After a core reset the pass writes both memories. A floor
+  // re-initialization writes the floor memory alone, and starts only once
+  // every lane-bin in flight has written back, so that no write-back lands
+  // on an entry already cleared. A request met while a pass is pending or
+  // running is absorbed by it, because no lane-bin is decided before the
+  // pass ends.
   logic         init_active;
+  logic         init_limits;
+  logic         init_drain;
   logic [10:0]  init_addr;
+  logic         drained;
+  logic         writeback_valid;
+  logic         limit_write_valid;
+  logic         acc_active;
+
+  assign drained = ~item_valid & ~(|stage_valid) & ~writeback_valid & ~access_grant & ~acc_active
+                 & ~limit_write_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      init_active <= 1'b1;
-      init_addr   <= '0;
-      init_done   <= 1'b0;
-    end else if (init_active) begin
-      init_addr <= init_addr + 11'd1;
-      if (&init_addr) begin
-        init_active <= 1'b0;
-        init_done   <= 1'b1;
+      init_active    <= 1'b1;
+      init_limits    <= 1'b1;
+      init_drain     <= 1'b0;
+      init_addr      <= '0;
+      init_done      <= 1'b0;
+      init_ack       <= 1'b0;
+    end else begin
+      init_ack <= init_req;
+      if (init_req && !init_ack && init_done) begin
+        init_drain <= 1'b1;
+        init_done  <= 1'b0;
+      end
+      if (init_drain && drained) begin
+        init_drain  <= 1'b0;
+        init_active <= 1'b1;
+        init_limits <= 1'b0;
+        init_addr   <= '0;
+      end
+      if (init_active) begin
+        init_addr <= init_addr + 11'd1;
+        if (&init_addr) begin
+          init_active <= 1'b0;
+          init_done   <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Core reset notice
+  // Raised by every core reset, so that the register file can fail a
+  // transfer that the reset cut, and lowered once the register file has seen
+  // it after the release. The register file answers with pulses, and only a
+  // pulse that starts after the release counts, because axi_clk runs for a
+  // few cycles into the reset.
+  logic         restart_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_restart  <= 1'b1;
+      restart_armed <= 1'b0;
+    end else begin
+      if (!restart_seen) begin
+        restart_armed <= 1'b1;
+      end
+      if (restart_armed && restart_seen) begin
+        core_restart <= 1'b0;
       end
     end
   end
@@ -154,11 +216,11 @@ module skt_decision
   assign access_index = request_index;
 
   // Memory access handshake
+  // Limit accesses go ahead while the floor memory alone is initialized.
   logic         acc_req_q;
-  logic         acc_active;
   logic [4:0]   acc_stage;
   logic         hazard;
-  logic         limit_write_valid;
+  logic         acc_ready;
   logic [127:0] limit_write_word;
 
   always_ff @(posedge clk) begin
@@ -183,8 +245,9 @@ module skt_decision
     end
   end
 
+  assign acc_ready    = init_done | (request_limit & init_active & ~init_limits);
   assign access_floor = acc_req_q & ~acc_ack & ~acc_active & ~request_limit;
-  assign access_wait  = acc_req_q & ~acc_ack & ~acc_active & init_done & (request_limit | ~hazard);
+  assign access_wait  = acc_req_q & ~acc_ack & ~acc_active & acc_ready & (request_limit | ~hazard);
 
   // Lane-bins in flight
   // A floor access to an entry between read and write-back waits, so that
@@ -218,7 +281,6 @@ module skt_decision
   logic [10:0]  floor_addr;
   logic [38:0]  floor_wdata;
   logic [38:0]  floor_rdata;
-  logic         writeback_valid;
   logic [10:0]  writeback_addr;
   logic [38:0]  writeback_entry;
 
@@ -257,11 +319,12 @@ module skt_decision
   logic [127:0] limit_rdata;
 
   always_comb begin
-    limit_en    = (init_active & ~|init_addr[10:8]) | item_read | (access_grant & request_limit) | limit_write_valid;
-    limit_we    = init_active | limit_write_valid;
+    limit_en    = (init_active & init_limits & ~|init_addr[10:8]) | item_read | (access_grant & request_limit)
+                | limit_write_valid;
+    limit_we    = (init_active & init_limits) | limit_write_valid;
     limit_addr  = item.bin;
     limit_wdata = limit_write_word;
-    if (init_active) begin
+    if (init_active && init_limits) begin
       limit_addr  = init_addr[7:0];
       limit_wdata = '1;
     end else if (limit_write_valid || access_grant) begin
@@ -362,6 +425,7 @@ module skt_decision
   logic         seeded_done;
   logic [25:0]  floor_done;
   logic [11:0]  duty_done;
+  logic         short_done;
   logic         partial;
   logic         over_floor;
   logic         occupied;
@@ -373,8 +437,13 @@ module skt_decision
   assign done = stage_item[DEPTH-1];
   assign {seeded_done, floor_done, duty_done} = stage_entry[DEPTH-1];
 
+  // M below half of INT_LEN, judged a stage ahead
+  always_ff @(posedge clk) begin
+    short_done <= {stage_item[DEPTH-2].count, 1'b0} < {2'b00, cfg_int_len};
+  end
+
   always_comb begin
-    partial     = done.flush | (done.count < 11'd2);
+    partial     = done.flush | (done.count < 11'd2) | short_done;
     over_floor  = seeded_done & over_floor_raw;
     occupied    = ~partial & (~kurtosis_ok | over_floor);
     noise       = ~partial & kurtosis_ok & ~over_floor & (|done.s1);
@@ -435,7 +504,8 @@ module skt_decision
     end
   end
 
-  assign busy = init_active | item_valid | access_grant | (|stage_valid) | writeback_valid | rec_valid
-              | acc_req | request_valid | acc_req_q | acc_active | acc_ack | limit_write_valid;
+  assign busy = init_active | init_drain | item_valid | access_grant | (|stage_valid) | writeback_valid | rec_valid
+              | acc_req | request_valid | acc_req_q | acc_active | acc_ack | limit_write_valid
+              | (init_req ^ init_ack) | core_restart;
 
 endmodule

@@ -52,8 +52,12 @@ module skt_ingest_fifo
 
   logic                    wr_clk;
   logic                    both_rst_n;
+  // The synchronizers' flops take these resets asynchronously, the rest
+  // synchronously.
+  /* verilator lint_off SYNCASYNCNET */
   logic                    wr_rst_n;
   logic                    rd_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
 
   logic                    in_valid;
   logic [127:0]            in_data;
@@ -91,12 +95,14 @@ module skt_ingest_fifo
   skt_reset_sync u_wr_reset (
     .clk       (wr_clk),
     .rst_in_n  (both_rst_n),
+    .test_mode (test_mode),
     .rst_out_n (wr_rst_n)
   );
 
   skt_reset_sync u_rd_reset (
     .clk       (clk),
     .rst_in_n  (both_rst_n),
+    .test_mode (test_mode),
     .rst_out_n (rd_rst_n)
   );
 

@@ -136,6 +136,7 @@ module skt_lane
   skt_reset_sync u_core_reset (
     .clk       (core_clk_free),
     .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
     .rst_out_n (rst_n)
   );
 

@@ -35,8 +35,8 @@ module skt_record_queue (
 
   assign accept = push & ~full;
 
-  // A record is counted out one cycle after its last beat, so that
-  // m_axis_tready reaches no more than one flop here.
+  // A record is counted out one cycle after its last beat leaves for the
+  // stream slice.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       record_out <= 1'b0;
@@ -273,53 +273,11 @@ module skt_record_queue (
     end
   end
 
-  // Output skid buffer
-  // m_axis_tready is only the last select before the output and skid flags,
-  // so that the port reaches one mux level. The beat stage sees a registered
-  // ready. An idle output never holds a skid entry.
-  logic         skid_valid;
-  logic         skid_last;
-  logic [63:0]  skid_data;
-  logic         valid_next;
-  logic         next_last;
-  logic [63:0]  next_data;
-
-  assign beat_ready = ~skid_valid;
-  assign valid_next = m_axis_tready ? (skid_valid | beat_valid) : (m_axis_tvalid | beat_valid);
-  assign next_last  = skid_valid ? skid_last : beat_last;
-  assign next_data  = skid_valid ? skid_data : beat_data;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      skid_valid    <= 1'b0;
-      m_axis_tvalid <= 1'b0;
-    end else begin
-      skid_valid    <= ~m_axis_tready & m_axis_tvalid & (skid_valid | beat_valid);
-      m_axis_tvalid <= valid_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!skid_valid) begin
-      skid_last <= beat_last;
-      skid_data <= beat_data;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (m_axis_tready) begin
-      m_axis_tlast <= next_last;
-    end else if (!m_axis_tvalid) begin
-      m_axis_tlast <= beat_last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (m_axis_tready) begin
-      m_axis_tdata <= next_data;
-    end else if (!m_axis_tvalid) begin
-      m_axis_tdata <= beat_data;
-    end
-  end
+  // Stream output
+  // The beat stage drives the stream slice, whose ready is a flop.
+  assign beat_ready    = m_axis_tready;
+  assign m_axis_tvalid = beat_valid;
+  assign m_axis_tlast  = beat_last;
+  assign m_axis_tdata  = beat_data;
 
 endmodule

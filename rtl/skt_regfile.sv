@@ -4,6 +4,7 @@
 module skt_regfile (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
+  input  logic        test_mode,
 
   // AXI4-Lite slave
   input  logic [15:0] s_axil_awaddr,
@@ -53,6 +54,12 @@ module skt_regfile (
   input  logic        acc_ack,
   input  logic [38:0] acc_rdata,
 
+  // Floor re-initialization and core reset notice
+  output logic        init_req,
+  input  logic        init_ack,
+  input  logic        core_restart,
+  output logic        restart_seen,
+
   // Status
   input  logic        init_done,
   input  logic [31:0] lane_frames [8],
@@ -74,7 +81,9 @@ module skt_regfile (
     MEM_WAIT,
     WIN_TOGGLE,
     WIN_WAIT,
+    FLOOR_INIT,
     WRITE_RESP,
+    READ_WORD,
     READ_RESP
   } state_t;
 
@@ -83,6 +92,7 @@ module skt_regfile (
   skt_reset_sync u_reset_sync (
     .clk       (axi_clk),
     .rst_in_n  (axi_rst_n),
+    .test_mode (test_mode),
     .rst_out_n (rst_n)
   );
 
@@ -96,6 +106,7 @@ module skt_regfile (
   logic        bvalid_q;
   logic        rvalid_q;
   logic        irq_q;
+  logic        restart_seen_q;
 
   assign s_axil_awready = awready_q & rst_n;
   assign s_axil_wready  = wready_q & rst_n;
@@ -103,6 +114,8 @@ module skt_regfile (
   assign s_axil_bvalid  = bvalid_q & rst_n;
   assign s_axil_rvalid  = rvalid_q & rst_n;
   assign irq            = irq_q & rst_n;
+
+  assign restart_seen = restart_seen_q & rst_n;
 
   // Address decode
   logic [15:0] addr;
@@ -130,6 +143,19 @@ module skt_regfile (
   assign window_lane = 3'(addr[13:10] - 4'd4);
   assign floor_word1 = addr[2];
 
+  // Lane status stage
+  // The lanes' words come from registers beside each lane, across the die,
+  // so they take one more register here before any logic.
+  logic [31:0] lane_frames_q [8];
+  logic [7:0]  lane_dropped_q [8];
+  logic [7:0]  lane_parked_q;
+
+  always_ff @(posedge axi_clk) begin
+    lane_frames_q  <= lane_frames;
+    lane_dropped_q <= lane_dropped;
+    lane_parked_q  <= lane_parked;
+  end
+
   // Register read
   logic [31:0] status;
   logic [31:0] dropped_records;
@@ -140,11 +166,11 @@ module skt_regfile (
 
   always_comb begin
     for (int n = 0; n < 8; n++) begin
-      lanes_lost[n] = |lane_dropped[n];
+      lanes_lost[n] = |lane_dropped_q[n];
     end
   end
 
-  assign status = {8'd0, lanes_lost, lane_parked, 7'd0, init_done};
+  assign status = {8'd0, lanes_lost, lane_parked_q, 7'd0, init_done};
 
   always_comb begin
     reg_read = '0;
@@ -164,17 +190,17 @@ module skt_regfile (
       5'd12:   reg_read = 32'(irq_status);
       default: begin
         if (reg_index[4:3] == 2'b10) begin
-          reg_read = lane_frames[reg_index[2:0]];
+          reg_read = lane_frames_q[reg_index[2:0]];
         end else if (reg_index[4:3] == 2'b11) begin
-          reg_read = 32'(lane_dropped[reg_index[2:0]]);
+          reg_read = 32'(lane_dropped_q[reg_index[2:0]]);
         end
       end
     endcase
   end
 
   // Event counts from the core
-  // Counts are followed but not added while the core initializes, because a
-  // core reset restarts them from zero. Events are registered once before
+  // Counts are followed but not added at the notice of a core reset, because
+  // the reset restarts them from zero. Events are registered once before
   // use, so that the core paths stay short.
   logic [3:0]  drop_seen;
   logic [3:0]  sweep_seen;
@@ -187,7 +213,7 @@ module skt_regfile (
   always_comb begin
     lost_event = 1'b0;
     for (int n = 0; n < 8; n++) begin
-      if ((lane_dropped[n] != lane_dropped_seen[n]) && lanes_lost[n]) begin
+      if ((lane_dropped_q[n] != lane_dropped_seen[n]) && lanes_lost[n]) begin
         lost_event = 1'b1;
       end
     end
@@ -197,7 +223,7 @@ module skt_regfile (
     drop_seen  <= drop_count;
     sweep_seen <= sweep_count;
     for (int n = 0; n < 8; n++) begin
-      lane_dropped_seen[n] <= lane_dropped[n];
+      lane_dropped_seen[n] <= lane_dropped_q[n];
     end
   end
 
@@ -206,24 +232,31 @@ module skt_regfile (
       drop_new   <= '0;
       irq_events <= '0;
     end else begin
-      drop_new   <= init_done ? drop_count - drop_seen : 4'd0;
-      irq_events <= {init_done & (sweep_count != sweep_seen), lost_event,
-                     init_done & (drop_count != drop_seen)};
+      drop_new   <= core_restart ? 4'd0 : drop_count - drop_seen;
+      irq_events <= {~core_restart & (sweep_count != sweep_seen), lost_event,
+                     ~core_restart & (drop_count != drop_seen)};
     end
   end
 
   assign dropped_sum = {1'b0, dropped_records} + 33'(drop_new);
 
   // Transaction control
-  // Window requests follow the acknowledges while idle, so that a reset of
-  // either side never leaves a stale request behind.
+  // A transfer to the core keeps its fields from issue until the core side
+  // acknowledges its request. An axi_rst_n does not cut a transfer once
+  // requested: the core side completes it, and no transaction is accepted
+  // until the acknowledge has returned. A core reset does cut it, and the
+  // transfer is failed while the notice of that reset is high; no request
+  // is made meanwhile. The window requests then take the acknowledges, which
+  // the lanes have cleared, so that no stale request reaches a lane.
   state_t      state;
   logic [11:0] duty_staging;
   logic [11:0] snapshot_duty;
   logic [2:0]  win_lane;
   logic        reg_write;
+  logic        transfer_open;
 
-  assign reg_write = (state == WRITE_DECODE) & mapped & (wstrb == 4'hF) & in_regs;
+  assign reg_write     = (state == WRITE_DECODE) & mapped & (wstrb == 4'hF) & in_regs;
+  assign transfer_open = acc_req | (win_req != win_ack);
 
   always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
@@ -236,32 +269,45 @@ module skt_regfile (
       rvalid_q       <= 1'b0;
       s_axil_rresp   <= OKAY;
       s_axil_rdata   <= '0;
-      acc_req        <= 1'b0;
-      acc_write      <= 1'b0;
-      acc_limit      <= 1'b0;
-      acc_index      <= '0;
-      acc_wdata      <= '0;
-      win_req        <= win_ack;
-      win_addr       <= '0;
-      win_data       <= '0;
-      win_lane       <= '0;
+      init_req       <= 1'b0;
+      restart_seen_q <= 1'b0;
       duty_staging   <= '0;
       snapshot_duty  <= '0;
       addr           <= '0;
       wdata          <= '0;
       wstrb          <= '0;
+      if (core_restart || acc_ack || !acc_req) begin
+        acc_req   <= 1'b0;
+        acc_write <= 1'b0;
+        acc_limit <= 1'b0;
+        acc_index <= '0;
+        acc_wdata <= '0;
+      end
+      if (core_restart || win_req == win_ack) begin
+        win_req  <= win_ack;
+        win_addr <= '0;
+        win_data <= '0;
+        win_lane <= '0;
+      end
     end else begin
+      restart_seen_q <= core_restart & ~restart_seen_q;
+      if (core_restart || acc_ack) begin
+        acc_req <= 1'b0;
+      end
+      if (core_restart) begin
+        win_req <= win_ack;
+      end
+
       case (state)
         IDLE: begin
-          win_req <= win_ack;
-          if (s_axil_awvalid && s_axil_wvalid) begin
+          if (!transfer_open && s_axil_awvalid && s_axil_wvalid) begin
             awready_q      <= 1'b1;
             wready_q       <= 1'b1;
             addr           <= s_axil_awaddr;
             wdata          <= s_axil_wdata[26:0];
             wstrb          <= s_axil_wstrb;
             state          <= WRITE_DECODE;
-          end else if (s_axil_arvalid) begin
+          end else if (!transfer_open && s_axil_arvalid) begin
             arready_q      <= 1'b1;
             addr           <= s_axil_araddr;
             state          <= READ_DECODE;
@@ -300,6 +346,8 @@ module skt_regfile (
               acc_wdata <= {wdata[26:0], duty_staging};
               state     <= MEM_START;
             end
+          end else if (reg_index == 5'd3) begin
+            state <= FLOOR_INIT;
           end
         end
 
@@ -307,38 +355,48 @@ module skt_regfile (
           arready_q      <= 1'b0;
           s_axil_rresp   <= OKAY;
           s_axil_rdata   <= '0;
-          state          <= READ_RESP;
-          if (!mapped) begin
-            s_axil_rresp <= SLVERR;
-          end else if (in_limit) begin
+          state          <= READ_WORD;
+          if (mapped && in_limit) begin
             acc_write <= 1'b0;
             acc_limit <= 1'b1;
             acc_index <= addr[12:2];
             state     <= MEM_START;
+          end else if (mapped && in_floor && !floor_word1) begin
+            acc_write <= 1'b0;
+            acc_limit <= 1'b0;
+            acc_index <= addr[13:3];
+            state     <= MEM_START;
+          end
+        end
+
+        READ_WORD: begin
+          state <= READ_RESP;
+          if (!mapped) begin
+            s_axil_rresp <= SLVERR;
           end else if (in_floor) begin
-            if (floor_word1) begin
-              s_axil_rdata <= 32'(snapshot_duty);
-            end else begin
-              acc_write <= 1'b0;
-              acc_limit <= 1'b0;
-              acc_index <= addr[13:3];
-              state     <= MEM_START;
-            end
+            s_axil_rdata <= 32'(snapshot_duty);
           end else if (in_regs) begin
             s_axil_rdata <= reg_read;
           end
         end
 
         MEM_START: begin
-          if (!acc_ack) begin
+          if (!core_restart && !acc_ack) begin
             acc_req <= 1'b1;
             state   <= MEM_WAIT;
           end
         end
 
         MEM_WAIT: begin
-          if (acc_ack) begin
-            acc_req <= 1'b0;
+          if (core_restart) begin
+            if (acc_write) begin
+              s_axil_bresp <= SLVERR;
+              state        <= WRITE_RESP;
+            end else begin
+              s_axil_rresp <= SLVERR;
+              state        <= READ_RESP;
+            end
+          end else if (acc_ack) begin
             if (acc_write) begin
               state <= WRITE_RESP;
             end else begin
@@ -354,13 +412,28 @@ module skt_regfile (
         end
 
         WIN_TOGGLE: begin
-          win_req[win_lane] <= ~win_req[win_lane];
-          state             <= WIN_WAIT;
+          if (!core_restart) begin
+            win_req[win_lane] <= ~win_req[win_lane];
+            state             <= WIN_WAIT;
+          end
         end
 
         WIN_WAIT: begin
-          if (win_ack[win_lane] == win_req[win_lane]) begin
+          if (core_restart) begin
+            s_axil_bresp <= SLVERR;
+            state        <= WRITE_RESP;
+          end else if (win_ack[win_lane] == win_req[win_lane]) begin
             state <= WRITE_RESP;
+          end
+        end
+
+        // The write is answered once the core has taken the request
+        FLOOR_INIT: begin
+          if (!init_req && !init_ack) begin
+            init_req <= 1'b1;
+          end else if (init_req && init_ack) begin
+            init_req <= 1'b0;
+            state    <= WRITE_RESP;
           end
         end
 
@@ -393,8 +466,8 @@ module skt_regfile (
       lane_enable     <= '0;
       int_len         <= 10'd64;
       power_shift     <= 5'd16;
-      kurt_lo         <= 16'h3000;
-      kurt_hi         <= 16'h5000;
+      kurt_lo         <= 16'h170A;
+      kurt_hi         <= 16'hB000;
       power_thr       <= 16'h2000;
       limit_shift     <= 4'd8;
       floor_step      <= 4'd6;

@@ -4,6 +4,7 @@
 module skt_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
+  input  logic test_mode,
   output logic rst_out_n
 );
 
@@ -20,6 +21,10 @@ module skt_reset_sync (
     end
   end
 
-  assign rst_out_n = stage2;
+  // Test bypass
+  // In scan shift the output follows the input, so that every reset net
+  // comes from the reset ports, which the shift constraints hold inactive,
+  // and not from a flop clocked by scan_clk.
+  assign rst_out_n = test_mode ? rst_in_n : stage2;
 
 endmodule

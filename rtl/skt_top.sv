@@ -110,6 +110,7 @@ module skt_top
   skt_reset_sync u_core_reset_sync (
     .clk       (root_clk),
     .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
     .rst_out_n (rst_n)
   );
 
@@ -132,6 +133,10 @@ module skt_top
   logic [38:0]  acc_wdata;
   logic         acc_ack;
   logic [38:0]  acc_rdata;
+  logic         init_req;
+  logic         init_ack;
+  logic         core_restart;
+  logic         restart_seen;
   logic         init_done;
   logic [3:0]   drop_count;
   logic [3:0]   sweep_count;
@@ -143,6 +148,7 @@ module skt_top
   skt_regfile u_regfile (
     .axi_clk        (axi_clk),
     .axi_rst_n      (axi_rst_n),
+    .test_mode      (test_mode),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),
@@ -180,6 +186,10 @@ module skt_top
     .acc_wdata      (acc_wdata),
     .acc_ack        (acc_ack),
     .acc_rdata      (acc_rdata),
+    .init_req       (init_req),
+    .init_ack       (init_ack),
+    .core_restart   (core_restart),
+    .restart_seen   (restart_seen),
     .init_done      (init_done),
     .lane_frames    (frames_q),
     .lane_dropped   (dropped_q),
@@ -515,6 +525,11 @@ module skt_top
     .access_floor (access_floor),
     .access_index (access_index),
     .init_done    (init_done),
+    .init_req     (init_req),
+    .init_ack     (init_ack),
+    .core_restart (core_restart),
+    .restart_seen (restart_seen),
+    .int_len      (int_len),
     .kurt_lo      (kurt_lo),
     .kurt_hi      (kurt_hi),
     .power_thr    (power_thr),
@@ -547,6 +562,11 @@ module skt_top
   end
 
   // Record queue
+  logic [63:0]  queue_data;
+  logic         queue_valid;
+  logic         queue_ready;
+  logic         queue_last;
+
   skt_record_queue u_record_queue (
     .clk           (root_clk),
     .rst_n         (rst_n),
@@ -554,12 +574,28 @@ module skt_top
     .push_sweep    (rec_sweep),
     .push_beat0    (rec_beat0),
     .push_beat1    (rec_beat1),
+    .m_axis_tdata  (queue_data),
+    .m_axis_tvalid (queue_valid),
+    .m_axis_tready (queue_ready),
+    .m_axis_tlast  (queue_last),
+    .drop_count    (drop_count),
+    .sweep_count   (sweep_count)
+  );
+
+  // Stream port slice
+  // Every flop that m_axis_tready reaches is in this instance, which the
+  // layout places under the stream pins as one clock group.
+  skt_stream_slice u_stream_slice (
+    .clk           (root_clk),
+    .rst_n         (rst_n),
+    .in_data       (queue_data),
+    .in_valid      (queue_valid),
+    .in_last       (queue_last),
+    .in_ready      (queue_ready),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tready (m_axis_tready),
-    .m_axis_tlast  (m_axis_tlast),
-    .drop_count    (drop_count),
-    .sweep_count   (sweep_count)
+    .m_axis_tlast  (m_axis_tlast)
   );
 
   // Lane partitions
