@@ -47,13 +47,13 @@ global_route -end_incremental
 # The router runs only when a cell was added or resized.
 if {[eco_cell_count] != $cells_before || [eco_master_count] ne $masters_before} {
   detailed_route -output_drc $flow_build/reports/eco_drc.rpt \
-    -bottom_routing_layer M1 -top_routing_layer $top_routing_layer
+    -bottom_routing_layer M2 -top_routing_layer $top_routing_layer
   foreach seed {7 11 19} {
     if {[file size $flow_build/reports/eco_drc.rpt] == 0} {
       break
     }
     detailed_route -output_drc $flow_build/reports/eco_drc.rpt -or_seed $seed \
-      -bottom_routing_layer M1 -top_routing_layer $top_routing_layer
+      -bottom_routing_layer M2 -top_routing_layer $top_routing_layer
   }
 } else {
   puts "eco: nothing changed"

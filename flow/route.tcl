@@ -36,19 +36,23 @@ flow_report global_route
 # ----------------------------------------------------------------------------
 
 # The technology has no antenna rules, so the router's antenna cure finds
-# nothing to do here.
+# nothing to do here. M1 is kept for pin access only. Router jogs on M1
+# crossed the short horizontal pin stubs of some cells, and the contact
+# under such a stub is then no longer exactly as wide as its M1, which
+# breaks V0.M1.AUX.3.
+set bottom_routing_layer M2
 detailed_route -output_drc $flow_build/reports/route_drc.rpt \
-  -bottom_routing_layer M1 -top_routing_layer $top_routing_layer
+  -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer
 
 # A pass with another seed keeps the sound wires and reroutes only around
-# what the first one left, a marker or two at a crowded M1 pin. At the top
+# what the first one left, a marker or two at a crowded pin. At the top
 # a marker outlasted one such pass, so up to three are made.
 foreach seed {7 11 19} {
   if {[file size $flow_build/reports/route_drc.rpt] == 0} {
     break
   }
   detailed_route -output_drc $flow_build/reports/route_drc.rpt -or_seed $seed \
-    -bottom_routing_layer M1 -top_routing_layer $top_routing_layer
+    -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer
 }
 flow_hook detailed_route
 

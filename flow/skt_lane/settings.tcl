@@ -44,3 +44,7 @@ set ir_drop_share_pct     1.0
 set strap_pitch           5.4
 set strap_extent          [expr {0.12 + 0.072 + 0.12}]
 set pin_clearance         2.0
+set mesh_pitch            2.7
+set memory_strap_pitch    2.16
+set memory_pin_clearance  1.0
+set memory_edge_margin    0.2

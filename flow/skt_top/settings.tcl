@@ -56,3 +56,7 @@ set place_density         0.60
 
 # Power
 set ir_drop_share_pct     2.0
+set strap_edge_clearance  0.5
+set memory_strap_pitch    2.16
+set memory_pin_clearance  1.0
+set memory_edge_margin    0.2
