@@ -139,9 +139,3 @@ set_false_path -setup -through [get_pins u_lane*/scan_out*]
 set resets [get_ports {core_rst_n axi_rst_n lane_rst_n*}]
 set_max_delay 1360 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
-
-# The lanes' reset pins have no check in the lane's timing view, since the
-# lane times its own share of the assertion bound (900 ps) from its pins.
-# The top's wire to them keeps the rest of the bound.
-set lane_resets [get_pins {u_lane*/core_rst_n u_lane*/lane_rst_n}]
-set_max_delay 460 -ignore_clock_latency -from $resets -to $lane_resets
