@@ -19,6 +19,7 @@ include flow/flow.mk
 include flow/gate.mk
 include flow/report.mk
 include flow/scan_flush.mk
+include flow/power.mk
 
 # ============================================================================
 # Levels
@@ -214,6 +215,9 @@ model:
 
 SIGNOFF_JOBS   := -j $(THREADS)
 
+# SIGNOFF_FLAGS=--record writes the verdicts into runs/signoff.csv.
+SIGNOFF_FLAGS  ?=
+
 # Mutants need a passing testbench: with no mutant on, every run must pass.
 define function_rules
 .PHONY: function-$1 coverage-$1 mutants-$1
@@ -251,9 +255,9 @@ $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
 .PHONY: signoff
 signoff: layout-skt_lane layout-skt_top check-floorplan-skt_lane check-floorplan-skt_top \
          gate-skt_lane gate-skt_top vt-share-skt_lane vt-share-skt_top xcheck flat-timing trunk-report \
-         scan-flush-skt_lane scan-flush-skt_top
-	signoff run signoff/skt_lane.toml $(SIGNOFF_JOBS)
-	signoff run signoff/skt_top.toml $(SIGNOFF_JOBS)
+         scan-flush-skt_lane scan-flush-skt_top equiv-skt_lane equiv-skt_top idle-power idle-power-case trunk-table
+	signoff run signoff/skt_lane.toml $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/skt_top.toml $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # ============================================================================
 # Continuous integration
