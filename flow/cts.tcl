@@ -225,11 +225,14 @@ if {[info exists clock_forward_port]} {
       [get_fanout -from [get_ports -filter "direction == input" $clock_forward_ports] -endpoints_only -only_cells] \
       [get_fanin -to [get_ports -filter "direction == output" $clock_forward_ports] -startpoints_only -only_cells]] {
     set inst [sta::sta_to_db_inst $cell]
-    if {![scan_is_flop $inst] || [lsearch -exact $port_flops $inst] >= 0} {
+    if {$inst eq "NULL" || ![scan_is_flop $inst] || [lsearch -exact $port_flops $inst] >= 0} {
       continue
     }
     # Only flops on a leaf buffer qualify, since that buffer is copied.
     set leaf [[$inst findITerm CLK] getNet]
+    if {$leaf eq "NULL"} {
+      continue
+    }
     set driver [$leaf getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       continue
