@@ -68,6 +68,14 @@ if {[info exists flow_input]} {
   }
   read_verilog $::env(FLOW_NETLIST)
   link_design $flow_level
+
+  # The test selects of the reset synchronizers keep their cells, so that
+  # no repair merges the raw reset into the functional reset nets.
+  foreach inst [[flow_block] getInsts] {
+    if {[regexp {(u_bypass|u_divider_bypass|u_mode_inv)$} [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -40,8 +40,21 @@ module skt_clock_root (
   /* verilator lint_on SYNCASYNCNET */
 
   // In scan shift the divider's clear follows core_rst_n, like the outputs
-  // of the other reset synchronizers.
-  assign divider_rst_n = test_mode ? core_rst_n : reset_seen;
+  // of the other reset synchronizers, through the same kit-cell select.
+  logic normal_mode;
+
+  INVx2_ASAP7_75t_R u_mode_inv (
+    .A (test_mode),
+    .Y (normal_mode)
+  );
+
+  AO22x2_ASAP7_75t_R u_divider_bypass (
+    .A1 (reset_seen),
+    .A2 (normal_mode),
+    .B1 (core_rst_n),
+    .B2 (test_mode),
+    .Y  (divider_rst_n)
+  );
 
   always_ff @(posedge root_clk) begin
     if (!divider_rst_n) begin
