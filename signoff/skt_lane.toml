@@ -118,12 +118,6 @@ modes  = ["func"]
 reason = "asynchronous resets, each released through a two-flop synchronizer in its domain"
 
 [[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "lane_rst_n"]
-modes  = ["shift"]
-reason = "in shift the synchronizers are clocked by scan_clk like their sources; the resets are held inactive by the tester"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_fifo.wr_gray", "u_fifo.rd_gray", "u_fifo.drop_gray"]
 reason = "ingest FIFO pointers and lost-word count in Gray code, one bit changing at a time, into two-flop synchronizers"

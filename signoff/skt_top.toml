@@ -121,12 +121,6 @@ from   = ["core_rst_n", "axi_rst_n"]
 modes  = ["func"]
 reason = "asynchronous resets, each released through a two-flop synchronizer in its domain"
 
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "axi_rst_n", "lane_rst_n*"]
-modes  = ["shift"]
-reason = "in shift every synchronizer is clocked by scan_clk; the resets are held inactive by the tester"
-
 # ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
