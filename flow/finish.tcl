@@ -37,7 +37,14 @@ if {$flow_view eq ""} {
   set flow_corners {slow}
   set flow_input final
   source [file join [file dirname [info script]] setup.tcl]
-  write_abstract_lef -bloat_occupied_layers $flow_build/$flow_level.lef
+  # The partition's abstract blocks every layer it uses, which the top's
+  # router needs. The top's abstract keeps its shapes, so that the chip's
+  # router finds the reserved M7 bands free.
+  if {$flow_level eq "skt_top"} {
+    write_abstract_lef $flow_build/$flow_level.lef
+  } else {
+    write_abstract_lef -bloat_occupied_layers $flow_build/$flow_level.lef
+  }
 
 } else {
 
