@@ -129,7 +129,10 @@ BENCH_PERIOD   := $(call json_field,design.json,d["clocks"][0]["period_ns"])
 # Memories and the kit cells that the RTL instantiates need models here.
 MACRO_MODELS   := $(wildcard macros/*.v) $(wildcard tb/cells/*.v)
 
-build/bench/inputs.sha: design.json $(RTL_skt_top) $(BENCH_FILES) $(MACRO_MODELS) FORCE
+# Test cases included into the bench's top module are inputs too.
+BENCH_INCLUDES := $(wildcard tb/skt_tb_*_cases.sv)
+
+build/bench/inputs.sha: design.json $(RTL_skt_top) $(BENCH_FILES) $(BENCH_INCLUDES) $(MACRO_MODELS) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),$(BENCH_TOP))
 
 build/bench/$(BENCH_TOP): build/bench/inputs.sha
@@ -149,6 +152,35 @@ bench: build/bench/$(BENCH_TOP)
 	    echo "pass  $$run"; else echo "FAIL  $$run ($$log)"; failed=1; fi; \
 	done; \
 	exit $$failed
+
+# ============================================================================
+# Unit test of the stream port's register slice
+# ============================================================================
+
+# A scoreboard with random backpressure, a full-rate phase and resets in
+# traffic. The same test on a copy of the slice that drops a beat under
+# backpressure must fail.
+slice_unit = verilator --binary --timing -j $(THREADS) -Wno-fatal --timescale 1ns/1ps \
+	--top-module stream_slice_tb -Mdir $2/obj -o ../stream_slice_tb $1 tb/unit/stream_slice_tb.sv \
+	> $2/build.log 2>&1 || { tail -20 $2/build.log; exit 1; }
+
+.PHONY: slice-unit slice-unit-case
+slice-unit:
+	@mkdir -p build/slice_unit/good
+	$(call slice_unit,rtl/skt_stream_slice.sv,build/slice_unit/good)
+	build/slice_unit/good/stream_slice_tb
+
+slice-unit-case:
+	@mkdir -p build/slice_unit/case
+	sed -f tests/cases/stream_slice_drop.sed rtl/skt_stream_slice.sv > build/slice_unit/case/skt_stream_slice.sv
+	cmp -s rtl/skt_stream_slice.sv build/slice_unit/case/skt_stream_slice.sv \
+	  && { echo "the planted fault did not apply"; exit 1; } || true
+	$(call slice_unit,build/slice_unit/case/skt_stream_slice.sv,build/slice_unit/case)
+	@if build/slice_unit/case/stream_slice_tb > build/slice_unit/case/run.log 2>&1; then \
+	  tail -5 build/slice_unit/case/run.log; echo "the slice test passed a slice that drops beats"; exit 1; \
+	fi
+	@grep -m1 "STREAM SLICE FAIL" build/slice_unit/case/run.log
+	@echo "the slice test caught the planted fault"
 
 # ============================================================================
 # Four-state reset check
@@ -263,7 +295,7 @@ signoff: layout-skt_lane layout-skt_top check-floorplan-skt_lane check-floorplan
 # Continuous integration
 # ============================================================================
 
-CI_STEPS := model xcheck xcheck-case vt-share-case gate-case check-floorplan-case \
+CI_STEPS := model slice-unit slice-unit-case xcheck xcheck-case vt-share-case gate-case check-floorplan-case \
             flat-timing-case trunk-report-case \
             function-skt_lane function-skt_top coverage-skt_top mutants-skt_top \
             layout-skt_lane gate-skt_lane early-skt_lane equiv-skt_lane \

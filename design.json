@@ -163,16 +163,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=burst",
-      "+test=resets",
-      "+test=reset_cdc",
-      "+test=floor_access",
-      "+test=backpressure",
-      "+test=lane_toggle",
-      "+test=init_access",
-      "+test=window",
-      "+test=gaps",
-      "+test=long_integration"
+      "+test=parked",
+      "+test=random_start_together +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=random_start_alone +verilator+rand+reset+2 +verilator+seed+23",
+      "+test=reset_access",
+      "+test=reviews",
+      "+test=memory_transfers",
+      "+test=window_writes",
+      "+test=stream",
+      "+test=decisions",
+      "+test=lane_traffic"
     ]
   },
   "spec": "doc/specification.rst",

@@ -18,8 +18,9 @@ or run that covers each one.
 ==========
 
 A finding is serious when it would have broken a requirement or a timing
-target, and minor when its fix left the structure unchanged. Testbench runs
-are named by their ``test`` argument. The findings are listed in the
+target, and minor when its fix left the structure unchanged. A testbench
+test is named by the ``test`` argument that runs it alone, and section 3
+lists the runs that hold the tests. The findings are listed in the
 following table.
 
 .. list-table::
@@ -195,3 +196,165 @@ following table.
        sections 4 and 5).
      - test=init_access, with accesses to the highest addresses in the
        first cycles after a reset
+   * - R21
+     - The reset kurtosis thresholds of 0.75 and 1.25 flagged about 28% of
+       noise integrations at M = 64, and integrations far shorter than
+       INT_LEN were judged on thresholds set for INT_LEN.
+     - serious
+     - The reset thresholds are 0.360 and 2.75, which flag about 0.21% of
+       noise integrations at M = 32 and 0.014% at M = 64, and a result with
+       2*M < INT_LEN is partial, with INT_LEN read at its own decision stage
+       (Specification, section 2.7, and Interface specification, sections 3
+       and 5).
+     - test=kurtosis_noise in run reviews (at most 20 flags in 4096 noise
+       integrations at the reset settings; INT_LEN set to twice the M of a
+       sweep in progress, then to 1000)
+   * - R22
+     - A floor moved only on integrations judged noise, so after a gain step
+       of 3 dB every bin over the power threshold stayed flagged and its
+       floor never rose.
+     - serious
+     - A write to POWER_SHIFT, of any value, restarts the floor
+       initialization, and software writes it after a gain change
+       (Specification, section 2.7, and Interface specification, sections 3
+       and 5).
+     - test=floor_restart in run reviews (write in traffic: STATUS bit 0
+       low, floor read held, floors unseeded and seeded again; 3 dB step
+       flagged before the write and not after it)
+   * - R23
+     - The specification held that a carrier present at start-up could not
+       become its own floor, but a carrier with Gaussian-like bin
+       statistics, such as OFDM, passes the kurtosis test and seeds it.
+     - serious
+     - The claim is withdrawn. Software presets the floors at the noise
+       level before it enables the lanes, or programs limits for the band
+       (Specification, section 2.7).
+     - test=ofdm_startup in run reviews (carrier seeds its floor from
+       start-up and is not flagged; flagged in every integration over
+       preset floors)
+   * - R24
+     - The outcome of a floor, limit or window transfer between the
+       register file and the core that axi_rst_n or core_rst_n cut short
+       was not specified.
+     - serious
+     - A transfer's fields are held from its issue to the core side's
+       acknowledge. After axi_rst_n the core side completes it and no
+       response is given; after core_rst_n it is not made and is answered
+       SLVERR (Interface specification, section 4).
+     - test=transfer_limit and test=transfer_floor in run
+       memory_transfers, test=transfer_window in run window_writes (each
+       reset in every cycle of the write; every limit and floor word read
+       back, windows checked through records)
+   * - R25
+     - Words arriving while a lane was disabled or flushing could fill its
+       ingest FIFO, so a lane disabled, or enabled during its flush, at the
+       full rate could count lost words and raise the interrupt.
+     - serious
+     - Words are discarded uncounted while a lane is disabled or flushing
+       and no pass runs, and until the priming pass after an enable starts
+       (Specification, section 3.2).
+     - test=flush_rate in run reviews (LANE_DROPPED, STATUS and IRQ_STATUS
+       of five lanes toggled at the full rate)
+
+2 Reset tests
+=============
+
+The reset tests that the specification names are covered by the testbench
+tests in the following table, each followed by the run that holds it. The
+runs marked with a seed start from the simulator's random register and
+memory state (``+verilator+rand+reset+2``), which only their first test
+sees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Test
+     - Reset
+     - Testbench test and run
+   * - Each reset alone in traffic
+     - core_rst_n
+     - test=resets (run reset_access), test=reset_traffic (run
+       random_start_together)
+   * -
+     - axi_rst_n
+     - test=reset_traffic (run random_start_together). test=resets stops
+       the lane words at a frame boundary first.
+   * -
+     - lane_rst_nN
+     - test=resets (run reset_access, every lane), test=reset_cdc (run
+       random_start_alone, lane 2)
+   * - Access in the first cycle after the release
+     - core_rst_n
+     - test=reset_traffic (run random_start_together, ID read and a lane
+       word), test=resets and test=init_access (run reset_access, register
+       read, held memory write), test=transfer_limit, test=transfer_floor
+       and test=transfer_window (runs memory_transfers and window_writes,
+       ID read, held memory write)
+   * -
+     - axi_rst_n
+     - test=reset_traffic (run random_start_together, write and read),
+       test=transfer_limit, test=transfer_floor and test=transfer_window
+       (runs memory_transfers and window_writes, memory write)
+   * -
+     - lane_rst_nN
+     - test=resets (run reset_access), test=reset_cdc (run
+       random_start_alone, lane word)
+   * - Minimum length from a random start, together
+     - all
+     - test=reset_min_together, first in run random_start_together
+       (seed 11)
+   * - Minimum length from a random start, each alone
+     - all, in turn
+     - test=reset_min_alone, first in run random_start_alone (seed 23)
+   * - Reset in each cycle of a transfer between clocks
+     - axi_rst_n, core_rst_n
+     - test=transfer_limit and test=transfer_floor (run
+       memory_transfers), test=transfer_window (run window_writes)
+   * -
+     - core_rst_n, lane_rst_nN
+     - test=reset_cdc (run random_start_alone, lane words at 8 and 12
+       points of the lane cycle)
+
+Floor and limit reads and POWER_SHIFT writes cut by a reset are not run.
+
+3 Testbench runs
+================
+
+Sign-off runs the testbench once for each run in the following table, with
+the run's name as its ``test`` argument. A run executes its tests in the
+order listed. Before each test every reset is asserted, the checker is
+replaced and the sample generators and stimulus draws start again, so each
+test makes the same checks as when it runs alone. The first failure ends
+the run, and BENCH PASS is printed only after its last test. The lane
+partition's bench uses the same runs except memory_transfers, in which no
+lane takes words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Tests, in order
+   * - workload
+     - workload
+   * - parked
+     - parked
+   * - random_start_together (seed 11)
+     - reset_min_together, reset_traffic
+   * - random_start_alone (seed 23)
+     - reset_min_alone, reset_cdc
+   * - reset_access
+     - resets, init_access
+   * - reviews
+     - kurtosis_noise, floor_restart, ofdm_startup, flush_rate
+   * - memory_transfers
+     - transfer_limit, transfer_floor
+   * - window_writes
+     - window, transfer_window
+   * - stream
+     - burst, backpressure, saturation, long_integration
+   * - decisions
+     - kurtosis_rows, floor_access, flight_writes
+   * - lane_traffic
+     - lane_toggle, gaps

@@ -5,6 +5,7 @@
 module skt_tb_axil_master (
   input  logic        core_clk,
   input  logic        aclk,
+  input  logic        axi_rst_n,
   input  var real     period_ns,
   input  int          ready_delay_max,
   output logic [15:0] awaddr,
@@ -28,9 +29,29 @@ module skt_tb_axil_master (
 
   import skt_tb_pkg::*;
 
-  bit write_busy;
-  bit read_busy;
+  bit write_busy = 0;
+  bit read_busy = 0;
   int delay_state = 1;
+
+  // A transfer cut by axi_rst_n is given up, as the register file answers
+  // nothing for it; the task then returns resp 2'b11, which the design
+  // never gives, and answered -2.
+  localparam realtime ABORTED = -2.0;
+
+  // Raised half a core cycle before the edge that takes a write address
+  event aw_taken;
+
+  // Responses with no transfer of the master open, once the register file
+  // has seen its reset
+  bit defined = 0;
+
+  always @(posedge aclk) begin
+    if (!axi_rst_n) defined <= 1;
+    else if (defined) begin
+      if (bvalid === 1'b1 && !write_busy) bench_fail("AXI4-Lite write response with no write open");
+      if (rvalid === 1'b1 && !read_busy) bench_fail("AXI4-Lite read response with no read open");
+    end
+  end
 
   initial begin
     awaddr  = '0;
@@ -62,7 +83,7 @@ module skt_tb_axil_master (
     bit w_take;
     bit b_take;
     int wait_ready;
-    while (write_busy) @(negedge core_clk);
+    while (write_busy || !axi_rst_n) @(negedge core_clk);
     write_busy = 1;
     @(negedge aclk);
     awaddr  = addr;
@@ -76,6 +97,14 @@ module skt_tb_axil_master (
     answered = -1.0;
     forever begin
       @(negedge core_clk);
+      if (!axi_rst_n) begin
+        awvalid = 1'b0;
+        wvalid  = 1'b0;
+        bready  = 1'b0;
+        resp = 2'b11;
+        answered = ABORTED;
+        break;
+      end
       edge_time = $realtime + period_ns / 2.0;
       if (bvalid && answered < 0.0) begin
         answered = edge_time - 2.0 * period_ns;
@@ -83,7 +112,10 @@ module skt_tb_axil_master (
       end
       aw_take = awvalid && awready;
       w_take  = wvalid && wready;
-      if (aw_take) accepted = edge_time;
+      if (aw_take) begin
+        accepted = edge_time;
+        -> aw_taken;
+      end
       b_take  = bvalid && bready;
       if (b_take) resp = bresp;
       @(negedge aclk);
@@ -107,7 +139,7 @@ module skt_tb_axil_master (
     bit ar_take;
     bit r_take;
     int wait_ready;
-    while (read_busy) @(negedge core_clk);
+    while (read_busy || !axi_rst_n) @(negedge core_clk);
     read_busy = 1;
     @(negedge aclk);
     araddr  = addr;
@@ -118,6 +150,14 @@ module skt_tb_axil_master (
     answered = -1.0;
     forever begin
       @(negedge core_clk);
+      if (!axi_rst_n) begin
+        arvalid = 1'b0;
+        rready  = 1'b0;
+        data = '0;
+        resp = 2'b11;
+        answered = ABORTED;
+        break;
+      end
       edge_time = $realtime + period_ns / 2.0;
       if (rvalid && answered < 0.0) begin
         answered = edge_time - 2.0 * period_ns;

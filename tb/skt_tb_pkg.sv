@@ -24,10 +24,19 @@ package skt_tb_pkg;
     int unsigned power_thr;
     int unsigned limit_shift;
     int unsigned floor_step;
+    int unsigned int_len;
   } cfg_t;
 
   // Registers read at the decision stages, in this order
-  localparam int           THRESHOLDS = 5;
+  localparam int           THRESHOLDS = 6;
+
+  // Reset values of the decision thresholds
+  localparam int unsigned  KURT_LO_RESET     = 32'h170A;
+  localparam int unsigned  KURT_HI_RESET     = 32'hB000;
+  localparam int unsigned  POWER_THR_RESET   = 32'h2000;
+  localparam int unsigned  LIMIT_SHIFT_RESET = 8;
+  localparam int unsigned  FLOOR_STEP_RESET  = 6;
+  localparam int unsigned  INT_LEN_RESET     = 64;
 
   typedef struct {
     bit          seeded;
@@ -71,7 +80,7 @@ package skt_tb_pkg;
   // ==========================================================================
   // Failure reporting
   // ==========================================================================
-  bit failed;
+  bit failed = 0;
 
   function automatic void bench_fail(string reason);
     if (!failed) begin
@@ -113,7 +122,7 @@ package skt_tb_pkg;
   int twiddle_re[128];
   int twiddle_im[128];
   int unsigned recip[128];
-  bit tables_ready;
+  bit tables_ready = 0;
 
   function automatic int round_half_away(real x);
     if (x >= 0.0) return $rtoi($floor(x + 0.5));
@@ -248,7 +257,7 @@ package skt_tb_pkg;
     ws1 = s1;
     ws2 = s2;
     wm = m;
-    result.partial = flush || (m < 2);
+    result.partial = flush || (m < 2) || (2 * m < cfg.int_len);
     k = bit_length(ws1) - 24;
     if (k < 0) k = 0;
     s1n = ws1 >> k;
@@ -327,7 +336,8 @@ package skt_tb_pkg;
       1:       return "KURT_HI";
       2:       return "POWER_THR";
       3:       return "LIMIT_SHIFT";
-      default: return "FLOOR_STEP";
+      4:       return "FLOOR_STEP";
+      default: return "INT_LEN";
     endcase
   endfunction
 
@@ -337,7 +347,8 @@ package skt_tb_pkg;
       1:       c.kurt_hi = value;
       2:       c.power_thr = value;
       3:       c.limit_shift = value;
-      default: c.floor_step = value;
+      4:       c.floor_step = value;
+      default: c.int_len = value;
     endcase
     return c;
   endfunction
@@ -361,9 +372,24 @@ package skt_tb_pkg;
     int              discard;
     int              gaps;
 
+    // after its flush the lane takes no words until the bench starts it
+    bit              held;
+
+    // a coefficient that a reset may have kept from being written: frames
+    // from open_first on are computed with both values until a record
+    // tells them apart
+    bit              window_open;
+    int              open_index;
+    int unsigned     open_value;
+    int              open_first;
+    int unsigned     power_alt[$];
+
     function new(int index);
       lane = index;
       power_shift = 16;
+      words = 0;
+      gaps = 0;
+      window_open = 0;
       reset();
     endfunction
 
@@ -371,7 +397,44 @@ package skt_tb_pkg;
       for (int n = 0; n < 256; n++) window[n] = 65535;
       abandon();
       power.delete();
+      power_alt.delete();
+      window_open = 0;
+      held = 0;
       frames = 0;
+    endfunction
+
+    function void open_coefficient(int index, int unsigned other);
+      if (window_open) bench_fail($sformatf("lane %0d stimulus: two open window coefficients", lane));
+      window_open = 1;
+      open_index = index;
+      open_value = other;
+      open_first = frames;
+      power_alt.delete();
+    endfunction
+
+    // A record over frames computed with both values tells them apart
+    function bit other_matches(int first, int count, int bin, longint unsigned s1_record, int unsigned peak_record);
+      longint unsigned s1;
+      int unsigned peak;
+      longint unsigned value;
+      if (!window_open || first < open_first || first + count > frames) return 0;
+      s1 = 0;
+      peak = 0;
+      for (int f = first; f < first + count; f++) begin
+        value = power_alt[(f - open_first) * 256 + bin];
+        s1 += value;
+        if ((value >> 6) > peak) peak = int'(value >> 6);
+      end
+      return s1 == s1_record && peak == peak_record;
+    endfunction
+
+    function void close_coefficient(bit written);
+      if (written) begin
+        for (int i = 0; i < power_alt.size(); i++) power[open_first * 256 + i] = power_alt[i];
+        window[open_index] = open_value;
+      end
+      window_open = 0;
+      power_alt.delete();
     endfunction
 
     // A reset, a disable or a word the lane ignores ends the sequence, so the
@@ -408,6 +471,7 @@ package skt_tb_pkg;
     function void push_word(word_t w);
       word_t block[64];
       int unsigned p[256];
+      if (held) return;
       words++;
       if (discard > 0) begin
         if (gap_cycles > 0)
@@ -431,6 +495,13 @@ package skt_tb_pkg;
         for (int j = 0; j < 64; j++) block[j] = pending[j];
         frame_power(block, window, power_shift, p);
         for (int b = 0; b < 256; b++) power.push_back(p[b]);
+        if (window_open) begin
+          int unsigned other [256];
+          other = window;
+          other[open_index] = open_value;
+          frame_power(block, other, power_shift, p);
+          for (int b = 0; b < 256; b++) power_alt.push_back(p[b]);
+        end
         frames++;
         for (int j = 0; j < 32; j++) void'(pending.pop_front());
       end
@@ -442,6 +513,8 @@ package skt_tb_pkg;
                                                lane, count, frames));
       while (frames > count) begin
         for (int b = 0; b < 256; b++) void'(power.pop_back());
+        if (window_open && frames > open_first)
+          for (int b = 0; b < 256; b++) void'(power_alt.pop_back());
         frames--;
       end
     endfunction
@@ -521,7 +594,10 @@ package skt_tb_pkg;
   // ==========================================================================
   // Record checker
   // ==========================================================================
-  typedef enum int { STRICT, LOSSY, LOOSE } track_t;
+  // STRICT: every lane-bin recorded in every sweep; LOSSY: records may be
+  // dropped; LOOSE: records may be missing, so their frames are searched;
+  // UNCHECKED: the frames the lane took are unknown, only fields are checked
+  typedef enum int { STRICT, LOSSY, LOOSE, UNCHECKED } track_t;
 
   class record_checker;
     lane_model       lanes[8];
@@ -538,6 +614,11 @@ package skt_tb_pkg;
     int unsigned     limit_new[2048];
     bit              limit_pending[2048];
     entry_t          history[int][$];
+
+    // floor memory restarted by a POWER_SHIFT write in traffic
+    bit              restart_pending[2048];
+    bit              restart_settled;
+    longint          restart_horizon;
 
     // per lane-bin and per lane tracking
     int              next_start[2048];
@@ -562,6 +643,22 @@ package skt_tb_pkg;
     int              bin_count[2048];
     int              seeded_count[2048];
 
+    // flags per sweep, arrival of each lane-bin's last record, and records
+    // near the kurtosis thresholds or partial for their M
+    int              sweep_occupied[8];
+    int              sweep_over_floor[8];
+    int              sweep_kurt_flags[8];
+    int              occupied_by_sweep[8][$];
+    int              over_floor_by_sweep[8][$];
+    int              kurt_flags_by_sweep[8][$];
+    int              order_m[8][$];
+    realtime         record_time[2048];
+    bit              record_written[2048];
+    int              near_lo;
+    int              near_hi;
+    int              short_partial;
+    int              short_judged;
+
     longint unsigned dropped_fields;
     int              kurt_true;
     int              kurt_false;
@@ -570,12 +667,41 @@ package skt_tb_pkg;
 
     function new();
       for (int l = 0; l < 8; l++) lanes[l] = new(l);
-      cfg.kurt_lo = 'h3000;
-      cfg.kurt_hi = 'h5000;
-      cfg.power_thr = 'h2000;
-      cfg.limit_shift = 8;
-      cfg.floor_step = 6;
+      cfg.kurt_lo = KURT_LO_RESET;
+      cfg.kurt_hi = KURT_HI_RESET;
+      cfg.power_thr = POWER_THR_RESET;
+      cfg.limit_shift = LIMIT_SHIFT_RESET;
+      cfg.floor_step = FLOOR_STEP_RESET;
+      cfg.int_len = INT_LEN_RESET;
       for (int f = 0; f < THRESHOLDS; f++) windows[f] = new(threshold(f));
+      for (int l = 0; l < 8; l++) begin
+        track[l] = STRICT;
+        normal_eos[l] = 0;
+        flush_eos[l] = 0;
+        eos_total[l] = 0;
+        records_to_normal[l] = 0;
+        records_since_normal[l] = 0;
+        bin_records[l] = 0;
+        skipped[l] = 0;
+        last_bin[l] = 0;
+      end
+      for (int i = 0; i < 2048; i++) begin
+        bin_count[i] = 0;
+        seeded_count[i] = 0;
+      end
+      dropped_fields = 0;
+      kurt_true = 0;
+      kurt_false = 0;
+      records = 0;
+      quiet = 0;
+      near_lo = 0;
+      near_hi = 0;
+      short_partial = 0;
+      short_judged = 0;
+      for (int i = 0; i < 2048; i++) begin
+        record_time[i] = 0.0;
+        record_written[i] = 0;
+      end
       core_reset();
     endfunction
 
@@ -585,7 +711,8 @@ package skt_tb_pkg;
         1:       return cfg.kurt_hi;
         2:       return cfg.power_thr;
         3:       return cfg.limit_shift;
-        default: return cfg.floor_step;
+        4:       return cfg.floor_step;
+        default: return cfg.int_len;
       endcase
     endfunction
 
@@ -645,7 +772,9 @@ package skt_tb_pkg;
         limit_pending[i] = 0;
         next_start[i] = 0;
         seen[i] = 0;
+        restart_pending[i] = 0;
       end
+      restart_settled = 0;
       history.delete();
       drop_settled();
       for (int l = 0; l < 8; l++) begin
@@ -657,6 +786,10 @@ package skt_tb_pkg;
         sweep_end[l] = 0;
         next_sweep[l] = 0;
         order[l].delete();
+        sweep_occupied[l] = 0;
+        sweep_over_floor[l] = 0;
+        sweep_kurt_flags[l] = 0;
+        order_m[l].delete();
       end
     endfunction
 
@@ -668,6 +801,33 @@ package skt_tb_pkg;
         limit[index] = value;
         limit_pending[index] = 0;
       end
+    endfunction
+
+    // A POWER_SHIFT write returns every floor entry to unseeded. In traffic,
+    // the lane-bins taken before it are written back before the pass, and
+    // none is taken during the pass of 2048 cycles, in which the record
+    // queue empties. So every record that leaves before the pass is seen to
+    // end was judged on the earlier entry, and every later one is the first
+    // since the restart for its lane-bin or follows such a record.
+    function void floor_restart(bit in_traffic);
+      entry_t blank;
+      blank = '{seeded: 0, floor: 0, duty: 0};
+      foreach (history[i]) history[i].push_back(blank);
+      for (int i = 0; i < 2048; i++) begin
+        if (in_traffic) restart_pending[i] = 1;
+        else begin
+          mirror[i] = blank;
+          known[i] = 1;
+          write_pending[i] = 0;
+          restart_pending[i] = 0;
+        end
+      end
+      restart_settled = !in_traffic;
+    endfunction
+
+    function void floor_restart_done();
+      restart_horizon = longint'(records);
+      restart_settled = 1;
     endfunction
 
     // Start keeping the states of an entry, for reads taken during traffic
@@ -731,6 +891,7 @@ package skt_tb_pkg;
       bit matched;
       bit took_written;
       bit took_limit;
+      int base_kind[$];
       int combinations;
       int lowest [THRESHOLDS];
 
@@ -740,6 +901,12 @@ package skt_tb_pkg;
       if (r.m == 0) bench_fail($sformatf("record with M = 0: %s", record_text(r)));
       bin_records[r.lane]++;
       records_since_normal[r.lane]++;
+      if (track[r.lane] == UNCHECKED) begin
+        if (r.occupied && r.partial) bench_fail($sformatf("partial record flagged occupied: %s", record_text(r)));
+        known[index] = 0;
+        sweep_bins[r.lane]++;
+        return;
+      end
 
       // Frames the record covers
       start = next_start[index];
@@ -749,9 +916,33 @@ package skt_tb_pkg;
       if (start + int'(r.m) <= lm.frames) begin
         lm.sums(start, r.m, r.bin, s1, s2, peak);
         found = (s1 == r.s1) && (peak == r.peak);
+        if (lm.window_open && start >= lm.open_first) begin
+          bit other;
+          other = lm.other_matches(start, r.m, r.bin, r.s1, r.peak);
+          if (!found && other) begin
+            if (!quiet) $display("[%0t] lane %0d holds the other value of coefficient %0d", $time, r.lane, lm.open_index);
+            lm.close_coefficient(1);
+            lm.sums(start, r.m, r.bin, s1, s2, peak);
+            found = 1;
+          end else if (found && !other) begin
+            lm.close_coefficient(0);
+          end
+        end
       end
-      if (!found && track[r.lane] != STRICT) begin
-        for (int f = start + 1; f + int'(r.m) <= lm.frames && !found; f++) begin
+      // On a lane that records every judged lane-bin, a readout can be
+      // missing only if it was partial for its M, shorter than INT_LEN/2
+      if (!found) begin
+        int reach;
+        reach = lm.frames;
+        if (track[r.lane] == STRICT) begin
+          int longest;
+          longest = 0;
+          for (int k = 0; k < windows[5].count(); k++)
+            if (int'(windows[5].value(k)) > longest) longest = windows[5].value(k);
+          reach = start + longest - 1 + int'(r.m);
+          if (reach > lm.frames) reach = lm.frames;
+        end
+        for (int f = start + 1; f + int'(r.m) <= reach && !found; f++) begin
           lm.sums(f, r.m, r.bin, s1, s2, peak);
           if (s1 == r.s1 && peak == r.peak) begin
             found = 1;
@@ -786,8 +977,21 @@ package skt_tb_pkg;
 
       // Decision against every admissible floor entry and limit
       flush = flushing[r.lane] ? r.partial : 0;
-      if (known[index] && !(shifted && track[r.lane] == LOOSE)) bases.push_back(mirror[index]);
-      if (write_pending[index]) bases.push_back(written[index]);
+      if (restart_pending[index] && restart_settled && longint'(records) > restart_horizon) begin
+        mirror[index] = '{seeded: 0, floor: 0, duty: 0};
+        known[index] = 1;
+        restart_pending[index] = 0;
+      end
+      if (known[index] && !(shifted && track[r.lane] == LOOSE)) begin
+        bases.push_back(mirror[index]);
+        base_kind.push_back(0);
+      end
+      // after a readout without a record the written entry may have moved too
+      if (write_pending[index] && !(shifted && track[r.lane] == LOOSE)) begin
+        bases.push_back(written[index]);
+        base_kind.push_back(1);
+      end
+
       limits.push_back(limit[index]);
       if (limit_pending[index]) limits.push_back(limit_new[index]);
 
@@ -836,7 +1040,7 @@ package skt_tb_pkg;
               d.entry.duty = r.duty;
             if (decision_matches(d, r)) begin
               explained = 1;
-              if (write_pending[index] && i == bases.size() - 1 && bases[i] == written[index]) took_written = 1;
+              if (base_kind[i] == 1) took_written = 1;
               if (limit_pending[index] && j == 1) took_limit = 1;
             end
           end
@@ -862,6 +1066,22 @@ package skt_tb_pkg;
           $display("[%0t] %s 0x%0h alone from record %0d on: %s", $time, threshold_name(f),
                    windows[f].value(lowest[f]), records, record_text(r));
         repeat (lowest[f]) windows[f].drop_oldest();
+      end
+      if (r.occupied) sweep_occupied[r.lane]++;
+      if (!r.partial && !r.kurt_ok) sweep_kurt_flags[r.lane]++;
+      order_m[r.lane].push_back(r.m);
+      if (r.over_floor) sweep_over_floor[r.lane]++;
+      record_time[index] = $realtime;
+      record_written[index] = took_written;
+      if (!flushing[r.lane] && r.m >= 2) begin
+        if (r.partial) short_partial++;
+        else if (2 * r.m < cfg.int_len + 8) short_judged++;
+      end
+      if (!r.partial && s1 > 0) begin
+        real estimate;
+        estimate = (real'(r.m) + 1.0) / (real'(r.m) - 1.0) * (real'(r.m) * real'(s2) / (real'(s1) * real'(s1)) - 1.0);
+        if (estimate >= 0.7 * real'(cfg.kurt_lo) / 16384.0 && estimate <= 1.4 * real'(cfg.kurt_lo) / 16384.0) near_lo++;
+        if (estimate >= 0.7 * real'(cfg.kurt_hi) / 16384.0 && estimate <= 1.4 * real'(cfg.kurt_hi) / 16384.0) near_hi++;
       end
       if (took_written) write_pending[index] = 0;
       if (took_limit) begin
@@ -897,25 +1117,27 @@ package skt_tb_pkg;
         if (track[r.lane] != LOSSY || r.sweep < next_sweep[r.lane])
           bench_fail($sformatf("lane %0d sweep number %0d, expected %0d", r.lane, r.sweep, next_sweep[r.lane]));
       end
-      if (int'(r.frames) < sweep_end[r.lane] || int'(r.frames) > lm.frames)
+      if (track[r.lane] != UNCHECKED && (int'(r.frames) < sweep_end[r.lane] || int'(r.frames) > lm.frames))
         bench_fail($sformatf("lane %0d end-of-sweep frame count %0d, records reach frame %0d, %0d sent",
                              r.lane, r.frames, sweep_end[r.lane], lm.frames));
-      if (!r.flush && track[r.lane] == STRICT && sweep_bins[r.lane] != 256)
+      if (!r.flush && track[r.lane] == STRICT && (accounting[r.lane] ? sweep_bins[r.lane] != 256 : sweep_bins[r.lane] > 256))
         bench_fail($sformatf("lane %0d sweep %0d holds %0d bin records", r.lane, r.sweep, sweep_bins[r.lane]));
       if (!quiet) $display("[%0t] lane %0d sweep %0d%s ends at frame %0d, %0d records, %0d dropped",
                            $time, r.lane, r.sweep, r.flush ? " (flush)" : "", r.frames,
                            sweep_bins[r.lane], r.dropped);
       if (r.flush) begin
         if (accounting[r.lane]) begin
-          if (sweep_partial[r.lane] != 256)
+          // readouts partial for a short M before the flush count here too
+          if (sweep_partial[r.lane] < 256)
             bench_fail($sformatf("lane %0d flush handed %0d partial records, expected 256", r.lane, sweep_partial[r.lane]));
           for (int b = 0; b < 256; b++)
             if (next_start[r.lane * 256 + b] != int'(r.frames))
               bench_fail($sformatf("lane %0d bin %0d records cover frames up to %0d, lane counted %0d",
                                    r.lane, b, next_start[r.lane * 256 + b], r.frames));
         end
-        lm.truncate(r.frames);
+        if (track[r.lane] != UNCHECKED) lm.truncate(r.frames);
         lm.abandon();
+        lm.held = 1;
         for (int b = 0; b < 256; b++) next_start[r.lane * 256 + b] = r.frames;
         flushing[r.lane] = 0;
         flush_eos[r.lane]++;
@@ -925,6 +1147,15 @@ package skt_tb_pkg;
         records_to_normal[r.lane] += records_since_normal[r.lane] + 1;
         records_since_normal[r.lane] = 0;
       end
+      if (!r.flush) begin
+        occupied_by_sweep[r.lane].push_back(sweep_occupied[r.lane]);
+        over_floor_by_sweep[r.lane].push_back(sweep_over_floor[r.lane]);
+        kurt_flags_by_sweep[r.lane].push_back(sweep_kurt_flags[r.lane]);
+      end
+      sweep_occupied[r.lane] = 0;
+      sweep_over_floor[r.lane] = 0;
+      sweep_kurt_flags[r.lane] = 0;
+      order_m[r.lane].delete();
       eos_total[r.lane]++;
       previous_order[r.lane] = order[r.lane];
       order[r.lane].delete();

@@ -31,8 +31,8 @@ module skt_tb_protocol (
   import skt_tb_pkg::*;
 
   // Reset state known after both resets have been seen high for a while
-  logic [3:0] axi_settle;
-  logic [3:0] core_settle;
+  logic [3:0] axi_settle = '0;
+  logic [3:0] core_settle = '0;
   wire axi_live  = axi_settle == 4'hF;
   wire core_live = core_settle == 4'hF;
 
@@ -41,9 +41,15 @@ module skt_tb_protocol (
     else if (!core_live) core_settle <= core_settle + 1'b1;
   end
 
+  // From a random start the register file's outputs mean something once
+  // its reset has reached them
+  logic [1:0] axi_reset_edges = '0;
+
   always @(posedge axi_clk_out or negedge axi_rst_n or negedge core_rst_n) begin
-    if (!axi_rst_n || !core_rst_n) axi_settle <= '0;
-    else if (!axi_live) axi_settle <= axi_settle + 1'b1;
+    if (!axi_rst_n || !core_rst_n) begin
+      axi_settle <= '0;
+      if (!axi_rst_n && axi_clk_out && axi_reset_edges != 2'd3) axi_reset_edges <= axi_reset_edges + 1'b1;
+    end else if (!axi_live) axi_settle <= axi_settle + 1'b1;
   end
 
   // AXI4-Lite responses
@@ -73,7 +79,7 @@ module skt_tb_protocol (
     else bench_fail("AXI4-Lite read response neither OKAY nor SLVERR");
 
   // No responses and nothing taken while the register file is in reset
-  a_axil_reset: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  a_axil_reset: assert property (@(posedge core_clk) disable iff (!core_rst_n || axi_reset_edges != 2'd3)
                                  (!axi_rst_n) |-> bvalid !== 1'b1 && rvalid !== 1'b1)
     else bench_fail("AXI4-Lite response during axi_rst_n");
 
@@ -87,8 +93,10 @@ module skt_tb_protocol (
   a_tdata_known: assert property (@(posedge core_clk) disable iff (!core_live)
                                   tvalid |-> !$isunknown({tdata, tlast}))
     else bench_fail("AXI4-Stream payload unknown");
-  // a synchronized reset acts at the first edge after the assertion
-  a_stream_reset: assert property (@(posedge core_clk) (!core_rst_n && $past(!core_rst_n)) |-> tvalid !== 1'b1)
+  // a synchronized reset acts at the first edge after the assertion, which
+  // from a random start is the first edge of all
+  a_stream_reset: assert property (@(posedge core_clk) disable iff ($realtime < 3.0 * period_ns)
+                                   (!core_rst_n && $past(!core_rst_n)) |-> tvalid !== 1'b1)
     else bench_fail("tvalid high during core_rst_n");
 
   // axi_clk_out rises with core_clk and stays high for half a core period
