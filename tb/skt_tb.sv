@@ -1964,7 +1964,8 @@ module skt_tb;
     flags = 0;
     for (int l = 0; l < 8; l++) flags += chk.kurt_flags_by_sweep[l][0] + chk.kurt_flags_by_sweep[l][1];
     judged = 2 * 2048;
-    $display("FIGURE noise_kurtosis_flags %0d of %0d", flags, judged);
+    $display("FIGURE noise_kurtosis_flags %0d", flags);
+    $display("FIGURE noise_kurtosis_judged %0d", judged);
     if (flags > NOISE_FLAG_BOUND)
       bench_fail($sformatf("kurtosis test flags %0d of %0d noise integrations at the reset thresholds, bound %0d",
                            flags, judged, NOISE_FLAG_BOUND));
@@ -3030,7 +3031,7 @@ module skt_tb;
         chk.lanes[7].window[250] = 30000;
       end
     endcase
-    $display("FIGURE transfer_cycles %s %0d", kind_name(kind), span);
+    $display("FIGURE transfer_cycles_%s %0d", kind_name(kind), span);
 
     trial = 0;
     if (kind != WINDOW_KIND) begin
