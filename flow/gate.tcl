@@ -325,9 +325,46 @@ if {[llength $enable] > 0} {
   check_setup -unconstrained_endpoints
   unset_path_exceptions -from $enable
 }
+# A port that carries a generated clock, the forwarded clock, is no data
+# endpoint and is not counted.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 tee -variable unconstrained_text {check_setup -verbose -unconstrained_endpoints}
 if {[regexp {There (?:is|are) ([0-9]+) unconstrained endpoint} $unconstrained_text -> count]} {
-  gate_set unconstrained_endpoints $count
+  set listed 0
+  set clocks 0
+  foreach line [split $unconstrained_text \n] {
+    set name [string trim $line]
+    if {[string match "  *" $line] && $name ne ""} {
+      incr listed
+      if {[lsearch -exact $clock_ports $name] >= 0} {
+        incr clocks
+        puts "gate: $name carries a clock and is not counted"
+        continue
+      }
+      # An endpoint that a path delay bound reaches, such as a reset pin
+      # of a lane's view behind the reset ports' bound, is timed by it.
+      set point [get_pins -quiet $name]
+      if {[llength $point] == 0} {
+        set point [get_ports -quiet $name]
+      }
+      set bounded [lindex [find_timing_paths -path_delay max -to $point -unconstrained] 0]
+      if {$bounded ne "" && [get_property $bounded slack] ne "INF" && [string is double -strict [get_property $bounded slack]]} {
+        incr clocks
+        puts "gate: $name is bounded by a path delay ([get_property $bounded slack] slack) and is not counted"
+      }
+    }
+  }
+  if {$listed != $count} {
+    puts "gate: $count unconstrained endpoints counted, $listed listed"
+    gate_set unconstrained_endpoints unknown
+  } else {
+    gate_set unconstrained_endpoints [expr {$count - $clocks}]
+  }
 } elseif {![regexp -nocase {unconstrained} $unconstrained_text]} {
   gate_set unconstrained_endpoints 0
 }
