@@ -180,15 +180,12 @@ in about 35 s, and a planted AND-to-OR change fails with exit 1.
 In run 6 the top grows from 59,183 cells after the clock tree to 82,724
 after routing. Of the 28,803 cells added after placement, 17,506 are
 repair buffers for slew, 7,090 hold buffers and 3,120 buffers of timing
-repair. The layout tool's design repair at global routing reports::
-
-  Found 15189 net(s) into or over blocks that need sharper edges.
-  Inserted 18898 buffers in 16749 nets.
-
-These buffers serve the tool's own slew rule for nets that enter or pass
-over the hardened lanes, which no limit of the specification asks for; the
-nets run along the north strip above the lanes' pins. They were not
-removed in this run.
+repair. The layout tool's design repair at global routing found 15,189
+nets that enter or pass over the hardened lanes and held them to a slew
+sharper than the Liberty limits, inserting 18,898 buffers on 16,749 nets
+(the log lines stand in the tools' notes). That is the tool's own rule,
+which no limit of the specification asks for; the nets run along the north
+strip above the lanes' pins. The buffers were not removed in this run.
 
 13 Closure at the top
 =====================
