@@ -69,10 +69,11 @@ On run 5's routed lane the layout read -34.3 ps and sign-off +44.7 ps. Both
 were read again on that database with the same parasitics (sign-off's
 slow SPEF): the layout's timer gave -27.6 ps at the worst twiddle
 multiplier and the sign-off timer +49.5 ps on the same path. The parasitics
-and the constraints were not the cause. The layout tool's default aim adds
-15% to late data wherever clocks meet gates or latches (the lane has lockup
-latches) and prices crosstalk that the sign-off timer does not read. The
-flow now aims at the sign-off timer's plain table reading. On run 6's lane,
+and the constraints were not the cause. The layout tool's default aim
+adds 4% to late data where clocks meet gates or latches, and prices
+crosstalk and gates whose inputs switch together, none of which the
+sign-off timer reads. The flow now aims at the sign-off timer's plain table
+reading. On run 6's lane,
 with sign-off's parasitics, the ten worst endpoints (the status outputs)
 read as follows.
 
