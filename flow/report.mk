@@ -92,8 +92,12 @@ trunk-report:
 TRUNK_TABLE := doc/trunk_table.rst
 
 .PHONY: trunk-table
+# TRUNK_RUN names the run and commit that built the routed top.
+TRUNK_RUN ?= the routed top in build/ at commit $(shell git rev-parse --short HEAD 2>/dev/null)
+
 trunk-table:
-	python3 scripts/trunk_table.py $(REPORT_DIR)/trunk.txt --out $(TRUNK_TABLE) --pending $(REPORT_PENDING)
+	python3 scripts/trunk_table.py $(REPORT_DIR)/trunk.txt --out $(TRUNK_TABLE) --pending $(REPORT_PENDING) \
+	  --run "$(TRUNK_RUN)"
 
 # The kept report plants faults in both modes: late lane pins, which pass
 # 330 ps or the 25 ps spread, a forwarded clock off its flops, two regional

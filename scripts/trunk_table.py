@@ -74,6 +74,7 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--out", required=True)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--run", required=True, help="the run and commit that built the database, as a phrase")
     args = parser.parse_args()
 
     # Figures
@@ -151,9 +152,11 @@ def main():
     verdict = textwrap.fill(" ".join(sentences) or "Every figure in these tables is within the specification's limits.",
                             width=76, break_long_words=False, break_on_hyphens=False)
 
+    origin = textwrap.fill(f"The figures are those of {args.run}.", width=76,
+                           break_long_words=False, break_on_hyphens=False)
     text = "\n\n".join([
         HEADER.rstrip(),
-        LATENCY_TEXT,
+        LATENCY_TEXT + "\n" + origin,
         table(["Part", "Point", *headings], latency),
         SKEW_TEXT,
         table(["Figure", "Limit", *headings], skew),
