@@ -246,13 +246,16 @@ following table.
        reset in every cycle of the write; every limit and floor word read
        back, windows checked through records)
    * - R25
-     - Words arriving while a lane was disabled or flushing could fill its
-       ingest FIFO, so a lane disabled, or enabled during its flush, at the
-       full rate could count lost words and raise the interrupt.
-     - serious
-     - Words are discarded uncounted while a lane is disabled or flushing
-       and no pass runs, and until the priming pass after an enable starts
-       (Specification, section 3.2).
+     - The specification discarded words only while a lane was disabled and
+       no pass ran, so words arriving during a flush would fill the FIFO and
+       be counted as lost (about 700 at the full rate, saturating
+       LANE_DROPPED). The RTL already discarded them uncounted, also during
+       an enable that waits for the flush.
+     - minor
+     - The specification now states what the RTL does: words are discarded
+       uncounted whenever no frame or priming pass runs (Specification,
+       section 3.2). The RTL did not change; the test passes on the design
+       before and after the review.
      - test=flush_rate in run reviews (LANE_DROPPED, STATUS and IRQ_STATUS
        of five lanes toggled at the full rate)
 

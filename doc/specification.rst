@@ -314,8 +314,12 @@ no more words. In both cases the next pass primes, starting with the first
 word left in the FIFO. With a gap met at word ``j`` of a pass at full rate,
 words ``j`` to 31 of that pass are discarded, so the new sequence starts
 ``32 - j`` words after the gap. A gap after a frame's 32nd word leaves that
-frame complete. While the lane is disabled and no pass runs, the
-sequencer discards the FIFO's words; they are not counted as lost.
+frame complete. Whenever no frame or priming pass runs, the sequencer
+discards the FIFO's words as they arrive: while the lane is disabled, while
+it flushes (flush passes take no words), and after an enable until the
+priming pass starts. These words are not counted as lost, so LANE_DROPPED
+and the lost-word interrupt count only words that a full FIFO refuses while
+frame or priming passes run.
 
 The lane counts accumulated frames. When the count since the last sweep start
 reaches INT_LEN and no sweep is in progress, the next frame starts a sweep: it
