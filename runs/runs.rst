@@ -29,6 +29,10 @@ Run   Level       Stage     WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC    Ar
 5     skt_lane    route     -34.3       -6.5      -2.6       0         0      18,525      Run 5, link stages
 5     skt_top     place     -9.2        -0.0      -          -         -      246,099     Run 5, link stages
 5     skt_top     route     -189.7      -11.5     +3.3       0         0      248,271     Run 5, link stages
+6     skt_lane    place     +19.6       0.0       -          -         -      17,663      Run 6, closure
+6     skt_lane    eco       +21.6       0.0       +8.2       0         0      18,152      Run 6, closure
+6     skt_top     place     +45.0       0.0       -          -         -      246,073     Run 6, closure
+6     skt_top     eco       -91.0       -0.5      +13.0      0         0      248,181     Run 6, closure
 ====  ==========  ========  ==========  ========  =========  ========  =====  ==========  ============================
 
 "est" marks the synthesis tool's estimate of the layout's slack. The hold
