@@ -29,6 +29,15 @@ sdc  = ["constraints/skt_top_shift.sdc"]
 # Outside shift the scan ports are timed like the AXI4-Stream, against the
 # mean arrival of core_clk.
 
+# In shift axi_clk is scan_clk through the divider's open gate, and
+# axi_clk_out forwards it, so both take the scan clock's period and
+# uncertainty.
+[[timing.clock]]
+name           = ["axi_clk*"]
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.100]
+
 [[timing.port]]
 name      = ["scan_en", "scan_in*"]
 modes     = ["func"]
