@@ -118,6 +118,13 @@ reason = "scan flops and chains are added by the layout flow; the RTL has the po
 # ----------------------------------------------------------------------------
 
 [[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_lane*.scan_in"]
+modes  = ["func"]
+reason = "scan data: with scan_en held at 0 no lane register reads its scan input, and setup of these pins is left out in functional mode (the equivalence proofs hold scan_en at 0)"
+
+[[crossing]]
 scheme = "other"
 from   = ["core_rst_n", "lane_rst_n*"]
 to     = ["u_lane*.core_rst_n", "u_lane*.lane_rst_n"]
