@@ -44,6 +44,21 @@ set core_width  [expr {(-$b + sqrt($b * $b + 4.0 * $lane_count * $die_aspect * $
 set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 
+# The outline was frozen with the RTL. The core it gives is used whatever
+# the cell area now asks for, as long as that area still fits it.
+if {[info exists frozen_die]} {
+  lassign $frozen_die frozen_width frozen_height
+  set frozen_core_width  [expr {$frozen_width - 2 * $core_margin}]
+  set frozen_core_height [expr {$frozen_height - 2 * $core_margin}]
+  if {$frozen_core_width * $frozen_core_height < ($cell_area + $macro_area) / $max_utilization} {
+    error "floorplan: the frozen outline leaves under [expr {round(100 * $max_utilization)}]% room for the cells"
+  }
+  puts [format "floorplan: frozen outline %.2f x %.2f um in place of %.2f x %.2f um" \
+    $frozen_width $frozen_height [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]]
+  set core_width  $frozen_core_width
+  set core_height $frozen_core_height
+}
+
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \

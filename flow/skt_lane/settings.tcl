@@ -4,6 +4,8 @@
 
 # Floorplan
 set utilization           0.62
+set max_utilization       0.66
+set frozen_die            {98.01 293.49}
 set core_margin           1.08
 set macro_halo            2.0
 set macro_gap             4.0
