@@ -106,7 +106,7 @@ if {$skt_mode eq "func"} {
   # Scan ports carry no data in functional mode, since scan_en is held at
   # 0; their setup is left out here and timed in shift.
   set_false_path -setup -to [skt_pins scan_in*]
-  set_false_path -setup -from [skt_pins scan_out*]
+  set_false_path -setup -through [skt_pins scan_out*]
 
 } else {
 
