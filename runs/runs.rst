@@ -33,6 +33,8 @@ Run   Level       Stage     WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC    Ar
 6     skt_lane    eco       +21.6       0.0       +8.2       0         0      18,152      Run 6, closure
 6     skt_top     place     +45.0       0.0       -          -         -      246,073     Run 6, closure
 6     skt_top     eco       -91.0       -0.5      +13.0      0         0      248,181     Run 6, closure
+7     skt_lane    eco       +13.9       0.0       +9.4       0         0      18,115      Run 7, clean clone
+7     skt_top     eco       +1.0        0.0       +12.9      0         0      248,007     Run 7, clean clone
 ====  ==========  ========  ==========  ========  =========  ========  =====  ==========  ============================
 
 "est" marks the synthesis tool's estimate of the layout's slack. The hold
