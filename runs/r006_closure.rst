@@ -5,16 +5,16 @@
 
 =============================================
 Run 6: closure of the listed misses
-=============================================
+===================================
 
 Run 6 takes the misses that run 5 left in the pending list class by class,
 and the five cases of the second review of the specification (R21 to R25,
 see the design review, section 2). The RTL changes that these called for
 were made first, each with its reason in its commit, so that the closure
 runs started from one netlist. Both levels were then built from commit
-2375b7b (the lane's views rewritten at 752c840, where only the top's
-abstract changed) with eight threads, and the lane was signed off in one
-whole run with ``--record``.
+76fa02c, whose RTL is that of 2375b7b (the lane's views rewritten at
+752c840, where only the top's abstract changed), with eight threads, and
+each level was signed off in one whole run with ``--record``.
 
 1 Figures
 =========
@@ -39,7 +39,7 @@ The lane's slow timing view gives a minimum period of 655.3 ps at
 ``core_clk_free``, against 712.7 ps in run 5.
 
 2 Lane scan shift (hold -139 ps, removal -149 ps)
-================================================
+=================================================
 
 Run 5's sign-off of the lane failed shift hold and removal at the ingest
 FIFO::
@@ -63,7 +63,7 @@ cannot cut. The select is now an inverter and an AO22 of the kit, kept
 through layout. In the whole run of run 6 every shift slack item passes.
 
 3 Timing of the layout against sign-off (79 ps on one database)
-================================================================
+===============================================================
 
 On run 5's routed lane the layout read -34.3 ps and sign-off +44.7 ps. Both
 were read again on that database with the same parasitics (sign-off's
@@ -111,7 +111,7 @@ setup only, from the scan ports, to the lanes' scan_in pins and through
 their scan_out pins; hold stays timed, and shift times them in full.
 
 5 AXI4-Stream port (-189.7 ps, port skew 35.2 ps, hold -11.2 ps)
-===============================================================
+================================================================
 
 m_axis_tready fanned into the record queue's 66 output registers, whose
 clock arrived 90 ps before the port registers' mean. A two-entry register
@@ -250,9 +250,35 @@ chains of 5,357 to 5,358 flops and the top's four of 3,094 to 3,095 in run
 6, all 36 shifting together, so a pattern loads in 5,358 scan_clk cycles,
 53.6 us at 100 MHz.
 
-16 Unchecked
-============
+16 Sign-off of run 6
+====================
 
-The flat timing of both levels and the trunk, idle power and scan flush
-reports are made by ``make signoff`` and were not yet run on run 6's
-databases when this record was written.
+The lane's whole run passed 27 checks. It failed its outline goal
+(die_area_um2 28,781 against the frozen 28,765, because the floorplan sized
+the core from a cell area that the RTL changes had grown by one site of
+width; the outline is now pinned) and its record, which it wrote. Its
+figures::
+
+  setup/func/SS   +24.1 ps   hold +7.7 ps   ir 0.39% VDD, 0.37% VSS
+  coverage 100% lines, 99.7% branches   mutants 27 of 30, 16 of 20
+
+The top's whole run failed slack (setup -173.2 ps on scan paths into SI
+pins, which the layout leaves out of functional setup, and -103.8 ps on the
+outer lanes' rd_valid), static drop on VSS (3.02% in a channel between
+lanes; VDD within 2.0%) and crossings (the scan ports into the lanes' scan
+pins had no entry; the entry was added at d37c11e and a crossings run of
+its own then passed). Its outline goal failed too (325,517 um2 against
+325,371), because the die follows the lanes' width, and its level check
+stayed open while the lane's run fails. Port skew, DRC, LVS, power
+(706.0 mW), clocks, constraints and mutants (28 of 30, 18 of 20) passed.
+
+17 Project checks and what was not run
+======================================
+
+The flat timing, the trunk report and table, the idle power from simulated
+activity, the floorplan and scan check, the layout gate, the SLVT share,
+the four-state check, both proofs and the scan flush were run on run 6's
+databases; the flat timing's misses stand in the pending list. ``make
+signoff`` from a clean checkout and ``signoff run --release`` were not run.
+The SI-pin paths and the top's VSS drop were found only by the whole run,
+after which no layout was rebuilt.
