@@ -5,7 +5,7 @@
 
 =============================================
 Run 6: closure of the listed misses
-===================================
+=============================================
 
 Run 6 takes the misses that run 5 left in the pending list class by class,
 and the five cases of the second review of the specification (R21 to R25,
