@@ -282,19 +282,16 @@ the chip's own budget. The shares and the measured drops are given in the
 following table.
 
 ========================================  ======  ======================================
-Part                                      Limit   Measured
+Part                                      Limit   Measured (sign-off of run 6)
 ========================================  ======  ======================================
-Lane partition, M6 pins to its cells      1.0%    not measured in run 6, see below
-Top, M7 pins to the lane pins and the     2.0%    measured in the top's sign-off of
-top's cells                                       run 6
-Total per rail                            3%      sum of the two rows
+Lane partition, M6 pins to its cells      1.0%    0.39% on VDD, 0.37% on VSS
+Top, M7 pins to the lane pins and the     2.0%    within on VDD, 3.02% on VSS
+top's cells
+Total per rail                            3%      at most 3.41% on VSS
 ========================================  ======  ======================================
 
-The sign-off of the lane of run 6 did not reach a drop figure, because the
-workload bench that sets the lane's activity failed on the lane's final
-netlist. The last measured figures, 1.29% on VDD and 1.33% on VSS for the
-lane and 3.18% on VDD and 3.14% on VSS for the top, are those of run 5 and
-stand among the open items (section 11).
+The top's worst VSS drop, 21.1 mV, lies at a register of the arbiter in a
+channel between two lanes, and stands among the open items (section 11).
 
 9 Scan
 ======
@@ -353,35 +350,21 @@ late in the block's constraints, twice the margin of the other cells.
 =============
 
 The block is not signed off while its list of open sign-off items has any
-row. The rows at the time of writing are summarized in the following table.
+row. The rows after the whole sign-off runs of run 6 are summarized in the
+following table.
 
-=============================================  ==========================================================
-Item                                           Figure
-=============================================  ==========================================================
-``skt_lane:slack:hold/shift/*``                -139 ps at the slow corner, FIFO read pointer into the
-                                               write side's synchronizer
-``skt_lane:slack:removal/shift/*``             -149 ps at the slow corner, core reset synchronizer into
-                                               the FIFO write side's reset synchronizer
-``skt_lane:ir``                                1.29% on VDD and 1.33% on VSS against 1.0%
-``skt_lane:drc``                               4 markers of V0.M1.AUX.3 in the lane's GDS
-``skt_lane.layout_slack``                      setup -34.3 ps (TNS -6.5 ns) and hold -2.6 ps in the
-                                               layout's own timing, sign-off passes
-``skt_lane.scan_length``                       5,358 flops in the longest chain against about 3,500
-``skt_top:slack:setup/func/*``                 -483 ps at the slow corner at the lanes' scan_in pins
-``skt_top:slack:output_setup/func/*``          -324 ps at the slow corner from the lanes' scan_out pins
-                                               to the scan_out ports
-``skt_top:slack:min_period/func/*``            -32.7 ps at each lane's core_clk_free pin (minimum period
-                                               712.7 ps in the lane's slow view)
-``skt_top:slack:output_hold/shift/*``          -77 ps at the slow corner at axi_clk_out
-``skt_top:clocks:port_skew/func/SS/core_clk``  35.2 ps against 34 ps at the slow corner
-``skt_top:ir``                                 3.18% on VDD and 3.14% on VSS against 2.0%
-``skt_top:drc``                                8 markers of V0.M1.AUX.3 in the top's GDS
-``skt_top.layout_constrained``                 18 endpoints unconstrained in the layout's own timing,
-                                               sign-off passes
-``skt_top.flat_timing``                        flat timing setup -199.6 ps (func, slow), hold -11.2 ps
-                                               (func, fast), hold -161.5 ps (shift, slow)
-``skt_lane:record``                            no sign-off record of a whole lane run
-``skt_top:record``                             no sign-off record of a whole top run
-``skt_top:levels``                             the lane's whole run does not pass, so the top's level
-                                               check cannot pass
-=============================================  ==========================================================
+==================================  ==========================================================
+Item                                Figure
+==================================  ==========================================================
+``skt_lane:goals:die_area_um2``     28,781 um2 against the frozen 28,765 (the outline is
+                                    pinned after run 6)
+``skt_top:slack:setup/func/*``      -173.2 ps at the slow corner on scan paths into SI pins,
+                                    -103.8 ps on the outer lanes' rd_valid into the arbiter
+``skt_top:ir``                      3.02% on VSS against 2.0%, in a channel between lanes;
+                                    VDD within
+``skt_top:goals:die_area_um2``      325,517 um2 against the frozen 325,371
+``skt_top.flat_timing``             flat setup -60.0 ps (func, slow); port hold -7.2 ps (func,
+                                    fast) and -34.2 ps (shift, fast) against the block's mean
+``skt_top:levels``                  the lane's whole run does not pass, so the top's level
+                                    check stays open
+==================================  ==========================================================
