@@ -287,7 +287,7 @@ Part                                      Limit   Measured (sign-off of run 6)
 Lane partition, M6 pins to its cells      1.0%    0.39% on VDD, 0.37% on VSS
 Top, M7 pins to the lane pins and the     2.0%    within on VDD, 3.02% on VSS
 top's cells
-Total per rail                            3%      at most 3.41% on VSS
+Total per rail                            3%      3.39% on VSS, under 2.4% on VDD
 ========================================  ======  ======================================
 
 The top's worst VSS drop, 21.1 mV, lies at a register of the arbiter in a

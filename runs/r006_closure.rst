@@ -277,8 +277,8 @@ stayed open while the lane's run fails. Port skew, DRC, LVS, power
 
 The flat timing, the trunk report and table, the idle power from simulated
 activity, the floorplan and scan check, the layout gate, the SLVT share,
-the four-state check, both proofs and the scan flush were run on run 6's
-databases; the flat timing's misses stand in the pending list. ``make
+the four-state check and the scan flush were run on run 6's databases
+(the project's own proofs only on run 7's netlists, in CI); the flat timing's misses stand in the pending list. ``make
 signoff`` from a clean checkout and ``signoff run --release`` were not run.
 The SI-pin paths and the top's VSS drop were found only by the whole run,
 after which no layout was rebuilt.
