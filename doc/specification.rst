@@ -364,13 +364,17 @@ asserts that no bank address is read while a write to it is pending.
 3.5 Readout link
 ----------------
 
-The link carries one item per transfer. The top raises ``rd_ready`` for one
-cycle while ``rd_valid`` is high and takes ``rd_data`` at that edge.
-``rd_ready`` passes a register beside the lane at the top and another at the
-lane's port, and the lane removes the item at the edge after the second.
-The top asks again only after a sample of ``rd_valid`` taken after the
-removal, so a link passes at most one item every five core cycles. A bin item
-has ``rd_last`` low and the following fields in ``rd_data``.
+The link carries one item per transfer. The lane holds ``rd_valid``,
+``rd_last`` and ``rd_data`` until the item is taken. The top copies all three
+into a register beside the lane every core cycle and works from that copy:
+it raises ``rd_ready`` for one cycle while the copy of ``rd_valid`` is high
+and takes the copy of ``rd_data`` at that edge. ``rd_ready`` passes a
+register beside the lane at the top and another at the lane's port, and the
+lane removes the item at the edge after the second. The top asks again only
+after a sample of the copy taken after the removal, so a link passes at most
+one item every six core cycles. The copy keeps the wires across the die out
+of one cycle's path from the lane's port to the arbiter. A bin item has
+``rd_last`` low and the following fields in ``rd_data``.
 
 =========  =========  ==============================
 Bits       Field      Content

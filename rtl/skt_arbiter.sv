@@ -5,7 +5,7 @@ module skt_arbiter (
   input  logic         clk,
   input  logic         rst_n,
 
-  // Readout links
+  // Readout links, each through its copy beside the lane
   input  logic [7:0]   rd_valid,
   input  logic [7:0]   rd_last,
   input  logic [131:0] rd_data [8],
@@ -28,14 +28,16 @@ module skt_arbiter (
   localparam int SLOT_SPACING = 17;
 
   // Link capture
-  // The captured rd_valid is one edge late, and the lane removes an item two
-  // edges after the ready pulse (a register beside the lane and one at its
-  // port), so a lane is asked again only after a sample taken past that
-  // removal.
+  // The links arrive through a copy beside each lane, one edge behind the
+  // lane's port, and the captured rd_valid is one more edge late. The lane
+  // removes an item two edges after the ready pulse (a register beside the
+  // lane and one at its port), so a lane is asked again only after a sample
+  // taken past that removal, six edges after the pulse at the soonest.
   logic [7:0]   valid_seen;
   logic [7:0]   ready_wait;
   logic [7:0]   ready_wait_2;
   logic [7:0]   ready_wait_3;
+  logic [7:0]   ready_wait_4;
   logic [7:0]   held;
   logic [7:0]   held_last;
   logic [131:0] held_data [8];
@@ -48,13 +50,15 @@ module skt_arbiter (
       ready_wait   <= '0;
       ready_wait_2 <= '0;
       ready_wait_3 <= '0;
+      ready_wait_4 <= '0;
       held         <= '0;
     end else begin
       valid_seen   <= rd_valid;
       ready_wait   <= rd_ready;
       ready_wait_2 <= ready_wait;
       ready_wait_3 <= ready_wait_2;
-      rd_ready     <= valid_seen & ~rd_ready & ~ready_wait & ~ready_wait_2 & ~ready_wait_3 & ~held;
+      ready_wait_4 <= ready_wait_3;
+      rd_ready     <= valid_seen & ~rd_ready & ~ready_wait & ~ready_wait_2 & ~ready_wait_3 & ~ready_wait_4 & ~held;
       held         <= (held & ~take) | (rd_valid & rd_ready);
     end
   end
@@ -197,6 +201,6 @@ module skt_arbiter (
     end
   end
 
-  assign busy = |valid_seen | |rd_ready | |ready_wait | |ready_wait_2 | |ready_wait_3 | |held | item_valid | access_grant;
+  assign busy = |valid_seen | |rd_ready | |ready_wait | |ready_wait_2 | |ready_wait_3 | |ready_wait_4 | |held | item_valid | access_grant;
 
 endmodule

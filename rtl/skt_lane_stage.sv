@@ -21,11 +21,15 @@ module skt_lane_stage (
   output logic [7:0]  lane_win_addr,
   output logic [15:0] lane_win_data,
 
-  // Readout handshake
-  input  logic        rd_ready,
-  output logic        lane_rd_ready,
-  input  logic        lane_rd_valid,
-  output logic        rd_valid_seen,
+  // Readout link
+  input  logic         rd_ready,
+  output logic         lane_rd_ready,
+  input  logic         lane_rd_valid,
+  input  logic         lane_rd_last,
+  input  logic [131:0] lane_rd_data,
+  output logic         rd_valid_seen,
+  output logic         rd_last_seen,
+  output logic [131:0] rd_data_seen,
 
   // Status from the lane
   input  logic        lane_win_ack,
@@ -67,7 +71,11 @@ module skt_lane_stage (
   assign lane_win_addr    = win_addr_q;
   assign lane_win_data    = win_data_q;
 
-  // Readout handshake
+  // Readout link
+  // The item is copied beside the lane, so that the arbiter at the centre of
+  // the die takes it from this register and not across the die from the
+  // lane's port in the same cycle. The lane holds an item until it is taken,
+  // so the copy is one cycle behind and otherwise equal.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_rd_ready <= 1'b0;
@@ -76,6 +84,11 @@ module skt_lane_stage (
       lane_rd_ready <= rd_ready;
       rd_valid_seen <= lane_rd_valid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    rd_last_seen <= lane_rd_last;
+    rd_data_seen <= lane_rd_data;
   end
 
   // Status

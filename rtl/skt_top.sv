@@ -241,6 +241,10 @@ module skt_top
   logic [7:0]   lane_parked;
   logic [7:0]   rd_valid;
   logic [7:0]   rd_ready;
+  logic [7:0]   rd_last;
+  logic [131:0] rd_data [8];
+  logic [7:0]   link_last;
+  logic [131:0] link_data [8];
 
   skt_lane_stage u_stage0 (
     .clk              (root_clk),
@@ -261,6 +265,10 @@ module skt_top
     .lane_rd_ready    (lane_rd_ready[0]),
     .lane_rd_valid    (rd_valid[0]),
     .rd_valid_seen    (lane_valid_seen[0]),
+    .lane_rd_last     (rd_last[0]),
+    .lane_rd_data     (rd_data[0]),
+    .rd_last_seen     (link_last[0]),
+    .rd_data_seen     (link_data[0]),
     .lane_win_ack     (lane_win_ack[0]),
     .lane_frames      (lane_frames[0]),
     .lane_dropped     (lane_dropped[0]),
@@ -290,6 +298,10 @@ module skt_top
     .lane_rd_ready    (lane_rd_ready[1]),
     .lane_rd_valid    (rd_valid[1]),
     .rd_valid_seen    (lane_valid_seen[1]),
+    .lane_rd_last     (rd_last[1]),
+    .lane_rd_data     (rd_data[1]),
+    .rd_last_seen     (link_last[1]),
+    .rd_data_seen     (link_data[1]),
     .lane_win_ack     (lane_win_ack[1]),
     .lane_frames      (lane_frames[1]),
     .lane_dropped     (lane_dropped[1]),
@@ -319,6 +331,10 @@ module skt_top
     .lane_rd_ready    (lane_rd_ready[2]),
     .lane_rd_valid    (rd_valid[2]),
     .rd_valid_seen    (lane_valid_seen[2]),
+    .lane_rd_last     (rd_last[2]),
+    .lane_rd_data     (rd_data[2]),
+    .rd_last_seen     (link_last[2]),
+    .rd_data_seen     (link_data[2]),
     .lane_win_ack     (lane_win_ack[2]),
     .lane_frames      (lane_frames[2]),
     .lane_dropped     (lane_dropped[2]),
@@ -348,6 +364,10 @@ module skt_top
     .lane_rd_ready    (lane_rd_ready[3]),
     .lane_rd_valid    (rd_valid[3]),
     .rd_valid_seen    (lane_valid_seen[3]),
+    .lane_rd_last     (rd_last[3]),
+    .lane_rd_data     (rd_data[3]),
+    .rd_last_seen     (link_last[3]),
+    .rd_data_seen     (link_data[3]),
     .lane_win_ack     (lane_win_ack[3]),
     .lane_frames      (lane_frames[3]),
     .lane_dropped     (lane_dropped[3]),
@@ -377,6 +397,10 @@ module skt_top
     .lane_rd_ready    (lane_rd_ready[4]),
     .lane_rd_valid    (rd_valid[4]),
     .rd_valid_seen    (lane_valid_seen[4]),
+    .lane_rd_last     (rd_last[4]),
+    .lane_rd_data     (rd_data[4]),
+    .rd_last_seen     (link_last[4]),
+    .rd_data_seen     (link_data[4]),
     .lane_win_ack     (lane_win_ack[4]),
     .lane_frames      (lane_frames[4]),
     .lane_dropped     (lane_dropped[4]),
@@ -406,6 +430,10 @@ module skt_top
     .lane_rd_ready    (lane_rd_ready[5]),
     .lane_rd_valid    (rd_valid[5]),
     .rd_valid_seen    (lane_valid_seen[5]),
+    .lane_rd_last     (rd_last[5]),
+    .lane_rd_data     (rd_data[5]),
+    .rd_last_seen     (link_last[5]),
+    .rd_data_seen     (link_data[5]),
     .lane_win_ack     (lane_win_ack[5]),
     .lane_frames      (lane_frames[5]),
     .lane_dropped     (lane_dropped[5]),
@@ -435,6 +463,10 @@ module skt_top
     .lane_rd_ready    (lane_rd_ready[6]),
     .lane_rd_valid    (rd_valid[6]),
     .rd_valid_seen    (lane_valid_seen[6]),
+    .lane_rd_last     (rd_last[6]),
+    .lane_rd_data     (rd_data[6]),
+    .rd_last_seen     (link_last[6]),
+    .rd_data_seen     (link_data[6]),
     .lane_win_ack     (lane_win_ack[6]),
     .lane_frames      (lane_frames[6]),
     .lane_dropped     (lane_dropped[6]),
@@ -464,6 +496,10 @@ module skt_top
     .lane_rd_ready    (lane_rd_ready[7]),
     .lane_rd_valid    (rd_valid[7]),
     .rd_valid_seen    (lane_valid_seen[7]),
+    .lane_rd_last     (rd_last[7]),
+    .lane_rd_data     (rd_data[7]),
+    .rd_last_seen     (link_last[7]),
+    .rd_data_seen     (link_data[7]),
     .lane_win_ack     (lane_win_ack[7]),
     .lane_frames      (lane_frames[7]),
     .lane_dropped     (lane_dropped[7]),
@@ -475,8 +511,7 @@ module skt_top
   );
 
   // Readout arbiter
-  logic [7:0]   rd_last;
-  logic [131:0] rd_data [8];
+  // It reads each link through the copy beside its lane.
   logic         access_wait;
   logic         access_floor;
   logic [10:0]  access_index;
@@ -490,9 +525,9 @@ module skt_top
   skt_arbiter u_arbiter (
     .clk          (decision_clk),
     .rst_n        (rst_n),
-    .rd_valid     (rd_valid),
-    .rd_last      (rd_last),
-    .rd_data      (rd_data),
+    .rd_valid     (lane_valid_seen),
+    .rd_last      (link_last),
+    .rd_data      (link_data),
     .rd_ready     (rd_ready),
     .hold         (~init_done),
     .access_wait  (access_wait),
