@@ -311,7 +311,7 @@ flow_clock_report cts_tree
 
 repair_design
 detailed_placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

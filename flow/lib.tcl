@@ -86,16 +86,18 @@ proc flow_compare_names {first second} {
 }
 
 # The constraints hold scan_en at 0 for sign-off's functional mode. The
-# layout frees it, so that the shift paths into SI get hold repair. Their
-# setup is left out, because they shift at the scan clock's 10 ns, and so
-# are the enable's own paths, since it is static in both modes.
+# layout frees it, so that the shift paths into SI get hold repair. The
+# enable's own paths are left out, since it is static in both modes. The
+# paths into SI keep their setup check at the core clock: the cells' SI
+# arcs have no condition on SE, so sign-off's functional mode times them,
+# and a hop between flops far apart needs buffering for it (run 6's top
+# missed by -173.2 ps on such hops, which the layout had left out).
 proc flow_read_sdc {path} {
   read_sdc $path
   set enable [get_ports -quiet scan_en]
   if {[llength $enable] > 0} {
     unset_case_analysis $enable
     set_false_path -from $enable
-    set_false_path -setup -to [get_pins -quiet */SI]
     set_false_path -setup -to [get_ports -quiet scan_out*]
     # The same holds for the chains through a partition's scan pins.
     set partition_scan [get_pins -quiet {u_lane*/scan_in* u_lane*/scan_out*}]

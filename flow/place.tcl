@@ -74,7 +74,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 improve_placement
 check_placement

@@ -21,7 +21,7 @@ global_route -congestion_report_file $flow_build/reports/congestion.rpt
 estimate_parasitics -global_routing
 flow_report global_route_initial
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -10,6 +10,11 @@ set flow_threads  [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS
 
 source $flow_dir/lib.tcl
 source $flow_dir/$flow_level/settings.tcl
+# Setup repair aims this far past zero slack; a level's settings may raise
+# it where sign-off has read its paths slower than the layout does.
+if {![info exists setup_margin]} {
+  set setup_margin 0
+}
 if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
   source $::env(FLOW_HOOKS)
 }

@@ -66,20 +66,96 @@ puts [format "floorplan: top cells %.0f um2 in %.0f um2 of strips and spine (%.2
 # Lanes
 # ----------------------------------------------------------------------------
 
+# M7 supply straps: in every period of the reserved bands, a strap of each
+# net at both edges and in the middle of the free band (see the power grid).
+# The list holds net and centre within the period.
+set strap_width   0.544
+set strap_gap     0.5
+proc top_strap_centres {} {
+  set band_start  [expr {$::reserved_period * $::reserved_share + $::strap_edge_clearance + $::strap_width / 2.0}]
+  set band_end    [expr {$::reserved_period - $::strap_edge_clearance - $::strap_width / 2.0}]
+  set band_middle [expr {$::reserved_period * (1.0 + $::reserved_share) / 2.0}]
+  set strap_step  [expr {$::strap_width + $::strap_gap}]
+  return [list \
+    VDD $band_start                                     VSS [expr {$band_start + $strap_step}] \
+    VDD [expr {$band_middle - $strap_step / 2.0}]       VSS [expr {$band_middle + $strap_step / 2.0}] \
+    VSS [expr {$band_end - $strap_step}]                VDD $band_end]
+}
+
+# Whether a channel's cell room, between the halos of the lanes on either
+# side, lies under a whole M7 strap of each net. The channel's cells reach
+# the M7 straps only through the top grid's M6 stubs, which end at the
+# halos; a channel under a reserved band has no strap, and its current then
+# runs along M5 to the strips (3% of drop on VSS in run 6's sign-off).
+proc top_channel_fed {x0 x1} {
+  set room0 [expr {$x0 + $::macro_halo}]
+  set room1 [expr {$x1 - $::macro_halo}]
+  set fed {}
+  set first [expr {int(floor($room0 / $::reserved_period)) - 1}]
+  set last  [expr {int(ceil($room1 / $::reserved_period))}]
+  for {set period $first} {$period <= $last} {incr period} {
+    foreach {net centre} [top_strap_centres] {
+      set centre [expr {$period * $::reserved_period + $centre}]
+      if {$centre - $::strap_width / 2.0 >= $room0 && $centre + $::strap_width / 2.0 <= $room1} {
+        dict set fed $net 1
+      }
+    }
+  }
+  return [expr {[dict exists $fed VDD] && [dict exists $fed VSS]}]
+}
+
 # One row above the south strip, lane 0 at the west, all in the same
 # orientation. The spine takes the place of the channel between lanes 3 and 4.
+# Each group of four lanes is shifted by the fewest sites that put every
+# channel between its lanes under a strap of each net; the east group's
+# shift comes out of the spine and the west group's out of the west margin.
 set lane_y  [expr {ceil($south_strip / $row_height) * $row_height}]
-set spine_x [expr {$side_margin + 4 * $lane_width + 3 * $lane_channel}]
-for {set index 0} {$index < $lane_count} {incr index} {
-  set x [expr {$side_margin + $index * ($lane_width + $lane_channel)}]
-  if {$index >= 4} {
-    set x [expr {$x - $lane_channel + $spine_width}]
+proc top_place_lanes {indices shift} {
+  foreach index $indices {
+    set x [expr {$::side_margin + $index * ($::lane_width + $::lane_channel) + $shift}]
+    if {$index >= 4} {
+      set x [expr {$x - $::lane_channel + $::spine_width}]
+    }
+    # A placed macro is locked; a trial shift moves it again.
+    [[flow_block] findInst u_lane$index] setPlacementStatus PLACED
+    place_macro -macro_name u_lane$index -location [list [flow_snap $x $::site_width] $::lane_y] -orientation R0
   }
-  set lane_x($index) [flow_snap $x $site_width]
-  place_macro -macro_name u_lane$index -location [list $lane_x($index) $lane_y] -orientation R0
-  [$block findInst u_lane$index] setPlacementStatus FIRM
+  set fed 1
+  foreach index [lrange $indices 0 end-1] {
+    set west [[[flow_block] findInst u_lane$index] getBBox]
+    set east [[[flow_block] findInst u_lane[expr {$index + 1}]] getBBox]
+    if {![top_channel_fed [flow_microns [$west xMax]] [flow_microns [$east xMin]]]} {
+      set fed 0
+    }
+  }
+  return $fed
+}
+set lane_shift_limit [expr {$lane_channel / 2.0}]
+foreach {group direction} {{0 1 2 3} 1 {4 5 6 7} -1} {
+  set chosen ""
+  for {set step 0} {$step * $site_width <= $lane_shift_limit && $chosen eq ""} {incr step} {
+    foreach sign [list $direction [expr {-$direction}]] {
+      set shift [expr {$sign * $step * $site_width}]
+      if {$chosen eq "" && [top_place_lanes $group $shift]} {
+        set chosen $shift
+      }
+    }
+  }
+  if {$chosen eq ""} {
+    puts "floorplan: WARNING no shift up to $lane_shift_limit um puts every channel of lanes $group under straps of both nets"
+    set chosen 0.0
+  }
+  top_place_lanes $group $chosen
+  puts [format "floorplan: lanes %s shifted by %.3f um" $group $chosen]
+}
+for {set index 0} {$index < $lane_count} {incr index} {
+  set lane [$block findInst u_lane$index]
+  $lane setPlacementStatus FIRM
+  set lane_x($index) [flow_microns [[$lane getBBox] xMin]]
 }
 set lane_top [expr {$lane_y + $lane_height}]
+set spine_x  [flow_microns [[[$block findInst u_lane3] getBBox] xMax]]
+set spine_x1 [flow_microns [[[$block findInst u_lane4] getBBox] xMin]]
 
 # ----------------------------------------------------------------------------
 # Spine memories
@@ -101,7 +177,7 @@ foreach {column orient} [list $west_column MY $east_column R0] {
     if {$orient eq "MY"} {
       set x [expr {$spine_x + $lane_channel}]
     } else {
-      set x [expr {$spine_x + $spine_width - $lane_channel - $width}]
+      set x [expr {$spine_x1 - $lane_channel - $width}]
     }
     place_macro -macro_name [$inst getName] -location [list [flow_snap $x $site_width] $y] -orientation $orient
     $inst setPlacementStatus FIRM

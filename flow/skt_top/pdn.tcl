@@ -22,17 +22,7 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # reserved band was fed from 13 and 17 um away (22 mV). A strap of each net
 # at both edges and in the middle of every free band leaves no point of a
 # lane more than about 6 um from a strap of either net on each side.
-set strap_width   0.544
-set strap_gap     0.5
-set band_start    [expr {$reserved_period * $reserved_share + $strap_edge_clearance + $strap_width / 2.0}]
-set band_end      [expr {$reserved_period - $strap_edge_clearance - $strap_width / 2.0}]
-set band_middle   [expr {$reserved_period * (1.0 + $reserved_share) / 2.0}]
-set strap_step    [expr {$strap_width + $strap_gap}]
-set strap_centres [list \
-  VDD $band_start                                     VSS [expr {$band_start + $strap_step}] \
-  VDD [expr {$band_middle - $strap_step / 2.0}]       VSS [expr {$band_middle + $strap_step / 2.0}] \
-  VSS [expr {$band_end - $strap_step}]                VDD $band_end]
-foreach {net centre} $strap_centres {
+foreach {net centre} [top_strap_centres] {
   add_pdn_stripe -grid top -layer M7 -nets $net -width $strap_width \
     -pitch $reserved_period -offset [expr {$centre - $core_margin}]
 }

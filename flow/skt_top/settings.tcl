@@ -54,6 +54,11 @@ set clock_forward_window  30
 # Placement
 set place_density         0.60
 
+# Repair
+# Run 6's whole sign-off read the top's worst path 12.8 ps slower than the
+# layout's ECO stage did (-103.8 against -91.0 ps).
+set setup_margin          15
+
 # Power
 set ir_drop_share_pct     2.0
 set strap_edge_clearance  0.5
