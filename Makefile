@@ -282,14 +282,24 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
 
-# The whole sign-off of both levels, from the layout up; the lane comes first
-# because the top reads its run.
-.PHONY: signoff
-signoff: layout-skt_lane layout-skt_top check-floorplan-skt_lane check-floorplan-skt_top \
-         gate-skt_lane gate-skt_top vt-share-skt_lane vt-share-skt_top xcheck flat-timing trunk-report \
-         scan-flush-skt_lane scan-flush-skt_top equiv-skt_lane equiv-skt_top idle-power idle-power-case trunk-table
+# The whole sign-off of both levels, from the layout up, with the project's
+# own checks of each level first, one at a time. The top's run reads the
+# lane's, so the lane comes first; with make -j2 the lane's run goes on
+# while the top is laid out.
+LANE_CHECKS := check-floorplan-skt_lane gate-skt_lane vt-share-skt_lane scan-flush-skt_lane equiv-skt_lane
+TOP_CHECKS  := check-floorplan-skt_top gate-skt_top vt-share-skt_top xcheck flat-timing trunk-report \
+               scan-flush-skt_top equiv-skt_top idle-power idle-power-case trunk-table
+
+.PHONY: signoff signoff-skt_lane signoff-skt_top
+signoff-skt_lane: layout-skt_lane
+	$(MAKE) -j1 $(LANE_CHECKS)
 	signoff run signoff/skt_lane.toml $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-skt_top: signoff-skt_lane layout-skt_top
+	$(MAKE) -j1 $(TOP_CHECKS)
 	signoff run signoff/skt_top.toml $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff: signoff-skt_top
 
 # ============================================================================
 # Continuous integration
