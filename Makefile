@@ -283,9 +283,8 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
 
 # The whole sign-off of both levels, from the layout up, with the project's
-# own checks of each level first, one at a time. The top's run reads the
-# lane's, so the lane comes first; with make -j2 the lane's run goes on
-# while the top is laid out.
+# own checks of each level first. The top's run reads the lane's, so the
+# lane comes first. Steps run one at a time (see .NOTPARALLEL above).
 LANE_CHECKS := check-floorplan-skt_lane gate-skt_lane vt-share-skt_lane scan-flush-skt_lane equiv-skt_lane
 TOP_CHECKS  := check-floorplan-skt_top gate-skt_top vt-share-skt_top xcheck flat-timing trunk-report \
                scan-flush-skt_top equiv-skt_top idle-power idle-power-case trunk-table
