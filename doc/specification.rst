@@ -563,8 +563,8 @@ Each lane has four scan chains on its own scan ports, and the top has four
 of its own, so the block has 36 chains on ports ``scan_in`` and
 ``scan_out`` (lane N on bits 4N+3 to 4N, the top on bits 35 to 32). The
 chains of a level are balanced to within one flop. The lane's about 21,400
-scan flops give chains of about 5,360 flops, and the top's about 12,000 give
-about 3,010. All 36 chains shift together, so a pattern is loaded in as
+scan flops give chains of about 5,360 flops, and the top's about 13,450 give
+about 3,360. All 36 chains shift together, so a pattern is loaded in as
 many scan_clk cycles as the longest chain has flops while the previous one
 is unloaded: about 5,360 cycles, or 53.6 us at the 100 MHz scan clock. The
 measured lengths of each run stand in its run record.
