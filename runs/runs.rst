@@ -35,6 +35,10 @@ Run   Level       Stage     WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC    Ar
 6     skt_top     eco       -91.0       -0.5      +13.0      0         0      248,181     Run 6, closure
 7     skt_lane    eco       +13.9       0.0       +9.4       0         0      18,115      Run 7, clean clone
 7     skt_top     eco       +1.0        0.0       +12.9      0         0      248,007     Run 7, clean clone
+8     skt_lane    place     +11.1       0.0       -          -         -      17,632      Run 8, release build
+8     skt_lane    eco       +5.6        0.0       +10.1      0         0      18,113      Run 8, release build
+8     skt_top     place     +76.6       0.0       -          -         -      246,453     Run 8, release build
+8     skt_top     eco       +15.2       0.0       +12.7      0         0      249,150     Run 8, release build
 ====  ==========  ========  ==========  ========  =========  ========  =====  ==========  ============================
 
 "est" marks the synthesis tool's estimate of the layout's slack. The hold
