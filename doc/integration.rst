@@ -351,10 +351,9 @@ late in the block's constraints, twice the margin of the other cells.
 11 Open items
 =============
 
-The block is signed off when each level's whole sign-off run says SIGNOFF
-PASS. In run 8 the lane's does, and the top's had not finished at the time
-of writing (see the README). The project's own checks list two misses,
-given in the following table; neither is a check of the sign-off command.
+Both levels are signed off: in run 8 each level's whole sign-off run says
+SIGNOFF PASS. The project's own checks list two misses, which are given in
+the following table. Neither is a check of the sign-off command.
 
 ==================================  ==========================================================
 Item                                Figure

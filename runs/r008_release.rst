@@ -93,13 +93,35 @@ branches, and mutants 27 of 30 and 16 of 20 caught. The lane's run was then
 repeated with ``--release``, whose bars leave nothing open, and says
 SIGNOFF PASS with 29 checks, its record within 2% of ``runs/signoff.csv``.
 
-The top's whole run had not finished when this record was written. The
-checks that had finished all passed: lock, design, bench, coverage, gatesim,
-size, equiv, rtl, structure, crossings, placement, macros, grid, routing,
-power, ir (0.84% on VDD, 0.85% on VSS), corners, parasitics, electrical,
-clocks, sdc, constrained, exceptions and slack (setup +11.1 ps at the slow
-corner, hold +12.6 ps at the fast corner, shift met). DRC, LVS, mutants and
-the project checks were still running.
+The top's whole run says SIGNOFF PASS: 29 checks pass, and frozen,
+antenna, rebuilt, faults and record have nothing to judge (the record was
+written). Its level check reads the lane's run above as PASS. The main
+figures of both runs are given in the following table.
+
+===========================  ===================  ===================
+Figure                       skt_lane             skt_top
+===========================  ===================  ===================
+Setup, func, slow corner     +16.4 ps             +11.1 ps
+Hold, worst corner           +9.8 ps              +12.6 ps
+Static drop, VDD and VSS     0.39%, 0.37%         0.84%, 0.85%
+Port skew, core_clk          9.6 ps               30.0 ps (limit 34)
+Power, typical, workload     80.4 mW              705.9 mW
+Coverage, lines, branches    100%, 99.7%          99.6%, 98.6%
+Mutants caught               27 of 30, 16 of 20   28 of 30, 18 of 20
+Die area                     28,765 um2           325,371 um2
+Placed cells                 103,125              90,120
+===========================  ===================  ===================
+
+The top's worst setup paths run from the decision pipeline's restart flag
+into the register file's read data (+11.1 ps) and from m_axis_tready into
+the stream slice (+19.5 ps). The outer lanes' rd_valid, which missed by
+-103.8 ps in run 6, now ends at the lane stage's copy with +62.0 ps (lane 7)
+and +64.9 ps (lane 0); the placer still puts these copies well inside the
+die, where their loads are, but the path across is now a cycle of its own.
+The worst static drop lies at the clock trunk's buffers at the north
+centre, where run 6's lay in the channel between lanes 4 and 5. The run
+with ``--release`` on the top was started after the recorded run had
+passed its timing, and was still running when this record was written.
 
 5 The project's own checks
 ==========================

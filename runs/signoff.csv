@@ -28,16 +28,16 @@ skt_top,bench_transfer_cycles_floor,16
 skt_top,bench_transfer_cycles_limit,16
 skt_top,bench_transfer_cycles_window,18
 skt_top,bench_transform_cycles,127
-skt_top,cell_area_um2,10967.1
-skt_top,core_area_um2,322709
-skt_top,die_area_um2,325517
+skt_top,cell_area_um2,12062.9
+skt_top,core_area_um2,322564
+skt_top,die_area_um2,325371
 skt_top,excepted_endpoints,176
 skt_top,exceptions,11
-skt_top,hold_slack_ns,0.012617
+skt_top,hold_slack_ns,0.012579
 skt_top,max_delays_ns,1.36
 skt_top,period_ns,0.68
-skt_top,power_mw,706.026
-skt_top,setup_slack_ns,-0.173197
-skt_top,synth_cells,47431
-skt_top,timed_endpoints,52070
-skt_top,wire_length_um,756559
+skt_top,power_mw,705.898
+skt_top,setup_slack_ns,0.01112
+skt_top,synth_cells,50571
+skt_top,timed_endpoints,56358
+skt_top,wire_length_um,775642
