@@ -120,8 +120,9 @@ and +64.9 ps (lane 0); the placer still puts these copies well inside the
 die, where their loads are, but the path across is now a cycle of its own.
 The worst static drop lies at the clock trunk's buffers at the north
 centre, where run 6's lay in the channel between lanes 4 and 5. The run
-with ``--release`` on the top was started after the recorded run had
-passed its timing, and was still running when this record was written.
+with ``--release`` on the top, started while the recorded run was in its
+DRC, says SIGNOFF PASS: 30 checks pass, its record within 2% of
+``runs/signoff.csv``.
 
 5 The project's own checks
 ==========================
