@@ -37,9 +37,11 @@ MACROS_skt_top      := fakeram7_2048x39 fakeram_256x128 fakeram_256x64
 BOXES_skt_lane      :=
 BOXES_skt_top       := skt_lane
 
-# Timing views of the black boxes, read by synthesis once they exist.
+# Timing views of the black boxes, which synthesis reads. They are targets,
+# so that the lane's layout is finished before the top is synthesized, and
+# one clean build synthesizes each level once.
 VIEWS_skt_lane      :=
-VIEWS_skt_top       := $(wildcard build/skt_lane/skt_lane_slow.lib)
+VIEWS_skt_top       := build/skt_lane/skt_lane_slow.lib
 
 # Threshold flavours offered to synthesis (R, L, SL).
 VT_skt_lane         ?= R L
@@ -245,7 +247,10 @@ model:
 # Sign-off
 # ============================================================================
 
-SIGNOFF_JOBS   := -j $(THREADS)
+# Sign-off's own job count is set apart from the layout's pinned THREADS, so
+# that the checks can use more of the machine without changing any layout.
+SIGNOFF_THREADS ?= $(THREADS)
+SIGNOFF_JOBS    := -j $(SIGNOFF_THREADS)
 
 # SIGNOFF_FLAGS=--record writes the verdicts into runs/signoff.csv.
 SIGNOFF_FLAGS  ?=
