@@ -598,6 +598,26 @@ from a leaf of the axi_clk tree whose arrival is within 30 ps of the register
 file's port flops, because a tap at the root would leave the AXI4-Lite
 outputs short of setup and the inputs short of hold.
 
+The trunk is routed in a step of its own after placement, before any
+signal net: the root net, every net from the trunk's buffers to the gates'
+inputs, the gates' outputs to the lane pins, and the chain to the top's tap
+and the divider's gate. Horizontal runs lie on M6 and drops on M5, with pin
+access below, and no trunk wire lies on M7, because the root and the
+decision gate stand under the reserved M7 band at the die's centre. Each tap
+stands midway between its two lanes' pins and each buffer above it midway
+between its taps. The buffers of the east half are flipped about their
+vertical axes and the two half buffers stand on either side of the root
+buffer, so that each leg of the west half mirrors its east twin in length
+and layer. The wires keep the layers' default width with twice the normal
+spacing. M6 takes only widths of 32 nm or 160 nm and more, and wide wires
+that narrow at the cells' pins break the rule that M6 shapes be rectangles.
+Once routed, the trunk's nets and cells are held, so that repair and the
+routing of the signal nets leave them as they are. Each net's wire by layer
+stands in the trunk report beside that of its mirror image. The trunk is
+designed to keep the sixteen lane pins within about 15 ps of each other at
+both corners in both modes, well inside the 25 ps budget, so that a change
+of placement elsewhere does not undo it.
+
 The clock budgets are given in the following table.
 
 ===================================  ===========================================

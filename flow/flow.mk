@@ -19,6 +19,7 @@ flow_inputs_floorplan = $(flow_common) flow/scan.tcl flow/$1/settings.tcl \
 flow_inputs_place     = $(flow_common) flow/scan.tcl flow/$1/settings.tcl flow/place.tcl
 flow_inputs_cts       = $(flow_common) flow/$1/settings.tcl flow/cts.tcl
 flow_inputs_shift     = $(flow_common) flow/$1/settings.tcl flow/shift.tcl constraints/$1_shift.sdc
+flow_inputs_trunk_route = $(flow_common) flow/$1/settings.tcl flow/trunk_route.tcl
 flow_inputs_route     = $(flow_common) flow/$1/settings.tcl flow/route.tcl
 flow_inputs_eco       = $(flow_common) flow/$1/settings.tcl flow/eco.tcl
 flow_inputs_finish    = $(flow_common) flow/$1/settings.tcl flow/finish.tcl scripts/merge_gds.py
@@ -27,6 +28,14 @@ flow_previous_place   := floorplan
 flow_previous_cts     := place
 flow_previous_shift   := cts
 flow_previous_route   := shift
+flow_previous_trunk_route := shift
+
+# The top routes its clock trunk in a stage of its own before the signal
+# nets.
+flow_stages_skt_lane  := place cts shift route eco finish
+flow_stages_skt_top   := place cts shift trunk_route route eco finish
+flow_route_input_skt_lane := shift
+flow_route_input_skt_top  := trunk_route
 flow_previous_eco     := route
 flow_previous_finish  := eco
 
@@ -59,7 +68,7 @@ endef
 flow_environment = FLOW_LEVEL=$1 FLOW_BUILD=build/$1 FLOW_PLATFORM=$(FLOW_PLATFORM) \
                    FLOW_NETLIST=build/$1/synth/$1.v FLOW_SDC=constraints/$1_func.sdc \
                    FLOW_LANE=$(LANE_VIEWS) FLOW_HOOKS=$(FLOW_HOOKS) FLOW_THREADS=$(THREADS) \
-                   FLOW_SHIFT_SDC=constraints/$1_shift.sdc
+                   FLOW_SHIFT_SDC=constraints/$1_shift.sdc FLOW_ROUTE_INPUT=$(flow_route_input_$1)
 
 define flow_level_rules
 
@@ -70,9 +79,10 @@ build/$1/floorplan.odb: build/$1/floorplan.hash
 	$(call flow_environment,$1) $$(call layout_run,flow/$1/floorplan.tcl,build/$1/floorplan.log) \
 	  || { tail -20 build/$1/floorplan.log; exit 1; }
 
-$(foreach stage,place cts shift route eco finish,$(call flow_stage_rule,$1,$(stage)))
+$(foreach stage,$(flow_stages_$1),$(call flow_stage_rule,$1,$(stage),$(if $(filter route,$(stage)),$(flow_route_input_$1),$(flow_previous_$(stage)))))
 
-.PHONY: layout-$1 floorplan-$1 place-$1 cts-$1 shift-$1 route-$1 eco-$1
+.PHONY: layout-$1 floorplan-$1 place-$1 cts-$1 shift-$1 trunk_route-$1 route-$1 eco-$1
+trunk_route-$1: build/$1/trunk_route.odb
 floorplan-$1: build/$1/floorplan.odb
 place-$1: build/$1/place.odb
 cts-$1: build/$1/cts.odb
@@ -82,11 +92,12 @@ eco-$1: build/$1/eco.odb
 layout-$1: build/$1/final.odb
 endef
 
+# $(call flow_stage_rule,LEVEL,STAGE,PREVIOUS_STAGE)
 define flow_stage_rule
-build/$1/$2.hash: $(call flow_inputs_$2,$1) build/$1/$(flow_previous_$2).hash flow_force
+build/$1/$2.hash: $(call flow_inputs_$2,$1) build/$1/$3.hash flow_force
 	$$(flow_stamp)
 
-build/$1/$(if $(filter finish,$2),final,$2).odb: build/$1/$2.hash build/$1/$(flow_previous_$2).odb
+build/$1/$(if $(filter finish,$2),final,$2).odb: build/$1/$2.hash build/$1/$3.odb
 	$(call flow_environment,$1) $$(call layout_run,flow/$2.tcl,build/$1/$2.log) \
 	  || { tail -20 build/$1/$2.log; exit 1; }
 	$(if $(filter finish,$2),$$(call flow_finish_views,$1))

@@ -2,7 +2,9 @@
 # route.tcl : global and detailed routing with repair between
 # ----------------------------------------------------------------------------
 
-set flow_input shift
+# The top's clock trunk is routed before the signal nets, in a stage of its
+# own, and keeps its wires here.
+set flow_input $::env(FLOW_ROUTE_INPUT)
 set flow_clocks_propagated 1
 source [file join [file dirname [info script]] setup.tcl]
 

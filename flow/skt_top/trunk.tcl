@@ -8,8 +8,9 @@ foreach row [$block getRows] {
 }
 
 # A trunk cell goes to the first free sites at or right of x in the row at
-# y. Rows beside macros are cut, so the piece that holds x is taken.
-proc trunk_place {inst x y} {
+# y. Rows beside macros are cut, so the piece that holds x is taken. A
+# mirrored cell is flipped about its vertical axis.
+proc trunk_place {inst x y {mirrored 0}} {
   set block [flow_block]
   set row_y [flow_dbu [expr {$::core_margin + floor(($y - $::core_margin) / $::row_height) * $::row_height}]]
   set row ""
@@ -44,7 +45,11 @@ proc trunk_place {inst x y} {
       break
     }
   }
-  $inst setOrient [$row getOrient]
+  set orient [$row getOrient]
+  if {$mirrored} {
+    set orient [dict get {R0 MY MX R180} $orient]
+  }
+  $inst setOrient $orient
   $inst setLocation $left $row_y
   $inst setPlacementStatus FIRM
 }
@@ -144,10 +149,19 @@ foreach iterm [$root_net getITerms] {
 }
 
 set trunk_count 0
-proc trunk_buffer_at {x y input_net output_name} {
+set buffer_width [flow_microns [[[ord::get_db] findMaster $trunk_buffer] getWidth]]
+# A tree buffer east of the root is flipped and ends at x where a west one
+# starts there, so that the pins of the east half mirror those of the west.
+# The buffers at the root are placed as given.
+proc trunk_buffer_at {x y input_net output_name {placement tree}} {
   set inst [odb::dbInst_create [flow_block] [[ord::get_db] findMaster $::trunk_buffer] clock_trunk_$::trunk_count]
   incr ::trunk_count
-  trunk_place $inst $x $y
+  set mirrored [expr {$placement eq "flipped"}]
+  if {$placement eq "tree" && $x > $::centre} {
+    set x [expr {$x - $::buffer_width}]
+    set mirrored 1
+  }
+  trunk_place $inst $x $y $mirrored
   [$inst findITerm A] connect $input_net
   set net [trunk_new_net $output_name]
   $net setSigType CLOCK
@@ -192,10 +206,12 @@ proc trunk_tree {input_net parent_x lanes level depth} {
 }
 
 # The root mux drives one buffer under it, which feeds the top's own tap
-# and a buffer for each half, so that no buffer drives both long legs.
-set trunk_root_net [trunk_buffer_at $centre $trunk_y $root_net clock_trunk_root]
-set west_net [trunk_buffer_at $centre $trunk_y $trunk_root_net clock_trunk_west]
-set east_net [trunk_buffer_at $centre $trunk_y $trunk_root_net clock_trunk_east]
+# and a buffer for each half, so that no buffer drives both long legs. The
+# west half's buffer stands west of the root buffer and the east half's east
+# of it, so that both halves start alike.
+set trunk_root_net [trunk_buffer_at $centre $trunk_y $root_net clock_trunk_root plain]
+set west_net [trunk_buffer_at [expr {$centre - $buffer_width}] $trunk_y $trunk_root_net clock_trunk_west plain]
+set east_net [trunk_buffer_at $centre $trunk_y $trunk_root_net clock_trunk_east flipped]
 set half [expr {$lane_count / 2}]
 set all_lanes {}
 for {set index 0} {$index < $lane_count} {incr index} {
@@ -217,7 +233,7 @@ set net $trunk_root_net
 set chain_nets [list $net]
 for {set step 1} {$step <= $trunk_top_stages} {incr step} {
   set name [expr {$step == $trunk_top_stages ? "clock_tap_top" : "clock_trunk_top_$step"}]
-  set net [trunk_buffer_at $centre $trunk_y $net $name]
+  set net [trunk_buffer_at $centre $trunk_y $net $name plain]
   lappend chain_nets $net
 }
 set gate_count 0
@@ -232,16 +248,6 @@ foreach iterm $top_sinks {
 }
 if {$gate_count != [dict size $trunk_gate_stages]} {
   error "trunk: $gate_count of the [dict size $trunk_gate_stages] gates named in the settings are on the root"
-}
-
-# The trunk's nets keep twice the usual spacing on M6 and M7, which takes
-# off much of their coupling. A wider wire would cut their resistance too,
-# but its tapers at the cells' pins break the layers' rule of rectangles.
-create_ndr -name clock_trunk_spaced -spacing {M6 0.064 M7 0.064}
-foreach net [$block getNets] {
-  if {[string match clock_trunk_* [$net getName]] || [string match clock_tap_lanes_* [$net getName]]} {
-    assign_ndr -ndr clock_trunk_spaced -net [$net getName]
-  }
 }
 
 # Repairs leave the trunk as it is placed; the top's tap driver stays free
