@@ -310,7 +310,7 @@ signoff: signoff-skt_top
 # ============================================================================
 
 CI_STEPS := model slice-unit slice-unit-case xcheck xcheck-case vt-share-case gate-case check-floorplan-case \
-            flat-timing-case trunk-report-case \
+            flat-timing-case trunk-report-case trunk-wires-case \
             function-skt_lane function-skt_top coverage-skt_top mutants-skt_top \
             layout-skt_lane gate-skt_lane early-skt_lane equiv-skt_lane \
             vt-share-skt_lane check-floorplan-skt_lane scan-flush-skt_lane scan-flush-case \

@@ -85,6 +85,7 @@ trunk-report:
 	@for corner in $(REPORT_CORNERS); do for mode in $(REPORT_MODES); do \
 	  cat $(REPORT_DIR)/trunk.$$mode.$$corner.txt 2>/dev/null || true; \
 	done; done > $(REPORT_DIR)/trunk.txt
+	python3 scripts/trunk_wires.py build/skt_top/final.def --out $(REPORT_DIR)/trunk_wires.txt
 	python3 scripts/trunk_check.py $(REPORT_DIR)/trunk.txt --pending $(REPORT_PENDING)
 
 # The table of the integration notes, from the last trunk report. It is
@@ -97,7 +98,7 @@ TRUNK_RUN ?= the routed top in build/ at commit $(shell git rev-parse --short HE
 
 trunk-table:
 	python3 scripts/trunk_table.py $(REPORT_DIR)/trunk.txt --out $(TRUNK_TABLE) --pending $(REPORT_PENDING) \
-	  --run "$(TRUNK_RUN)"
+	  --wires $(REPORT_DIR)/trunk_wires.txt --run "$(TRUNK_RUN)"
 
 # The kept report plants faults in both modes: late lane pins, which pass
 # 330 ps or the 25 ps spread, a forwarded clock off its flops, two regional
@@ -122,3 +123,20 @@ trunk-report-case:
 	@[[ $$(grep -c "^FAIL " build/report_case/trunk.log) -eq $(words $(trunk_case_faults)) ]] \
 	  || { cat build/report_case/trunk.log; echo "the trunk check refused more than the planted faults"; exit 1; }
 	@echo "the trunk check refused the bad report on: $(trunk_case_faults)"
+
+# The kept routed trunk has a leg on M7 and a lane pin's net without wire,
+# and the wire check must refuse both.
+trunk_wires_case_faults := "has 1.0 um on M7" "lane 7 free pin) has no wire"
+
+.PHONY: trunk-wires-case
+trunk-wires-case:
+	@mkdir -p build/report_case
+	@if python3 scripts/trunk_wires.py tests/cases/trunk_wires_bad.def --out build/report_case/trunk_wires.txt \
+	    > build/report_case/trunk_wires.log 2>&1; then \
+	  cat build/report_case/trunk_wires.log; echo "the trunk wire check passed a bad trunk"; exit 1; \
+	fi
+	@for fault in $(trunk_wires_case_faults); do \
+	  grep -q "^FAIL .*$$fault" build/report_case/trunk_wires.log \
+	    || { cat build/report_case/trunk_wires.log; echo "the trunk wire check missed: $$fault"; exit 1; }; \
+	done
+	@echo "the trunk wire check refused the bad trunk"

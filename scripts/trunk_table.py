@@ -50,6 +50,45 @@ shift every gate is held open, so the enables are timed in functional mode
 only. The enable slack of each gate is given in the following table (ps)."""
 
 
+WIRES_TEXT = """\
+The trunk is routed ahead of the signal nets, with its horizontal runs on M6
+and its drops on M5, and keeps its wires through the later steps. The wire of
+each trunk net is given by layer in the following table (um), beside the
+total of the net that mirrors it about the root. M1 carries none."""
+
+# Roles in the order of the tree, from the root to the lane pins
+ROLE_ORDER = ("root mux", "top tap", "west half", "east half", "lanes", "tap of", "lane ")
+
+
+def read_wires(path):
+    rows = []
+    for line in open(path):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = [field.strip() for field in line.split("|")]
+        if len(fields) != 5 or len(fields[3].split()) != 7:
+            raise ValueError(f"{path}: unparsed line: {line.strip()}")
+        rows.append({"net": fields[0], "role": fields[1], "mirror": fields[2],
+                     "layers": fields[3].split(), "total": fields[4]})
+    if not rows:
+        raise ValueError(f"{path}: no trunk net")
+    return rows
+
+
+def wire_rows(wires):
+    totals = {row["net"]: row["total"] for row in wires}
+
+    def order(row):
+        rank = next((index for index, prefix in enumerate(ROLE_ORDER) if row["role"].startswith(prefix)), len(ROLE_ORDER))
+        return rank, row["role"], row["net"]
+
+    rows = []
+    for row in sorted(wires, key=order):
+        mirror = totals.get(row["mirror"], "-")
+        rows.append([row["role"], f"``{row['net']}``", *row["layers"][1:], row["total"], mirror])
+    return rows
+
+
 def table(headings, rows):
     widths = [max(len(str(cell)) for cell in column) for column in zip(headings, *rows)]
     rule = "  ".join("=" * width for width in widths)
@@ -74,6 +113,7 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--out", required=True)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--wires", required=True, help="the trunk's wire by net and layer")
     parser.add_argument("--run", required=True, help="the run and commit that built the database, as a phrase")
     args = parser.parse_args()
 
@@ -84,6 +124,10 @@ def main():
     errors += [f"{name} is not measured ({values.get(name, 'missing')})"
                for name in known if values.get(name, "missing") in ("missing", "unknown")]
     errors += consistency(values)
+    try:
+        wires = read_wires(args.wires)
+    except (OSError, ValueError) as error:
+        errors.append(str(error))
     if errors:
         for error in errors:
             print(f"ERROR {error}")
@@ -162,6 +206,8 @@ def main():
         table(["Figure", "Limit", *headings], skew),
         ENABLE_TEXT,
         table(["Gate", "Setup slow", "Setup fast", "Hold slow", "Hold fast"], enables),
+        WIRES_TEXT,
+        table(["Role", "Net", "M2", "M3", "M4", "M5", "M6", "M7", "Total", "Mirror"], wire_rows(wires)),
         verdict,
     ]) + "\n"
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
