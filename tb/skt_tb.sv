@@ -3062,6 +3062,7 @@ module skt_tb;
   endtask
 
   `include "tb/skt_tb_lane_cases.sv"
+  `include "tb/skt_tb_top_cases.sv"
 
   // ==========================================================================
   // Test sequence
@@ -3083,7 +3084,7 @@ module skt_tb;
       "reviews":               run_tests = '{"kurtosis_noise", "floor_restart", "ofdm_startup", "flush_rate"};
       "memory_transfers":      run_tests = '{"transfer_limit", "transfer_floor"};
       "window_writes":         run_tests = '{"window", "transfer_window"};
-      "stream":                run_tests = '{"burst", "backpressure", "saturation", "long_integration"};
+      "stream":                run_tests = '{"burst", "backpressure", "saturation", "long_integration", "power_squares"};
       "decisions":             run_tests = '{"kurtosis_rows", "floor_access", "flight_writes"};
       "lane_traffic":          run_tests = '{"lane_toggle", "gaps"};
       default:                 run_tests = '{name};
@@ -3096,7 +3097,7 @@ module skt_tb;
                         "kurtosis_noise", "floor_restart", "ofdm_startup", "transfer_resets",
                         "transfer_limit", "transfer_floor", "transfer_window",
                         "flush_rate", "reset_traffic", "reset_min_together", "reset_min_alone", "parked",
-                        "kurtosis_rows", "flight_writes"};
+                        "kurtosis_rows", "flight_writes", "power_squares"};
   endfunction
 
   // Bench state as at time 0

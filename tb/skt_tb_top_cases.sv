@@ -1,0 +1,90 @@
+// ----------------------------------------------------------------------------
+// skt_tb_top_cases.sv : power squarer case of skt_tb
+// ----------------------------------------------------------------------------
+// Included in the body of skt_tb.
+
+  // ==========================================================================
+  // power_squares
+  // ==========================================================================
+  // The squarer adds its chunk squares and low low_cross terms into a partial
+  // sum before the high low_cross terms. Bit 26 of that sum is set for about
+  // half of the powers from 2^13 to 2^14 and for none below 2^13.
+  function automatic bit square_partial_bit(int unsigned value, int position);
+    longint signed   top;
+    longint unsigned chunk [3];
+    longint unsigned squares;
+    longint unsigned low_cross;
+    longint unsigned partial;
+    top = longint'((value >> 18) & 127);
+    if (top >= 64) top -= 128;
+    for (int c = 0; c < 3; c++) chunk[c] = longint'((value >> (6 * c)) & 63);
+    squares = (longint'(top * top) & 64'hFFF) << 36 | (chunk[2] * chunk[2]) << 24
+            | (chunk[1] * chunk[1]) << 12 | chunk[0] * chunk[0];
+    low_cross = (chunk[0] * chunk[1] + ((chunk[0] * chunk[2]) << 6)) & 64'h3_FFFF;
+    partial = (squares + (low_cross << 7)) & 64'hFFFF_FFFF_FFFF;
+    return partial[position];
+  endfunction
+
+  // Integrations of four frames on lane 0 whose kurtosis outcome turns if
+  // every power with the bit set lost its weight 2^26 from S2
+  task automatic check_square_reach(input int lane, input int position, input int least);
+    lane_model lm;
+    cfg_t      cfg;
+    entry_t    blank;
+    int        with_bit;
+    int        turned;
+    lm = chk.lanes[lane];
+    cfg = chk.cfg;
+    blank = '{seeded: 0, floor: 0, duty: 0};
+    with_bit = 0;
+    turned = 0;
+    for (int start = 0; start + 4 <= lm.frames; start += 4) begin
+      for (int b = 0; b < 256; b++) begin
+        longint unsigned s1;
+        longint unsigned s2;
+        int unsigned     peak;
+        longint unsigned lost;
+        decision_t       exact;
+        decision_t       trimmed;
+        lost = 0;
+        for (int f = start; f < start + 4; f++)
+          if (square_partial_bit(lm.p(f, b), position)) lost += 64'd1 << position;
+        if (lost == 0) continue;
+        with_bit++;
+        lm.sums(start, 4, b, s1, s2, peak);
+        exact = decide(s1, s2, 4, 0, blank, NO_LIMIT, cfg);
+        trimmed = decide(s1, s2 - lost, 4, 0, blank, NO_LIMIT, cfg);
+        if (exact.kurt_ok != trimmed.kurt_ok) turned++;
+      end
+    end
+    $display("[%0t] lane %0d: %0d frames, %0d integrations with partial bit %0d set, %0d of them turn without it",
+             $time, lane, lm.frames, with_bit, position, turned);
+    if (turned < least)
+      bench_fail($sformatf("lane %0d stimulus: %0d integrations turn on partial bit %0d of the power square, %0d needed",
+                           lane, turned, position, least));
+  endtask
+
+  // Noise of amplitude 8192 gives powers near 2^33 before the shift, so a
+  // shift of 20 puts most of them between 2^12 and 2^15. At M = 4 the
+  // kurtosis estimate moves by about 0.2 for each 2^26 of S2 there, and a
+  // lower threshold of 1.0 sits at the middle of the estimates. Limits of 0
+  // make every lane-bin give a record, so each kurtosis outcome is checked.
+  task automatic test_power_squares();
+    watchdog_cycles = 60000;
+    power_on();
+    wr(POWER_SHIFT, 20);
+    wr(INT_LEN, 4);
+    noise_thresholds(16'h4000, 16'hB000);
+    limits_zero(8'h01);
+    traffic = 1;
+    enable_lanes(8'h01);
+    wait_sweeps(8'h01, 3);
+    disable_lanes(8'h01);
+    traffic = 0;
+    check_square_reach(0, 26, 20);
+    check_kurtosis_split();
+    check_counters(8'h01);
+    finish($sformatf("power_squares: %0d records checked", chk.records));
+  endtask
+
+  initial begin wait (bench_ready); forever begin await_turn("power_squares"); test_power_squares(); end_test(); end end
