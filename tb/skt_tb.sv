@@ -3083,7 +3083,7 @@ module skt_tb;
       "reset_access":          run_tests = '{"resets", "init_access"};
       "reviews":               run_tests = '{"kurtosis_noise", "floor_restart", "ofdm_startup", "flush_rate"};
       "memory_transfers":      run_tests = '{"transfer_limit", "transfer_floor"};
-      "window_writes":         run_tests = '{"window", "transfer_window"};
+      "window_writes":         run_tests = '{"window", "transfer_window", "window_reopen"};
       "stream":                run_tests = '{"burst", "backpressure", "saturation", "long_integration", "power_squares"};
       "decisions":             run_tests = '{"kurtosis_rows", "floor_access", "flight_writes"};
       "lane_traffic":          run_tests = '{"lane_toggle", "gaps"};
@@ -3097,7 +3097,7 @@ module skt_tb;
                         "kurtosis_noise", "floor_restart", "ofdm_startup", "transfer_resets",
                         "transfer_limit", "transfer_floor", "transfer_window",
                         "flush_rate", "reset_traffic", "reset_min_together", "reset_min_alone", "parked",
-                        "kurtosis_rows", "flight_writes", "power_squares"};
+                        "kurtosis_rows", "flight_writes", "power_squares", "window_reopen"};
   endfunction
 
   // Bench state as at time 0

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// skt_tb_top_cases.sv : power squarer case of skt_tb
+// skt_tb_top_cases.sv : power squarer and window handshake cases of skt_tb
 // ----------------------------------------------------------------------------
 // Included in the body of skt_tb.
 
@@ -88,3 +88,51 @@
   endtask
 
   initial begin wait (bench_ready); forever begin await_turn("power_squares"); test_power_squares(); end_test(); end end
+
+  // ==========================================================================
+  // window_reopen
+  // ==========================================================================
+  // After a core reset a lane takes no window write before its
+  // initialization pass has ended, about 130 core cycles after the release.
+  // A window write presented at the release is cut there by axi_rst_n,
+  // after its request, and the core side completes it. The write presented
+  // at the release of axi_rst_n, to the same lane, must wait for the first
+  // one's acknowledge, and both coefficients must stand.
+  localparam int REOPEN_ROUNDS = 2;
+  int reopen_offset [REOPEN_ROUNDS] = '{24, 40};
+
+  task automatic test_window_reopen();
+    logic [1:0] resp;
+    bit late;
+    watchdog_cycles = 60000;
+    power_on();
+    traffic = 1;
+    for (int round = 0; round < REOPEN_ROUNDS; round++) begin
+      int trial;
+      int lane;
+      trial = 60 + round;
+      lane = trial_lane(trial, 0);
+      core_rst_n = 1'b0;
+      chk.core_reset();
+      cycles(16);
+      #(period_ns / 4.0);
+      core_rst_n = 1'b1;
+      cut_write(WINDOW_KIND, 0, reopen_offset[round], trial, resp, late);
+      chk.lanes[lane].window[trial_place(trial, 0)] = trial_data(WINDOW_KIND, trial, 0);
+      chk.lanes[lane].window[trial_place(trial, 1)] = trial_data(WINDOW_KIND, trial, 1);
+      $display("[%0t] window write to lane %0d cut by axi_rst_n %0d core cycles after its address",
+               $time, lane, reopen_offset[round]);
+      wait_init();
+      wr(INT_LEN, 2);
+      every_bin_occupied();
+      window_frames(8'h01 << lane);
+      lane_run[lane] = 0;
+      lane_accept[lane] = 0;
+      chk.lanes[lane].abandon();
+      set_enable(lane, 0);
+    end
+    traffic = 0;
+    finish($sformatf("window_reopen: %0d rounds, %0d records checked", REOPEN_ROUNDS, chk.records));
+  endtask
+
+  initial begin wait (bench_ready); forever begin await_turn("window_reopen"); test_window_reopen(); end_test(); end end
