@@ -351,6 +351,14 @@ the lane's regional clock gate at the top. The first gated edge follows the
 sequencer's decision by at most two core cycles, and the sequencer raises
 ``gate_en`` two cycles ahead of a pass.
 
+The following cycles of the free clock are exact, counted from the last
+cycle of a pass as cycle 0. A window write that waits for the pass is issued
+in cycle 10, once the pass has left the overlap buffer and the window, and
+``stat_win_ack`` changes in cycle 16. A priming pass and an abandoned pass
+accumulate nothing, and when nothing else holds the gated clock after one of
+them, ``gate_en`` falls in cycle 187. A pass that finds the lane ready starts
+in the cycle after the last cycle of the previous pass.
+
 3.4 Read-after-write distance
 -----------------------------
 
@@ -574,6 +582,18 @@ to its output, so that every reset net follows a reset port. The tester
 holds the reset ports inactive during shift, and the shift constraints hold
 them by case analysis. Chains cross between clock trees through lockup
 latches, and no chain ends on the first stage of a synchronizer.
+
+With ``test_mode`` high and ``scan_en`` low the design captures as in
+function mode, with every flop on scan_clk, axi_clk equal to scan_clk, every
+clock gate open and every reset synchronizer bypassed, so each reset
+reaches its registers straight from its port. Counting cycle n as the scan_clk
+period that begins with the nth rising edge after the release of
+``core_rst_n``, each lane's initialization pass runs in cycles 1 to 128. The
+lane's status reaches the register file through three registers on that one
+clock, so a STATUS read whose address handshake is taken at the end of cycle
+T returns the parked bits of cycle T - 2, and a window write is answered
+(``s_axil_bvalid`` high) four cycles after the lane's ``stat_win_ack``
+changes.
 
 7 Floorplan and clocking
 ========================
