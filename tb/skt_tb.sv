@@ -253,7 +253,8 @@ module skt_tb;
     .tvalid      (m_axis_tvalid),
     .tready      (m_axis_tready),
     .tlast       (m_axis_tlast),
-    .period_ns   (period_ns)
+    .period_ns   (period_ns),
+    .test_mode   (test_mode)
   );
 
   for (genvar l = 0; l < 8; l++) begin : g_lane
@@ -3062,6 +3063,7 @@ module skt_tb;
   endtask
 
   `include "tb/skt_tb_lane_cases.sv"
+  `include "tb/skt_tb_gate_cases.sv"
 
   // ==========================================================================
   // Test sequence
@@ -3077,6 +3079,7 @@ module skt_tb;
 
   function automatic void plan_run(input string name);
     case (name)
+      "parked":                run_tests = '{"parked", "reset_bypass", "gate_timing"};
       "random_start_together": run_tests = '{"reset_min_together", "reset_traffic"};
       "random_start_alone":    run_tests = '{"reset_min_alone", "reset_cdc"};
       "reset_access":          run_tests = '{"resets", "init_access"};
@@ -3096,7 +3099,7 @@ module skt_tb;
                         "kurtosis_noise", "floor_restart", "ofdm_startup", "transfer_resets",
                         "transfer_limit", "transfer_floor", "transfer_window",
                         "flush_rate", "reset_traffic", "reset_min_together", "reset_min_alone", "parked",
-                        "kurtosis_rows", "flight_writes"};
+                        "kurtosis_rows", "flight_writes", "gate_timing", "reset_bypass"};
   endfunction
 
   // Bench state as at time 0
@@ -3206,6 +3209,8 @@ module skt_tb;
   initial begin wait (bench_ready); forever begin await_turn("parked"); test_parked(); end_test(); end end
   initial begin wait (bench_ready); forever begin await_turn("kurtosis_rows"); test_kurtosis_rows(); end_test(); end end
   initial begin wait (bench_ready); forever begin await_turn("flight_writes"); test_flight_writes(); end_test(); end end
+  initial begin wait (bench_ready); forever begin await_turn("gate_timing"); test_gate_timing(); end_test(); end end
+  initial begin wait (bench_ready); forever begin await_turn("reset_bypass"); test_reset_bypass(); end_test(); end end
 
   // The three kinds of transfer_resets share one process
   initial begin

@@ -25,7 +25,8 @@ module skt_tb_protocol (
   input logic        tvalid,
   input logic        tready,
   input logic        tlast,
-  input var real     period_ns
+  input var real     period_ns,
+  input logic        test_mode
 );
 
   import skt_tb_pkg::*;
@@ -99,11 +100,12 @@ module skt_tb_protocol (
                                    (!core_rst_n && $past(!core_rst_n)) |-> tvalid !== 1'b1)
     else bench_fail("tvalid high during core_rst_n");
 
-  // axi_clk_out rises with core_clk and stays high for half a core period
+  // axi_clk_out rises with core_clk and stays high for half a core period,
+  // except in test mode, where it is scan_clk
   realtime axi_rise;
   bit      axi_risen;
   always @(posedge axi_clk_out) begin
-    axi_risen = (axi_clk_out === 1'b1);
+    axi_risen = (axi_clk_out === 1'b1) && !test_mode;
     axi_rise = $realtime;
     if (axi_risen && core_clk !== 1'b1) bench_fail("axi_clk_out rises while core_clk is low");
   end
