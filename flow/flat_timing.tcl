@@ -35,7 +35,7 @@ set out_path  $::env(FLAT_OUT)
 set lanes     {0 1 2 3 4 5 6 7}
 
 # Report items
-set items {setup_wns_ps hold_wns_ps}
+set items {setup_wns_ps hold_wns_ps axil_setup_ps axil_hold_ps axil_reference_ps}
 if {$mode eq "func"} {
   lappend items gate_enable_setup_ps gate_enable_hold_ps \
                 power_full_mw power_parked_mw idle_share_pct \
@@ -148,6 +148,44 @@ flat_set hold_wns_ps [flat_ps [sta::worst_slack_scene $scene min]]
 set path_file [file rootname $out_path].paths.rpt
 report_checks -path_delay max -group_path_count 2 > $path_file
 report_checks -path_delay min -group_path_count 2 >> $path_file
+
+# ----------------------------------------------------------------------------
+# AXI4-Lite ports
+# ----------------------------------------------------------------------------
+
+# Worst slack through the AXI4-Lite ports and irq, which both modes time
+# against axi_clk_out, and that clock's arrival at its port. A port that no
+# path passes has an infinite slack and is left out.
+proc flat_port_slack {ports delay} {
+  set worst {}
+  foreach port $ports {
+    set slack [get_property $port [expr {$delay eq "max" ? "slack_max" : "slack_min"}]]
+    if {![string is double -strict $slack]} {
+      return unknown
+    }
+    if {abs($slack) > 1e6} {
+      continue
+    }
+    if {$worst eq {} || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq {}} {
+    return unknown
+  }
+  return [format %.1f [expr {floor($worst * 10.0) / 10.0}]]
+}
+
+set axil_ports [get_ports {s_axil_* irq}]
+flat_set axil_setup_ps [flat_port_slack $axil_ports max]
+flat_set axil_hold_ps [flat_port_slack $axil_ports min]
+
+set forward_port [get_ports axi_clk_out]
+set forward_late [get_property $forward_port arrival_max_rise]
+set forward_early [get_property $forward_port arrival_min_rise]
+if {[string is double -strict $forward_late] && [string is double -strict $forward_early]} {
+  flat_set axil_reference_ps [format %.1f [expr {($forward_late + $forward_early) / 2.0}]]
+}
 
 # ----------------------------------------------------------------------------
 # Regional clock gate enables

@@ -44,7 +44,8 @@ flat-timing:
 
 # The kept report has figures beyond their limits and one figure unknown,
 # and the check must refuse each of them.
-flat_case_faults := block_skew_ps/func/SS lane3_skew_ps/func/FF hold_wns_ps/shift/FF gate_enable_setup_ps/func/FF idle_share_pct/func/SS
+flat_case_faults := block_skew_ps/func/SS lane3_skew_ps/func/FF hold_wns_ps/shift/FF gate_enable_setup_ps/func/FF idle_share_pct/func/SS \
+                    axil_hold_ps/shift/FF
 
 .PHONY: flat-timing-case
 flat-timing-case:

@@ -19,6 +19,15 @@ SLACKS = {
     "setup_wns_ps": ("min", 0.0),
     "hold_wns_ps":  ("min", 0.0),
 }
+
+# The AXI4-Lite ports count from the axi_clk_out pin in both modes. The
+# reference is that clock's arrival at the pin.
+AXIL = {
+    "axil_setup_ps":     ("min", 0.0),
+    "axil_hold_ps":      ("min", 0.0),
+    "axil_reference_ps": (None, None),
+}
+
 CLOCK_FUNC = {
     "gate_enable_setup_ps": ("min", 0.0),
     "gate_enable_hold_ps":  ("min", 0.0),
@@ -52,7 +61,7 @@ def expected_items():
     items = {}
     for corner in CORNERS:
         for mode in MODES:
-            figures = {**SLACKS, **(CLOCK_FUNC if mode == "func" else CLOCK_SHIFT)}
+            figures = {**SLACKS, **AXIL, **(CLOCK_FUNC if mode == "func" else CLOCK_SHIFT)}
             for figure, limit in figures.items():
                 items[f"{figure}/{mode}/{corner}"] = limit
     return items
