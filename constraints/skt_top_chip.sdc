@@ -56,7 +56,8 @@ if {$skt_mode eq "func"} {
 } else {
 
   # In shift every register of the block shifts on scan_clk, and
-  # axi_clk_out forwards it.
+  # axi_clk_out forwards it to the AXI4-Lite master, which keeps it as its
+  # clock in both modes.
   create_clock -name scan_clk -period 10000 [skt_pins scan_clk]
   set_clock_uncertainty -setup 100 [get_clocks scan_clk]
   set_clock_uncertainty -hold    8 [get_clocks scan_clk]
@@ -110,11 +111,17 @@ if {$skt_mode eq "func"} {
 
 } else {
 
-  # In shift the tester's ports keep 4 ns of the 10 ns scan cycle.
-  set shift_inputs [skt_pins {scan_in* lane_data* lane_valid* s_axil_aw* s_axil_w* s_axil_bready s_axil_ar* s_axil_rready m_axis_tready}]
+  # In shift the chip keeps 4 ns of the 10 ns scan cycle at every port.
+  set shift_inputs [skt_pins {scan_in* lane_data* lane_valid* m_axis_tready}]
   set_input_delay -clock scan_clk -max 4000 $shift_inputs
   set_input_delay -clock scan_clk -min    0 $shift_inputs
-  set shift_outputs [skt_pins {scan_out* m_axis_tdata* m_axis_tvalid m_axis_tlast s_axil_awready s_axil_wready s_axil_b* s_axil_arready s_axil_r* irq}]
+  set shift_outputs [skt_pins {scan_out* m_axis_tdata* m_axis_tvalid m_axis_tlast}]
   set_output_delay -clock scan_clk -max 4000 $shift_outputs
   set_output_delay -clock scan_clk -min    0 $shift_outputs
+
+  # AXI4-Lite counts from the axi_clk_out pin here too.
+  set_input_delay  -clock axi_clk_out -max 4000 [skt_pins {s_axil_aw* s_axil_w* s_axil_bready s_axil_ar* s_axil_rready}]
+  set_input_delay  -clock axi_clk_out -min    0 [skt_pins {s_axil_aw* s_axil_w* s_axil_bready s_axil_ar* s_axil_rready}]
+  set_output_delay -clock axi_clk_out -max 4000 [skt_pins {s_axil_awready s_axil_wready s_axil_b* s_axil_arready s_axil_r* irq}]
+  set_output_delay -clock axi_clk_out -min    0 [skt_pins {s_axil_awready s_axil_wready s_axil_b* s_axil_arready s_axil_r* irq}]
 }
