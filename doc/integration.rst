@@ -151,14 +151,14 @@ of the layout.
 core_clk must run whenever any part of the block is used, because the
 AXI4-Lite clock is derived from it. The block divides core_clk by two at its
 clock root and forwards the result on ``axi_clk_out``. The chip's AXI4-Lite
-master must be clocked from ``axi_clk_out``, since the AXI4-Lite budgets
-count from that pin (section 6). The forwarded clock has a duty cycle of 25%
-(high for the first 340 ps of its 1360 ps period), because a clock gate
-passes every second core_clk pulse. The master must therefore work on the
-rising edge alone. The pin is driven from a leaf of the axi_clk tree whose
-arrival is within 30 ps of the register file's port flops. Any insertion
-delay of the chip's own tree from ``axi_clk_out`` to the master's flops is
-taken from the chip's share of the budget.
+master must be clocked from ``axi_clk_out`` in both modes, since the
+AXI4-Lite budgets count from that pin (section 6). The forwarded clock has a
+duty cycle of 25% (high for the first 340 ps of its 1360 ps period), because
+a clock gate passes every second core_clk pulse. The master must therefore
+work on the rising edge alone. The pin is driven from a leaf of the axi_clk
+tree whose arrival is within 30 ps of the register file's port flops. Any
+insertion delay of the chip's own tree from ``axi_clk_out`` to the master's
+flops is taken from the chip's share of the budget.
 
 Each ``lane_clkN`` comes with ``lane_dataN`` and ``lane_validN`` from the
 receiver of lane N, and its budget counts from the lane clock pin. The lane
@@ -178,8 +178,9 @@ shift  1          1        every flop is clocked by scan_clk and every clock gat
 =====  =========  =======  ==========================================================
 
 ``test_mode`` is static in each mode. In shift the divider's gate is held
-open, so ``axi_clk_out`` forwards scan_clk, and the ingest clock muxes of the
-partitions select the free core clock, so the lane clocks reach no register.
+open, so ``axi_clk_out`` forwards scan_clk, which then clocks the AXI4-Lite
+master. The ingest clock muxes of the partitions select the free core clock,
+so the lane clocks reach no register.
 
 4 Reset sequence
 ================
@@ -248,16 +249,26 @@ AXI4-Lite inputs                        func   axi_clk_out   650 of 1360     axi
 AXI4-Lite outputs and irq               func   axi_clk_out   650 of 1360     axi_clk_out pin
 AXI4-Stream (m_axis_*)                  func   core_clk      340 of 680      mean register arrival
 scan_en, scan_in, scan_out              func   core_clk      340 of 680      mean register arrival
-Every timed port                        shift  scan_clk      4000 of 10000   mean register arrival
+AXI4-Lite inputs, outputs and irq       shift  axi_clk_out   4000 of 10000   axi_clk_out pin
+Every other timed port                  shift  scan_clk      4000 of 10000   mean register arrival
 Resets                                  both   none          no check        none
 ======================================  =====  ============  ==============  =============================
+
+In shift the AXI4-Lite ports keep the ``axi_clk_out`` pin as their
+reference, because the master is clocked by the forwarded scan_clk. The
+block's mean scan_clk arrival over all its registers is set by the lanes'
+deeper trees and lies well after the AXI branch of the tree, so it is not
+the master's edge.
 
 In functional mode the scan ports are timed for hold only, since
 ``scan_en`` is held at 0 and they carry no data. The chip constraints of the
 hand-off views give the same budgets at the block's pins for the chip's own
 timing, in which the block's timing views hold its share of each budget. The
 chip constraints expect the instance name in ``skt_instance`` (``u_skt``
-when unset) and the mode in ``skt_mode`` (``func`` or ``shift``).
+when unset) and the mode in ``skt_mode`` (``func`` or ``shift``). The timing
+views are written in functional mode and hold no arc from ``scan_clk``, so
+in shift the chip's timer finds no path through them. The block's shift
+budgets are met in its own sign-off.
 
 7 Clock trunk
 =============

@@ -537,6 +537,7 @@ axi_clk                clock root gate, core_clk edges 1, 2, 5    1360 ps   8, 4
 axi_clk_out            axi_clk forwarded on port axi_clk_out      1360 ps   8, 40 ps     func
 lane_clk0 to 7         ports of the same names                    4069 ps   8, 100 ps    func
 scan_clk               port scan_clk                              10 ns     8, 100 ps    shift
+axi_clk, axi_clk_out   scan_clk through the open divider gate     10 ns     8, 100 ps    shift
 =====================  =========================================  ========  ===========  =====
 
 axi_clk is made by a toggle flop that enables a clock gate, so its edges
@@ -574,6 +575,30 @@ to its output, so that every reset net follows a reset port. The tester
 holds the reset ports inactive during shift, and the shift constraints hold
 them by case analysis. Chains cross between clock trees through lockup
 latches, and no chain ends on the first stage of a synchronizer.
+
+6.4 Port timing
+---------------
+
+Each port budget counts from the reference point that the following table
+gives for its interface and mode.
+
+=====================================  =====  ===========================================
+Ports                                  Mode   Reference
+=====================================  =====  ===========================================
+``lane_dataN``, ``lane_validN``        func   ``lane_clkN`` pin
+``s_axil_*``, ``irq``                  both   ``axi_clk_out`` pin
+``m_axis_*``, ``scan_en``, scan ports  func   mean arrival of core_clk at the registers
+Every other timed port                 shift  mean arrival of scan_clk at the registers
+=====================================  =====  ===========================================
+
+The chip's AXI4-Lite master is clocked by ``axi_clk_out`` in both modes. In
+``shift`` the divider's gate is held open, so ``axi_clk_out`` forwards
+scan_clk from a leaf beside the register file's port flops, and the master's
+edge follows that pin and not the block's mean scan_clk arrival. The mean
+over the whole block is set by the lanes' deeper trees and lies well after
+the AXI branch. Timed against it, the outputs would be asked for hold delay
+that the master does not need, and the inputs' hold would be judged
+against an edge later than the master's.
 
 7 Floorplan and clocking
 ========================
