@@ -239,7 +239,7 @@ of the cycle that belongs to the chip, as an input delay before the block's
 pin or an output delay after it, and every minimum delay is 0 ps. The
 block's own constraints count
 a budget either from the clock pin named or from the mean arrival of the
-clock at the block's port registers.
+clock at the top's registers.
 
 ======================================  =====  ============  ==============  =============================
 Interface                               Mode   Clock         Budget (ps)     Reference point
@@ -247,10 +247,10 @@ Interface                               Mode   Clock         Budget (ps)     Ref
 Lane links (lane_dataN, lane_validN)    func   lane_clkN     1800 of 4069    lane_clkN pin
 AXI4-Lite inputs                        func   axi_clk_out   650 of 1360     axi_clk_out pin
 AXI4-Lite outputs and irq               func   axi_clk_out   650 of 1360     axi_clk_out pin
-AXI4-Stream (m_axis_*)                  func   core_clk      340 of 680      mean register arrival
-scan_en, scan_in, scan_out              func   core_clk      340 of 680      mean register arrival
+AXI4-Stream (m_axis_*)                  func   core_clk      340 of 680      mean top register arrival
+scan_en, scan_in, scan_out              func   core_clk      340 of 680      mean top register arrival
 AXI4-Lite inputs, outputs and irq       shift  axi_clk_out   4000 of 10000   axi_clk_out pin
-Every other timed port                  shift  scan_clk      4000 of 10000   mean register arrival
+Every other timed port                  shift  scan_clk      4000 of 10000   mean top register arrival
 Resets                                  both   none          no check        none
 ======================================  =====  ============  ==============  =============================
 
@@ -258,7 +258,9 @@ In shift the AXI4-Lite ports keep the ``axi_clk_out`` pin as their
 reference, because the master is clocked by the forwarded scan_clk. The
 block's mean scan_clk arrival over all its registers is set by the lanes'
 deeper trees and lies well after the AXI branch of the tree, so it is not
-the master's edge.
+the master's edge. For the same reason a mean arrival counts over the top's
+registers alone, the ones behind the AXI4-Stream and the scan ports'
+buffers, and the flat timing of both levels counts from the same point.
 
 In functional mode the scan ports are timed for hold only, since
 ``scan_en`` is held at 0 and they carry no data. The chip constraints of the

@@ -602,14 +602,14 @@ changes.
 Each port budget counts from the reference point that the following table
 gives for its interface and mode.
 
-=====================================  =====  ===========================================
+=====================================  =====  ==================================================
 Ports                                  Mode   Reference
-=====================================  =====  ===========================================
+=====================================  =====  ==================================================
 ``lane_dataN``, ``lane_validN``        func   ``lane_clkN`` pin
 ``s_axil_*``, ``irq``                  both   ``axi_clk_out`` pin
-``m_axis_*``, ``scan_en``, scan ports  func   mean arrival of core_clk at the registers
-Every other timed port                 shift  mean arrival of scan_clk at the registers
-=====================================  =====  ===========================================
+``m_axis_*``, ``scan_en``, scan ports  func   mean arrival of core_clk at the top's registers
+Every other timed port                 shift  mean arrival of scan_clk at the top's registers
+=====================================  =====  ==================================================
 
 The chip's AXI4-Lite master is clocked by ``axi_clk_out`` in both modes. In
 ``shift`` the divider's gate is held open, so ``axi_clk_out`` forwards
@@ -619,6 +619,15 @@ over the whole block is set by the lanes' deeper trees and lies well after
 the AXI branch. Timed against it, the outputs would be asked for hold delay
 that the master does not need, and the inputs' hold would be judged
 against an edge later than the master's.
+
+A mean arrival counts over the top's own registers, whose clock reaches the
+registers behind the AXI4-Stream and the scan ports' buffers, and which the
+top's timing views give the chip. The lanes' registers drive none of these
+ports. Over the whole block their deeper trees would set the mean, which
+lies about 80 ps (func) and 100 ps (shift) after the stream slice's clock
+at the fast corner but only about 16 ps after it at the slow corner, and no
+delay on the AXI4-Stream outputs could then meet both their hold and their
+functional setup.
 
 7 Floorplan and clocking
 ========================

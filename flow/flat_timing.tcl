@@ -97,8 +97,57 @@ foreach lane $lanes {
 }
 
 # Constraints
+# Ports budgeted against the mean clock arrival count from the top's own
+# registers, as in the top's constraints, its sign-off and the views that
+# the chip times the block by. Flat, the lanes' registers would set that
+# mean, and none of them drives or captures the AXI4-Stream: the mean
+# over the whole block lies 78 ps (func) and 98 ps (shift) after the
+# stream slice's clock at the fast corner but about 16 ps at the slow one,
+# and no delay on the outputs meets both that hold and their functional
+# setup. The copy of the constraints read here differs in that call alone.
+proc flat_top_mean_arrival {clock} {
+  set_propagated_clock [get_clocks $clock]
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match u_lane* $name]} {
+      continue
+    }
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {[string is double -strict $late] && [string is double -strict $early]} {
+      lappend arrivals $name [expr {($late + $early) / 2.0}]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "flat: no register of the top on $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set nearest ""
+  dict for {name arrival} $arrivals {
+    if {$nearest eq "" || abs($arrival - $mean) < $distance} {
+      set nearest $name
+      set distance [expr {abs($arrival - $mean)}]
+    }
+  }
+  puts [format "flat: %s mean arrival at %d registers of the top %.1f, reference %s" \
+    $clock [dict size $arrivals] $mean $nearest]
+  return [list -clock [get_clocks $clock] -reference_pin [get_pins $nearest]]
+}
+
+set sdc_copy [file rootname $out_path].sdc
+set source [open $::env(FLAT_SDC)]
+set text [read $source]
+close $source
+if {[regsub -all {\[at_mean_arrival } $text {[flat_top_mean_arrival } text] == 0} {
+  error "flat: $::env(FLAT_SDC) sets no port against the mean arrival"
+}
+set target [open $sdc_copy w]
+puts -nonewline $target $text
+close $target
+
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+read_sdc $sdc_copy
 set_propagated_clock [all_clocks]
 
 # The lanes' own constraints apply inside them: scan is idle in functional
