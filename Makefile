@@ -218,6 +218,39 @@ xcheck-case:
 	@echo "the four-state check caught the planted fault"
 
 # ============================================================================
+# Slot parity of the in-flight match
+# ============================================================================
+
+# The arbiter reads the decision's hazard only in slot cycles, and a lane-bin
+# stands in an odd flight stage only in slot cycles, so the last-flag test of
+# an odd stage never reaches a grant. The proof holds for any reset pattern
+# after the first reset edge. The same proof on a copy whose stages all take
+# the end-of-sweep items must fail.
+FLIGHT_RTL     := rtl/skt_pkg.sv rtl/skt_arbiter.sv rtl/skt_decision_delay.sv rtl/skt_decision_multiply.sv \
+                  rtl/skt_recip_rom.sv rtl/skt_decision_kurtosis.sv rtl/skt_decision_power.sv rtl/skt_decision.sv
+FLIGHT_PROOF   := tb/formal/flight_parity.sv tb/formal/flight_parity.sby
+
+flight_prove = (cd $1 && sby -f flight_parity.sby > run.log 2>&1)
+
+.PHONY: flight-parity flight-parity-case
+flight-parity:
+	@rm -rf build/flight_parity/good && mkdir -p build/flight_parity/good
+	cp $(FLIGHT_RTL) $(FLIGHT_PROOF) build/flight_parity/good/
+	$(call flight_prove,build/flight_parity/good) || { tail -20 build/flight_parity/good/run.log; exit 1; }
+	@grep -m1 "DONE (PASS" build/flight_parity/good/run.log
+
+flight-parity-case:
+	@rm -rf build/flight_parity/case && mkdir -p build/flight_parity/case
+	cp $(FLIGHT_RTL) $(FLIGHT_PROOF) build/flight_parity/case/
+	sed -i -f tests/cases/flight_last_inverted.sed build/flight_parity/case/skt_decision.sv
+	cmp -s rtl/skt_decision.sv build/flight_parity/case/skt_decision.sv \
+	  && { echo "the planted fault did not apply"; exit 1; } || true
+	@if $(call flight_prove,build/flight_parity/case); then echo "the proof passed a match without its even stages"; exit 1; fi
+	@grep -m1 "failed assertion" build/flight_parity/case/run.log \
+	  || { tail -20 build/flight_parity/case/run.log; echo "the proof ended without a counterexample"; exit 1; }
+	@echo "the slot parity proof caught the planted fault"
+
+# ============================================================================
 # Threshold flavours
 # ============================================================================
 
@@ -309,7 +342,7 @@ signoff: signoff-skt_top
 # Continuous integration
 # ============================================================================
 
-CI_STEPS := model slice-unit slice-unit-case xcheck xcheck-case vt-share-case gate-case check-floorplan-case \
+CI_STEPS := model slice-unit slice-unit-case xcheck xcheck-case flight-parity flight-parity-case vt-share-case gate-case check-floorplan-case \
             flat-timing-case trunk-report-case trunk-wires-case \
             function-skt_lane function-skt_top coverage-skt_top mutants-skt_top \
             layout-skt_lane gate-skt_lane early-skt_lane equiv-skt_lane \
