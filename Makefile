@@ -218,6 +218,34 @@ xcheck-case:
 	@echo "the four-state check caught the planted fault"
 
 # ============================================================================
+# Busy-term proof
+# ============================================================================
+
+# The overlap buffer is busy only while a pass runs or the window is busy,
+# so the sequencer's overlap terms decide no window write, flush start or
+# gate_en. The proof starts in reset from any register values.
+.PHONY: busy-proof busy-proof-case
+busy-proof:
+	@mkdir -p build/busy_terms
+	sby -f -d build/busy_terms/good tb/formal/busy_terms.sby good > build/busy_terms/good.log 2>&1 \
+	  || { tail -20 build/busy_terms/good.log; exit 1; }
+	@grep "DONE (PASS" build/busy_terms/good.log
+
+# The same proof on a window that reports only its coefficient update as
+# busy must fail.
+busy-proof-case:
+	@mkdir -p build/busy_terms/planted
+	sed -f tests/cases/busy_window_update_only.sed rtl/skt_window.sv > build/busy_terms/planted/skt_window.sv
+	cmp -s rtl/skt_window.sv build/busy_terms/planted/skt_window.sv \
+	  && { echo "the planted fault did not apply"; exit 1; } || true
+	@if sby -f -d build/busy_terms/planted_run tb/formal/busy_terms.sby planted > build/busy_terms/planted.log 2>&1; then \
+	  tail -5 build/busy_terms/planted.log; echo "the busy-term proof passed a window without its stage terms"; exit 1; \
+	fi
+	@grep -q "failed assertion" build/busy_terms/planted.log \
+	  || { tail -10 build/busy_terms/planted.log; echo "the busy-term proof ended without a failed assertion"; exit 1; }
+	@echo "the busy-term proof caught the planted fault"
+
+# ============================================================================
 # Threshold flavours
 # ============================================================================
 
@@ -309,7 +337,7 @@ signoff: signoff-skt_top
 # Continuous integration
 # ============================================================================
 
-CI_STEPS := model slice-unit slice-unit-case xcheck xcheck-case vt-share-case gate-case check-floorplan-case \
+CI_STEPS := model slice-unit slice-unit-case xcheck xcheck-case busy-proof busy-proof-case vt-share-case gate-case check-floorplan-case \
             flat-timing-case trunk-report-case trunk-wires-case \
             function-skt_lane function-skt_top coverage-skt_top mutants-skt_top \
             layout-skt_lane gate-skt_lane early-skt_lane equiv-skt_lane \

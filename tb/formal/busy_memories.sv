@@ -1,0 +1,34 @@
+// ----------------------------------------------------------------------------
+// busy_memories.sv : empty memory macros for the busy-term proof
+// ----------------------------------------------------------------------------
+// The proof reads no memory word, so the macros return zeros and hold no
+// state, which keeps the solver's state small.
+
+module fakeregfile_64x64 (
+  input         rclk,
+  input         wclk,
+  input         ren_in,
+  input  [5:0]  raddr_in,
+  output [63:0] rdata_out,
+  input         wen_in,
+  input  [5:0]  waddr_in,
+  input  [63:0] wdata_in,
+  input  [63:0] wmask_in
+);
+
+  assign rdata_out = '0;
+
+endmodule
+
+module fakeram7_128x64 (
+  input         clk,
+  input         ce_in,
+  input         we_in,
+  input  [6:0]  addr_in,
+  input  [63:0] wd_in,
+  output [63:0] rd_out
+);
+
+  assign rd_out = '0;
+
+endmodule
