@@ -5,6 +5,7 @@
 set flow_input route
 set flow_clocks_propagated 1
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] extract.tcl]
 
 if {![info exists hold_margin]} {
   set hold_margin 10
@@ -26,7 +27,7 @@ proc eco_master_count {} {
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+flow_extract
 flow_report eco_before
 
 set cells_before [eco_cell_count]
@@ -63,6 +64,6 @@ flow_hook eco
 
 flow_save eco 1
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+flow_extract
 flow_clock_report eco
 flow_report eco

@@ -13,6 +13,7 @@ if {$flow_view eq ""} {
   set flow_input eco
   set flow_clocks_propagated 1
   source [file join [file dirname [info script]] setup.tcl]
+  source [file join [file dirname [info script]] extract.tcl]
 
   # Fillers alone: a decap cell placed after routing can break spacing to
   # the wires beside it.
@@ -24,7 +25,7 @@ if {$flow_view eq ""} {
   write_verilog $flow_build/final.v
   write_sdc $flow_build/final.sdc
 
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  flow_extract
   flow_clock_report final
   flow_report final
 
@@ -68,8 +69,13 @@ if {$flow_view eq ""} {
   close $source
   close $target
   source [file join [file dirname [info script]] setup.tcl]
+  source [file join [file dirname [info script]] extract.tcl]
 
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-  write_spef $flow_build/${flow_level}_$flow_view.spef
+  flow_extract
+  if {$flow_level in $extract_by_def_levels} {
+    file copy -force $flow_build/extract.spef $flow_build/${flow_level}_$flow_view.spef
+  } else {
+    write_spef $flow_build/${flow_level}_$flow_view.spef
+  }
   write_timing_model -library_name ${flow_level}_$flow_view $flow_build/${flow_level}_$flow_view.lib
 }

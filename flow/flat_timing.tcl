@@ -15,9 +15,15 @@ set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS)
 if {$flat_step eq "extract"} {
   set build $::env(FLOW_BUILD)
   read_db $build/final.odb
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  foreach corner {slow fast} {
-    write_spef $build/final.$corner.spef
+  source [file join [file dirname [info script]] extract.tcl]
+  if {$::env(FLOW_LEVEL) in $extract_by_def_levels} {
+    flow_extract_def $build/final.slow.spef
+    file copy -force $build/final.slow.spef $build/final.fast.spef
+  } else {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    foreach corner {slow fast} {
+      write_spef $build/final.$corner.spef
+    }
   }
   exit 0
 }

@@ -21,8 +21,9 @@ flow_inputs_cts       = $(flow_common) flow/$1/settings.tcl flow/cts.tcl
 flow_inputs_shift     = $(flow_common) flow/$1/settings.tcl flow/shift.tcl constraints/$1_shift.sdc
 flow_inputs_trunk_route = $(flow_common) flow/$1/settings.tcl flow/trunk_route.tcl
 flow_inputs_route     = $(flow_common) flow/$1/settings.tcl flow/route.tcl
-flow_inputs_eco       = $(flow_common) flow/$1/settings.tcl flow/eco.tcl
-flow_inputs_finish    = $(flow_common) flow/$1/settings.tcl flow/finish.tcl scripts/merge_gds.py
+flow_inputs_eco       = $(flow_common) flow/$1/settings.tcl flow/eco.tcl flow/extract.tcl scripts/extract_spef.tcl
+flow_inputs_finish    = $(flow_common) flow/$1/settings.tcl flow/finish.tcl flow/extract.tcl scripts/extract_spef.tcl \
+                        scripts/merge_gds.py
 
 flow_previous_place   := floorplan
 flow_previous_cts     := place

@@ -245,7 +245,8 @@ if {$gate_routed && $drc_fresh && [file exists $route_log]} {
 # ----------------------------------------------------------------------------
 
 if {$gate_routed} {
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  source [file join [file dirname [info script]] extract.tcl]
+  flow_extract
 } else {
   estimate_parasitics -placement
 }

@@ -22,7 +22,7 @@ flat-timing:
 	@mkdir -p $(REPORT_DIR)
 	@for level in $(LAYOUT_LEVELS); do \
 	  echo "parasitics of $$level"; \
-	  $(report_environment) FLAT_STEP=extract FLOW_BUILD=build/$$level \
+	  $(report_environment) FLAT_STEP=extract FLOW_BUILD=build/$$level FLOW_LEVEL=$$level FLOW_LANE=$(LANE_VIEWS) \
 	    $(call layout_run,flow/flat_timing.tcl,build/$$level/flat_extract.log) \
 	    || { tail -20 build/$$level/flat_extract.log; exit 1; }; \
 	done
@@ -70,7 +70,7 @@ trunk-report:
 	@rm -f $(REPORT_DIR)/trunk.*.txt $(REPORT_DIR)/trunk.*.enables.rpt
 	@if [[ ! -f build/skt_top/final.slow.spef || build/skt_top/final.odb -nt build/skt_top/final.slow.spef ]]; then \
 	  echo "parasitics of skt_top"; \
-	  $(report_environment) FLAT_STEP=extract FLOW_BUILD=build/skt_top \
+	  $(report_environment) FLAT_STEP=extract FLOW_BUILD=build/skt_top FLOW_LEVEL=skt_top FLOW_LANE=$(LANE_VIEWS) \
 	    $(call layout_run,flow/flat_timing.tcl,build/skt_top/flat_extract.log) \
 	    || { tail -20 build/skt_top/flat_extract.log; exit 1; }; \
 	fi
