@@ -20,7 +20,7 @@ given in the Kampen-SKT interface specification, and the function in the
 Kampen-SKT specification.
 
 The main figures of the macro are given in the following table. Physical
-figures are taken from the routed layout of run 8.
+figures are taken from the routed layout of run 10.
 
 ==========================  ===================================================
 Item                        Value
@@ -52,7 +52,7 @@ along the north edge, and a strip along the south edge holds the ingest port
 buffers.
 
 The memories of the top are placed as given in the following table
-(lower-left corner in um, run 8).
+(lower-left corner in um, run 10).
 
 ========================================  ====================  ==============  ==================  ======
 Instance                                  Cell                  Size (um)       Corner (um)         Orient
@@ -77,7 +77,7 @@ edge directly under the partition that they feed. The clock pins are at the
 centre of the north edge, with the AXI4-Lite port to their west and the
 AXI4-Stream port to their east. The pins are grouped by edge in the
 following table, with the span of their centres measured from the die's west
-edge (run 8).
+edge (run 10).
 
 ======  ================================================================  =====  =====  ==============
 Edge    Ports                                                             Pins   Layer  x (um)
@@ -118,7 +118,7 @@ pattern repeats with a pitch of 30.000 um. The 32 whole periods give 96
 straps of each net, which run from y = 1.071 um to 336.429 um (VDD) and
 336.537 um (VSS).
 
-The abstract of run 8 has no other supply shapes. It lists 96 VDD and 96
+The abstract of run 10 has no other supply shapes. It lists 96 VDD and 96
 VSS shapes, the straps above.
 
 The block has no metal above M7. The chip's grid meets it with horizontal M8
@@ -137,10 +137,10 @@ the start of every 30.000 um period from the west edge. Band k covers x = 30k
 to 30k + 9.999 um for k = 0 to 31, and band 32 is cut by the east edge to
 x = 960.000 to 964.062 um. The 33 bands take 324.030 um of the die's width
 (33.6%), and each whole band holds 156 tracks of the layout's M7 grid at a
-pitch of 0.064 um. In the routed layout of run 8 the bands hold no M7 wire,
+pitch of 0.064 um. In the routed layout of run 10 the bands hold no M7 wire,
 via or supply shape of the block.
 
-Note that the abstract of run 8 does not show the bands. Its M7 obstructions
+Note that the abstract of run 10 does not show the bands. Its M7 obstructions
 cover every band over the whole height of the macro, so a router that reads
 only the abstract keeps out of the bands. The band positions above are those
 of the layout.
@@ -277,11 +277,16 @@ budgets are met in its own sign-off.
 
 The clock trunk runs from the core_clk pin at the north centre through the
 root mux along the north strip to one tap for each lane and one for the top's
-logic. The figures of this section are generated from the trunk report of
-the routed top of run 8. The lane pins' arrivals spread over 35.8 ps at the
-slow corner, beyond the specification's 25 ps, because every leg of the
-trunk's west half is 8 to 12 ps slower than the same leg of the east half;
-the miss stands among the open items (section 11).
+logic. Its nets are routed before any signal net, on M6 with drops on M5 and
+none on M7, and each leg of the west half mirrors its east twin in length
+and layer (Kampen-SKT specification, section 7). The figures of this section
+are generated from the trunk report of the routed top of run 10, the
+release build of release 1.1. The lane pins' arrivals spread over 6.1 ps at the slow corner and 3.9
+ps at the fast corner in both modes, within the specification's 25 ps.
+These figures come from the layout tool's extractor. Sign-off's extractor
+gives the trunk's legs more delay. With its parasitics, on the top repaired
+after run 10, the lane pins arrive about 24 ps later and spread over
+9.4 ps (slow) and 6.7 ps (fast).
 
 .. include:: trunk_table.rst
 
@@ -296,15 +301,16 @@ the chip's own budget. The shares and the measured drops are given in the
 following table.
 
 ========================================  ======  ======================================
-Part                                      Limit   Measured (sign-off of run 8)
+Part                                      Limit   Measured (sign-off of run 10)
 ========================================  ======  ======================================
 Lane partition, M6 pins to its cells      1.0%    0.39% on VDD, 0.37% on VSS
-Top, M7 pins to the lane pins and the     2.0%    0.84% on VDD, 0.85% on VSS
+Top, M7 pins to the lane pins and the     2.0%    0.89% on VDD, 1.05% on VSS
 top's cells
-Total per rail                            3%      1.23% on VDD, 1.22% on VSS
+Total per rail                            3%      1.28% on VDD, 1.42% on VSS
 ========================================  ======  ======================================
 
-The top's worst drop lies at the clock trunk's buffers in the north strip.
+The top's worst drop lies at the clock trunk's buffers in the north strip
+on VDD and at a leaf buffer of the top's own tree on VSS.
 Every channel between lanes lies under an M7 strap of each net, so that its
 cells reach M7 through the top grid's M6 stubs.
 
@@ -315,7 +321,7 @@ The block has 36 scan chains on ports ``scan_in[35:0]`` and
 ``scan_out[35:0]``. Lane N uses bits 4N+3 to 4N and the top uses bits 35 to
 32. All chains shift together on scan_clk at 100 MHz with ``test_mode`` and
 ``scan_en`` at 1, and every clock gate is held open. The chain lengths of
-run 8 are given in the following table.
+run 10 are given in the following table.
 
 =========  ======  ==========  =============  ==============  ==============
 Level      Chains  Scan flops  Longest chain  Shortest chain  Lockup latches
@@ -364,16 +370,23 @@ late in the block's constraints, twice the margin of the other cells.
 11 Open items
 =============
 
-Both levels are signed off: in run 8 each level's whole sign-off run says
-SIGNOFF PASS. The project's own checks list two misses, which are given in
-the following table. Neither is a check of the sign-off command.
+The block is not signed off in release 1.1's build (run 10). The lane's
+whole sign-off run says SIGNOFF PASS and every check of the project's own
+passes, but the top's says SIGNOFF FAIL on one setup path, given in the
+following table with the miss that the project's flat check reads once
+the top is extracted as sign-off extracts it. The flow has been changed
+since (README, section 2), and the block is to be built and signed off
+again. Release 1.0's views remain the signed-off hand-off.
 
 ==================================  ==========================================================
 Item                                Figure
 ==================================  ==========================================================
-``skt_top.trunk_report``            lane pins' arrivals spread over 35.8 ps (slow) and 29.7 ps
-                                    (fast) against 25 ps; the west half of the trunk is
-                                    slower
-``skt_top.flat_timing``             port hold -22.1 ps in shift at the fast corner, against
-                                    the mean clock arrival of the whole block
+``skt_top:slack``                   setup -4.4 ps at the slow corner, u_lane6/rd_data[111]
+                                    into u_stage6.rd_data_seen[111], 1 of 28,559 endpoints
+``skt_top.flat_timing``             after the flow's change, with sign-off's parasitics: hold
+                                    -18.4 ps in shift at the fast corner from the lanes' data
+                                    inputs into their ingest registers
 ==================================  ==========================================================
+
+The timing views hold no arc from ``scan_clk`` (section 6), so the chip's
+timer cannot time shift paths through the block.

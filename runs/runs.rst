@@ -41,6 +41,10 @@ Run   Level       Stage     WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC    Ar
 8     skt_top     eco       +15.2       0.0       +12.7      0         0      249,150     Run 8, release build
 9     skt_top     place     +26.6       0.0       -          -         -      246,342     Run 9, trial 7
 9     skt_top     eco       +18.1       0.0       +12.7      0         0      248,826     Run 9, trial 7
+10    skt_lane    place     +11.1       0.0       -          -         -      17,632      Run 10, release 1.1
+10    skt_lane    eco       +5.6        0.0       +10.1      0         0      18,113      Run 10, release 1.1
+10    skt_top     place     +26.6       0.0       -          -         -      246,342     Run 10, release 1.1
+10    skt_top     eco       +18.1       0.0       +12.7      0         0      248,826     Run 10, release 1.1
 ====  ==========  ========  ==========  ========  =========  ========  =====  ==========  ============================
 
 "est" marks the synthesis tool's estimate of the layout's slack. The hold
