@@ -55,9 +55,17 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk_free co
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 
-set shift_inputs [get_ports {lane_data* lane_valid cfg_* rd_ready scan_in*}]
+set shift_inputs [get_ports {cfg_* rd_ready scan_in*}]
 set_input_delay {*}$outside -max 4000 $shift_inputs
 set_input_delay {*}$outside -min    0 $shift_inputs
+
+# The ingest registers sit behind the ingest clock mux, about 270 ps after
+# the clock pin at the fast corner and well after the lane's mean, while the
+# top launches the link at its own mean, before that. The link therefore
+# counts from the clock pin, as it does from lane_clk in functional mode.
+set ingest_inputs [get_ports {lane_data* lane_valid}]
+set_input_delay -clock scan_clk -max 4000 $ingest_inputs
+set_input_delay -clock scan_clk -min    0 $ingest_inputs
 
 set shift_outputs [all_outputs]
 set_output_delay {*}$outside -max 4000 $shift_outputs

@@ -52,6 +52,12 @@ input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
+name      = ["lane_data*", "lane_valid"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+against   = "pin"
+
+[[timing.port]]
 name      = ["core_clk_free", "core_clk_gated", "lane_clk"]
 driver    = "BUFx4_ASAP7_75t_R"
 
