@@ -279,6 +279,58 @@ busy-proof-case:
 	@echo "the busy-term proof caught the planted fault"
 
 # ============================================================================
+# Sweep tag proof of lane mutant 111
+# ============================================================================
+
+# Mutant 111 reloads the transform's fft_sweep in every cycle. The proof
+# runs the design's transform, power stage and accumulator beside the
+# mutant's (tests/cases/fft_sweep_every_cycle.sed on a copy of the
+# transform), with the transforms' data path cut, from any common state:
+# every output of the transform and the power stage but the sweep flag
+# stays equal, the sweep flag wherever the first flag beside it is high, and
+# so does the accumulator's s0_clear. A yosys check on the lane first shows
+# that nothing else reads the sweep flag.
+FFT_TAG_RTL    := rtl/skt_pkg.sv rtl/skt_fft_twiddle_rom.sv rtl/skt_fft_twiddle.sv rtl/skt_fft_butterfly.sv \
+                  rtl/skt_fft_delay.sv rtl/skt_fft_commutator.sv rtl/skt_fft.sv rtl/skt_square.sv \
+                  rtl/skt_power.sv rtl/skt_accum.sv
+FFT_TAG_PROOF  := tb/formal/fft_tag.sv tb/formal/fft_tag.sby
+
+# The proof's folder $1, with the mutant written and checked
+define fft_tag_setup
+	@rm -rf $1 && mkdir -p $1
+	cp $(FFT_TAG_RTL) $(FFT_TAG_PROOF) $1/
+	sed -f tests/cases/fft_sweep_every_cycle.sed rtl/skt_fft.sv > $1/skt_fft_mutant.sv
+	@grep -qx 'module skt_fft_mutant' $1/skt_fft_mutant.sv \
+	  && grep -qxF '      fft_sweep <= tag_slot[tag_read][0];' $1/skt_fft_mutant.sv \
+	  && ! grep -qF '{fft_kind, fft_keep, fft_sweep} <=' $1/skt_fft_mutant.sv \
+	  || { echo "the mutant did not apply"; exit 1; }
+endef
+
+fft_tag_prove = (cd $1 && sby -f fft_tag.sby > run.log 2>&1)
+
+.PHONY: fft-tag-proof fft-tag-proof-case
+fft-tag-proof:
+	@mkdir -p build/fft_tag
+	yosys -p "plugin -i slang; read_slang --best-effort-hierarchy --top skt_lane $(RTL_skt_lane) $(MACRO_MODELS); \
+	  script tb/formal/fft_tag_readers.ys" > build/fft_tag/readers.log 2>&1 \
+	  || { grep -m1 -A2 "ERROR" build/fft_tag/readers.log; echo "the lane reads the sweep flag elsewhere"; exit 1; }
+	$(call fft_tag_setup,build/fft_tag/good)
+	$(call fft_tag_prove,build/fft_tag/good) || { tail -20 build/fft_tag/good/run.log; exit 1; }
+	@grep -m1 "DONE (PASS" build/fft_tag/good/run.log
+
+# The same proof with an accumulator that reads the sweep flag without the
+# first flag must fail with a trace from a common state.
+fft-tag-proof-case:
+	$(call fft_tag_setup,build/fft_tag/case)
+	sed -i -f tests/cases/fft_tag_sweep_without_first.sed build/fft_tag/case/skt_accum.sv
+	cmp -s rtl/skt_accum.sv build/fft_tag/case/skt_accum.sv \
+	  && { echo "the planted fault did not apply"; exit 1; } || true
+	@if $(call fft_tag_prove,build/fft_tag/case); then echo "the proof passed a sweep start read without the first flag"; exit 1; fi
+	@grep -q "DONE (FAIL" build/fft_tag/case/run.log && grep -m1 "failed assertion" build/fft_tag/case/run.log \
+	  || { tail -20 build/fft_tag/case/run.log; echo "the proof ended without a counterexample"; exit 1; }
+	@echo "the sweep tag proof caught the planted fault"
+
+# ============================================================================
 # Threshold flavours
 # ============================================================================
 
@@ -371,6 +423,7 @@ signoff: signoff-skt_top
 # ============================================================================
 
 CI_STEPS := model slice-unit slice-unit-case xcheck xcheck-case flight-parity flight-parity-case busy-proof busy-proof-case \
+            fft-tag-proof fft-tag-proof-case \
             vt-share-case gate-case check-floorplan-case \
             flat-timing-case trunk-report-case trunk-wires-case \
             function-skt_lane function-skt_top coverage-skt_top mutants-skt_top \
