@@ -629,6 +629,18 @@ at the fast corner but only about 16 ps after it at the slow corner, and no
 delay on the AXI4-Stream outputs could then meet both their hold and their
 functional setup.
 
+Inside each partition the link ports (``lane_data`` and ``lane_valid``)
+count from the partition's clock pin in both modes: from ``lane_clk`` in
+``func`` and from the scan_clk edge at ``core_clk_free`` in ``shift``, with
+a minimum delay of 0 ps. In ``shift`` the ingest registers are clocked
+through the ingest clock mux, about 270 ps after the clock pin at the fast
+corner, while the top launches the link at its own mean arrival, about
+70 ps after the lane pins. Counted from the partition's mean arrival, the
+link's hold would then be judged against a later launch than the top's,
+and the partition's hold repair would leave it short. Counted from the pin,
+the partition takes the whole hold requirement of its ingest registers
+itself, and the top needs no delay on the link.
+
 7 Floorplan and clocking
 ========================
 
