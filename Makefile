@@ -279,6 +279,47 @@ busy-proof-case:
 	@echo "the busy-term proof caught the planted fault"
 
 # ============================================================================
+# Power-reset proof (top survivor 109)
+# ============================================================================
+
+# Lane 3's power delay line without its reset term (survivor 109) holds the
+# same values as the design's whenever the lane's core reset is released,
+# under the interface specification's reset rule: core_rst_n low for 16
+# core_clk cycles with core_clk running, in functional mode. The proof runs
+# the design's skt_power beside the mutant, made here by sed, behind the
+# top's clock root, the lane's reset synchronizer, the sequencer's gate_en
+# and the transform's fft_valid, from any register values.
+# $(call power_mutant,design copy,mutant copy)
+power_mutant = sed 's/^module skt_power$$/module skt_power_mutant/' $1 > $2.renamed; \
+	cmp -s $1 $2.renamed && { echo "the mutant's module was not renamed"; exit 1; } || true; \
+	sed -f tb/formal/power_reset_mutant.sed $2.renamed > $2; \
+	cmp -s $2.renamed $2 && { echo "the mutation of survivor 109 did not apply"; exit 1; } || true
+
+.PHONY: power-reset-proof power-reset-proof-case
+power-reset-proof:
+	@rm -rf build/power_reset/good build/power_reset/good_run && mkdir -p build/power_reset/good
+	@$(call power_mutant,rtl/skt_power.sv,build/power_reset/good/skt_power_mutant.sv)
+	sby -f -d build/power_reset/good_run tb/formal/power_reset.sby good > build/power_reset/good.log 2>&1 \
+	  || { tail -20 build/power_reset/good.log; exit 1; }
+	@grep "DONE (PASS" build/power_reset/good.log
+
+# The same proof on a power unit whose reset clears every stage of the
+# valid delay line but the last must fail: the mutant made from that copy
+# flushes the last stage by shifting, so the two differ after a reset.
+power-reset-proof-case:
+	@rm -rf build/power_reset/planted build/power_reset/planted_run && mkdir -p build/power_reset/planted
+	sed -f tests/cases/power_reset_partial_flush.sed rtl/skt_power.sv > build/power_reset/planted/skt_power.sv
+	cmp -s rtl/skt_power.sv build/power_reset/planted/skt_power.sv \
+	  && { echo "the planted fault did not apply"; exit 1; } || true
+	@$(call power_mutant,build/power_reset/planted/skt_power.sv,build/power_reset/planted/skt_power_mutant.sv)
+	@if sby -f -d build/power_reset/planted_run tb/formal/power_reset.sby planted > build/power_reset/planted.log 2>&1; then \
+	  tail -5 build/power_reset/planted.log; echo "the power-reset proof passed a delay line that keeps its last stage"; exit 1; \
+	fi
+	@grep -q "failed assertion" build/power_reset/planted.log \
+	  || { tail -10 build/power_reset/planted.log; echo "the power-reset proof ended without a failed assertion"; exit 1; }
+	@echo "the power-reset proof caught the planted fault"
+
+# ============================================================================
 # Threshold flavours
 # ============================================================================
 
@@ -371,6 +412,7 @@ signoff: signoff-skt_top
 # ============================================================================
 
 CI_STEPS := model slice-unit slice-unit-case xcheck xcheck-case flight-parity flight-parity-case busy-proof busy-proof-case \
+            power-reset-proof power-reset-proof-case \
             vt-share-case gate-case check-floorplan-case \
             flat-timing-case trunk-report-case trunk-wires-case \
             function-skt_lane function-skt_top coverage-skt_top mutants-skt_top \
