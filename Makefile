@@ -279,6 +279,60 @@ busy-proof-case:
 	@echo "the busy-term proof caught the planted fault"
 
 # ============================================================================
+# Lane mutant 97: the stage 4 switch held active
+# ============================================================================
+
+# A miter of the transform against a copy with the stage 4 switch held active
+# (lane mutant 97), from reset on free inputs: every output but the bins is
+# equal in every cycle, and the bins whenever fft_valid is high. The power
+# unit and the accumulator read the bins only with fft_valid. The mutated
+# copy is made here by sed. The same miter on a copy whose stage 4 switch
+# ends its count one input early must fail on the bins, and the reader proof
+# on an accumulator that adds a power outside pw_valid must fail.
+FFT_SWITCH_RTL   := rtl/skt_pkg.sv rtl/skt_fft.sv rtl/skt_fft_commutator.sv rtl/skt_fft_butterfly.sv \
+                    rtl/skt_fft_delay.sv rtl/skt_fft_twiddle.sv rtl/skt_fft_twiddle_rom.sv \
+                    rtl/skt_regfile_64x64.sv rtl/skt_power.sv rtl/skt_square.sv rtl/skt_accum.sv \
+                    rtl/skt_regfile_128x64.sv
+FFT_SWITCH_PROOF := tb/formal/fft_switch.sv tb/formal/fft_switch_reader.sv tb/formal/fft_switch_memories.sv \
+                    tb/formal/fft_switch.sby
+
+# Folder $1 gets the sources and skt_fft_m97.sv, made from rtl/skt_fft.sv by
+# the sed script $2 and renamed
+define fft_switch_copy
+	@rm -rf $1 && mkdir -p $1
+	cp $(FFT_SWITCH_RTL) $(FFT_SWITCH_PROOF) $1/
+	sed -f $2 rtl/skt_fft.sv > $1/skt_fft_m97.sv
+	cmp -s rtl/skt_fft.sv $1/skt_fft_m97.sv && { echo "$2 did not change rtl/skt_fft.sv"; exit 1; } || true
+	sed -i 's/^module skt_fft$$/module skt_fft_m97/' $1/skt_fft_m97.sv
+	@grep -q '^module skt_fft_m97$$' $1/skt_fft_m97.sv || { echo "the mutated copy was not renamed"; exit 1; }
+endef
+
+fft_switch_prove = (cd $1 && sby -f fft_switch.sby $2 > $2.log 2>&1)
+
+.PHONY: fft-switch-proof fft-switch-proof-case
+fft-switch-proof:
+	$(call fft_switch_copy,build/fft_switch/good,tests/cases/fft_switch_m97.sed)
+	$(call fft_switch_prove,build/fft_switch/good,mutant) || { tail -20 build/fft_switch/good/mutant.log; exit 1; }
+	@grep -m1 "DONE (PASS" build/fft_switch/good/mutant.log
+	$(call fft_switch_prove,build/fft_switch/good,reader) || { tail -20 build/fft_switch/good/reader.log; exit 1; }
+	@grep -m1 "DONE (PASS" build/fft_switch/good/reader.log
+
+fft-switch-proof-case:
+	$(call fft_switch_copy,build/fft_switch/case,tests/cases/fft_switch_early_end.sed)
+	@if $(call fft_switch_prove,build/fft_switch/case,planted); then \
+	  echo "the proof passed a stage 4 switch that ends early"; exit 1; fi
+	@grep -m1 -E "failed assertion .*bins_[ab]_equal" build/fft_switch/case/planted.log \
+	  || { tail -20 build/fft_switch/case/planted.log; echo "the proof ended without a failed assertion on the bins"; exit 1; }
+	sed -i -f tests/cases/fft_switch_reader_unqualified.sed build/fft_switch/case/skt_accum.sv
+	cmp -s rtl/skt_accum.sv build/fft_switch/case/skt_accum.sv \
+	  && { echo "tests/cases/fft_switch_reader_unqualified.sed did not change rtl/skt_accum.sv"; exit 1; } || true
+	@if $(call fft_switch_prove,build/fft_switch/case,reader); then \
+	  echo "the reader proof passed an accumulator that adds powers outside pw_valid"; exit 1; fi
+	@grep -m1 "failed assertion" build/fft_switch/case/reader.log \
+	  || { tail -20 build/fft_switch/case/reader.log; echo "the reader proof ended without a failed assertion"; exit 1; }
+	@echo "the fft switch proofs caught both planted faults"
+
+# ============================================================================
 # Threshold flavours
 # ============================================================================
 
@@ -371,6 +425,7 @@ signoff: signoff-skt_top
 # ============================================================================
 
 CI_STEPS := model slice-unit slice-unit-case xcheck xcheck-case flight-parity flight-parity-case busy-proof busy-proof-case \
+            fft-switch-proof fft-switch-proof-case \
             vt-share-case gate-case check-floorplan-case \
             flat-timing-case trunk-report-case trunk-wires-case \
             function-skt_lane function-skt_top coverage-skt_top mutants-skt_top \
