@@ -29,10 +29,7 @@ build ran four.
 
 Each level was synthesized once. The build's log holds exactly one
 synthesis command for each level, the lane's at its second line and the
-top's after the lane's sign-off run, and none in the top's own checks::
-
-  gatesyn tools/synth.tcl -level skt_lane -files build/skt_lane/synth/rtl.f ...
-  gatesyn tools/synth.tcl -level skt_top -files build/skt_top/synth/rtl.f ...
+top's after the lane's sign-off run, and none in the top's own checks.
 
 The top's synthesis now depends on the lane's Liberty view as a target, so
 its content stamp includes the lane's views from the first synthesis on.
