@@ -45,6 +45,10 @@ Run   Level       Stage     WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC    Ar
 10    skt_lane    eco       +5.6        0.0       +10.1      0         0      18,113      Run 10, release 1.1
 10    skt_top     place     +26.6       0.0       -          -         -      246,342     Run 10, release 1.1
 10    skt_top     eco       +18.1       0.0       +12.7      0         0      248,826     Run 10, release 1.1
+11    skt_lane    place     +11.1       0.0       -          -         -      17,632      Run 11, release 1.1
+11    skt_lane    eco       +7.4        0.0       +9.9       0         0      18,232      Run 11, release 1.1
+11    skt_top     place     +50.6       0.0       -          -         -      246,262     Run 11, release 1.1
+11    skt_top     eco       +16.6       0.0       +12.8      0         0      248,856     Run 11, release 1.1
 ====  ==========  ========  ==========  ========  =========  ========  =====  ==========  ============================
 
 "est" marks the synthesis tool's estimate of the layout's slack. The hold
