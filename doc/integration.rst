@@ -20,7 +20,7 @@ given in the Kampen-SKT interface specification, and the function in the
 Kampen-SKT specification.
 
 The main figures of the macro are given in the following table. Physical
-figures are taken from the routed layout of run 10.
+figures are taken from the routed layout of run 11.
 
 ==========================  ===================================================
 Item                        Value
@@ -52,7 +52,7 @@ along the north edge, and a strip along the south edge holds the ingest port
 buffers.
 
 The memories of the top are placed as given in the following table
-(lower-left corner in um, run 10).
+(lower-left corner in um, run 11).
 
 ========================================  ====================  ==============  ==================  ======
 Instance                                  Cell                  Size (um)       Corner (um)         Orient
@@ -77,21 +77,21 @@ edge directly under the partition that they feed. The clock pins are at the
 centre of the north edge, with the AXI4-Lite port to their west and the
 AXI4-Stream port to their east. The pins are grouped by edge in the
 following table, with the span of their centres measured from the die's west
-edge (run 10).
+edge (run 11).
 
 ======  ================================================================  =====  =====  ==============
 Edge    Ports                                                             Pins   Layer  x (um)
 ======  ================================================================  =====  =====  ==============
 north   scan_in[35:32]                                                    4      M5     0.8 to 1.1
 north   scan_in[4N+3:4N], scan_out[4N+3:4N] of lane N                     64     M5     above lane N
-north   test_mode                                                         1      M5     36.0
-north   scan_en                                                           1      M5     109.7
 north   s_axil_*, irq, axi_clk_out, axi_rst_n                             117    M5     382.1 to 480.0
-north   scan_out[35:32]                                                   4      M5     469.2 to 471.0
+north   scan_out[35:32]                                                   4      M5     464.7 to 464.9
+north   test_mode                                                         1      M5     469.4
 north   core_rst_n                                                        1      M5     481.0
 north   core_clk                                                          1      M5     482.0
-north   scan_clk                                                          1      M5     482.3
+north   scan_clk                                                          1      M5     482.2
 north   m_axis_tdata[63:0], m_axis_tvalid, m_axis_tlast, m_axis_tready    67     M5     484.0 to 490.5
+north   scan_en                                                           1      M5     529.1
 south   lane_data0[127:0], lane_clk0, lane_rst_n0, lane_valid0            131    M5     22.5 to 35.0
 south   lane_data1[127:0], lane_clk1, lane_rst_n1, lane_valid1            131    M5     132.5 to 145.0
 south   lane_data2[127:0], lane_clk2, lane_rst_n2, lane_valid2            131    M5     242.6 to 255.0
@@ -103,7 +103,7 @@ south   lane_data7[127:0], lane_clk7, lane_rst_n7, lane_valid7            131   
 ======  ================================================================  =====  =====  ==============
 
 The scan pins of each lane stand on the north edge within the lane's own
-width. ``axi_clk_out`` is at x = 469.4 um, within the AXI4-Lite group.
+width. ``axi_clk_out`` is at x = 463.0 um, within the AXI4-Lite group.
 
 2.3 Supply pins and the chip grid
 ---------------------------------
@@ -118,7 +118,7 @@ pattern repeats with a pitch of 30.000 um. The 32 whole periods give 96
 straps of each net, which run from y = 1.071 um to 336.429 um (VDD) and
 336.537 um (VSS).
 
-The abstract of run 10 has no other supply shapes. It lists 96 VDD and 96
+The abstract of run 11 has no other supply shapes. It lists 96 VDD and 96
 VSS shapes, the straps above.
 
 The block has no metal above M7. The chip's grid meets it with horizontal M8
@@ -137,10 +137,10 @@ the start of every 30.000 um period from the west edge. Band k covers x = 30k
 to 30k + 9.999 um for k = 0 to 31, and band 32 is cut by the east edge to
 x = 960.000 to 964.062 um. The 33 bands take 324.030 um of the die's width
 (33.6%), and each whole band holds 156 tracks of the layout's M7 grid at a
-pitch of 0.064 um. In the routed layout of run 10 the bands hold no M7 wire,
+pitch of 0.064 um. In the routed layout of run 11 the bands hold no M7 wire,
 via or supply shape of the block.
 
-Note that the abstract of run 10 does not show the bands. Its M7 obstructions
+Note that the abstract of run 11 does not show the bands. Its M7 obstructions
 cover every band over the whole height of the macro, so a router that reads
 only the abstract keeps out of the bands. The band positions above are those
 of the layout.
@@ -280,13 +280,10 @@ root mux along the north strip to one tap for each lane and one for the top's
 logic. Its nets are routed before any signal net, on M6 with drops on M5 and
 none on M7, and each leg of the west half mirrors its east twin in length
 and layer (Kampen-SKT specification, section 7). The figures of this section
-are generated from the trunk report of the routed top of run 10, the
-release build of release 1.1. The lane pins' arrivals spread over 6.1 ps at the slow corner and 3.9
-ps at the fast corner in both modes, within the specification's 25 ps.
-These figures come from the layout tool's extractor. Sign-off's extractor
-gives the trunk's legs more delay. With its parasitics, on the top repaired
-after run 10, the lane pins arrive about 24 ps later and spread over
-9.4 ps (slow) and 6.7 ps (fast).
+are generated from the trunk report of the routed top of run 11, the
+release build of release 1.1, with the parasitics of the extractor that
+sign-off runs. The lane pins' arrivals spread over 11.7 ps at the slow
+corner and 9.0 ps at the fast corner, within the specification's 25 ps.
 
 .. include:: trunk_table.rst
 
@@ -301,16 +298,16 @@ the chip's own budget. The shares and the measured drops are given in the
 following table.
 
 ========================================  ======  ======================================
-Part                                      Limit   Measured (sign-off of run 10)
+Part                                      Limit   Measured (sign-off of run 11)
 ========================================  ======  ======================================
 Lane partition, M6 pins to its cells      1.0%    0.39% on VDD, 0.37% on VSS
-Top, M7 pins to the lane pins and the     2.0%    0.89% on VDD, 1.05% on VSS
+Top, M7 pins to the lane pins and the     2.0%    0.87% on VDD, 0.86% on VSS
 top's cells
-Total per rail                            3%      1.28% on VDD, 1.42% on VSS
+Total per rail                            3%      1.26% on VDD, 1.23% on VSS
 ========================================  ======  ======================================
 
-The top's worst drop lies at the clock trunk's buffers in the north strip
-on VDD and at a leaf buffer of the top's own tree on VSS.
+The top's worst drop lies at the clock trunk's root buffer in the north
+strip on both rails.
 Every channel between lanes lies under an M7 strap of each net, so that its
 cells reach M7 through the top grid's M6 stubs.
 
@@ -321,7 +318,7 @@ The block has 36 scan chains on ports ``scan_in[35:0]`` and
 ``scan_out[35:0]``. Lane N uses bits 4N+3 to 4N and the top uses bits 35 to
 32. All chains shift together on scan_clk at 100 MHz with ``test_mode`` and
 ``scan_en`` at 1, and every clock gate is held open. The chain lengths of
-run 10 are given in the following table.
+run 11 are given in the following table.
 
 =========  ======  ==========  =============  ==============  ==============
 Level      Chains  Scan flops  Longest chain  Shortest chain  Lockup latches
@@ -370,23 +367,10 @@ late in the block's constraints, twice the margin of the other cells.
 11 Open items
 =============
 
-The block is not signed off in release 1.1's build (run 10). The lane's
-whole sign-off run says SIGNOFF PASS and every check of the project's own
-passes, but the top's says SIGNOFF FAIL on one setup path, given in the
-following table with the miss that the project's flat check reads once
-the top is extracted as sign-off extracts it. The flow has been changed
-since (README, section 2), and the block is to be built and signed off
-again. Release 1.0's views remain the signed-off hand-off.
-
-==================================  ==========================================================
-Item                                Figure
-==================================  ==========================================================
-``skt_top:slack``                   setup -4.4 ps at the slow corner, u_lane6/rd_data[111]
-                                    into u_stage6.rd_data_seen[111], 1 of 28,559 endpoints
-``skt_top.flat_timing``             after the flow's change, with sign-off's parasitics: hold
-                                    -18.4 ps in shift at the fast corner from the lanes' data
-                                    inputs into their ingest registers
-==================================  ==========================================================
+Release 1.1's build (run 11) says SIGNOFF PASS at both levels, and nothing
+stands in the pending list. Sign-off's release-bar runs (``signoff run
+--release``) have not yet been made on its commit. Its views replace release
+1.0's as the hand-off.
 
 The timing views hold no arc from ``scan_clk`` (section 6), so the chip's
 timer cannot time shift paths through the block.
