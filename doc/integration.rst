@@ -191,7 +191,8 @@ reset alone are given in the Kampen-SKT interface specification, section 4.
 The following order brings the block up.
 
 1. Hold ``test_mode`` and ``scan_en`` at 0. Start core_clk and the lane
-   clock of every lane in use, and assert all resets.
+   clock of every lane in use, and assert all resets. The DMA's stream input
+   is reset with ``core_rst_n``.
 2. Hold ``core_rst_n`` low for at least 16 core_clk cycles, and each
    ``lane_rst_nN`` for at least 4 lane_clkN cycles and 16 core_clk cycles.
 3. Release ``core_rst_n``. axi_clk and ``axi_clk_out`` start after the

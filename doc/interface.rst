@@ -106,11 +106,13 @@ The top changes neither address nor data while the two differ.
 3 Registers
 ===========
 
-Registers are 32 bits wide at word-aligned byte addresses. Unlisted bits read
-as zero and ignore writes. A write with ``s_axil_wstrb`` other than 4'hF, an
-access to an unmapped address and a window write to an enabled lane are
-answered SLVERR and change nothing. A read answered SLVERR returns zero. The
-register map is given in the following table.
+Registers are 32 bits wide at word-aligned byte addresses. An address with
+bits 1:0 other than 0 is unmapped. Unlisted bits read as zero and ignore
+writes. A write to a read-only register is answered OKAY and changes nothing.
+A write with ``s_axil_wstrb`` other than 4'hF, an access to an unmapped
+address and a window write to an enabled lane are answered SLVERR and change
+nothing. A read answered SLVERR returns zero. The register map is given in the
+following table.
 
 ==============  ===============  ======  ==========  ==========================================================
 Address         Name             Access  Reset       Content
@@ -161,15 +163,20 @@ are held without a response until then, as after a core reset. Limit
 accesses are served during the pass. The write is answered once the decision
 pipeline has taken the request.
 
-The register file answers a write with ``s_axil_bvalid`` one axi_clk cycle
-after the address and data handshake, and a read with ``s_axil_rvalid`` two
-axi_clk cycles after the address handshake. A POWER_SHIFT write takes up to
-three cycles more, and an access to the floor or limit memory the time given
-in section 6. LANE_FRAMES N, LANE_DROPPED N and STATUS bits 23:8 pass a
-register beside the lane, a register of the top's status stage and a
-register on axi_clk beside the register file before the read multiplexer,
-so a read returns the lane's value of up to five core cycles before the read
-word is taken.
+The register file takes a write's address and data in the same cycle, once
+both ``s_axil_awvalid`` and ``s_axil_wvalid`` are high. It raises
+``s_axil_bvalid`` at the first axi_clk edge after the edge that completes
+those handshakes, and ``s_axil_rvalid`` at the second edge after a read's
+address handshake. A POWER_SHIFT write raises ``s_axil_bvalid`` up to three
+edges later, and an access to the floor or limit memory takes the time given
+in section 6. A window write to a disabled lane waits for at most one pass in
+progress and the 16 cycles of the specification, section 3.3, so
+``s_axil_bvalid`` rises within 80 axi_clk cycles of its handshake. The lanes
+act on a LANE_ENABLE write from the fourth core_clk edge after its handshake.
+LANE_FRAMES N, LANE_DROPPED N and STATUS bits 23:8 pass a register beside the
+lane, a register of the top's status stage and a register on axi_clk beside
+the register file before the read multiplexer, so a read returns the lane's
+value of up to five core cycles before the read word is taken.
 
 4 Resets
 ========
@@ -199,29 +206,34 @@ domain alone has the following effects on the others.
   register file keeps its contents, but no AXI4-Lite transfer can complete
   while axi_clk is stopped, so the integration must start AXI4-Lite traffic
   only after the release. After the release the initialization pass rewrites
-  every limit to 0xFFFF and every floor entry to unseeded with a duty count
-  of 0, and each lane zeroes its accumulators and sets its window to 65535.
+  every limit to 0xFFFF and every floor entry to unseeded with a duty count of
+  0, and each lane zeroes its accumulators and sets its window to 65535.
   Register-file accesses to the floor and limit memories are held without a
-  response until the initialization has finished (STATUS bit 0). The
-  register file serves one access at a time, so an access to another
-  register waits behind a held one; software should read STATUS bit 0
-  before its first memory access. Records in the queue are lost. A transfer
-  in flight is not made, because the memories and windows are initialized
-  after the release. The register file answers it with SLVERR once axi_clk
-  runs again, and a read so answered returns zero. A transfer decoded but
-  not yet requested is requested after the release and made as usual. A
-  POWER_SHIFT write waiting for its response is answered OKAY, since the
-  initialization after the release clears the floors as well.
-* ``axi_rst_n``: every register returns to its reset value, so all lanes are
-  disabled and flush, and AXI4-Lite ports accept nothing until the release.
-  Memories keep their contents. A transfer in flight is completed by the core
-  side with its fields as loaded, so the addressed word is written whole (or
-  read and discarded) and no other memory word changes. No AXI4-Lite
-  response is given for it, and after the release the register file accepts
-  no transaction until its acknowledge has returned. A transfer decoded but
-  not yet requested is dropped. A POWER_SHIFT write cut before its response
-  restarts the floor initialization only if the decision pipeline had taken
-  the request.
+  response until the initialization has finished (STATUS bit 0). The register
+  file serves one access at a time, so an access to another register waits
+  behind a held one; software should read STATUS bit 0 before its first memory
+  access. Records in the queue are lost. ``m_axis_tvalid`` falls at the first
+  core_clk edge after the assertion, so a beat presented then may still be
+  taken there. A record cut after its first beat is not completed, and the
+  stream resumes with a whole record after the release, so the DMA's stream
+  input is to be reset with core_rst_n. A transfer in flight is not made,
+  because the memories and windows are initialized after the release. The
+  register file answers it with SLVERR once axi_clk runs again, and a read so
+  answered returns zero. A transfer decoded but not yet requested is requested
+  after the release and made as usual. A POWER_SHIFT write waiting for its
+  response is answered OKAY, since the initialization after the release clears
+  the floors as well.
+* ``axi_rst_n``: LANE_FRAMES, LANE_DROPPED and STATUS bits 23:8 show the
+  core's state and keep it. Every other register returns to its reset value,
+  so all lanes are disabled and flush, and AXI4-Lite ports accept nothing
+  until the release. Memories keep their contents. A transfer in flight is
+  completed by the core side with its fields as loaded, so the addressed word
+  is written whole (or read and discarded) and no other memory word changes.
+  No AXI4-Lite response is given for it, and after the release the register
+  file accepts no transaction until its acknowledge has returned. A transfer
+  decoded but not yet requested is dropped. A POWER_SHIFT write cut before its
+  response restarts the floor initialization only if the decision pipeline had
+  taken the request.
 * ``lane_rst_nN``: both sides of lane N's ingest FIFO are held empty, lane
   words are ignored, and a frame in progress is abandoned as at a gap. The
   lane primes again after the release. LANE_DROPPED of lane N and its bit in
@@ -266,7 +278,10 @@ POWER_SHIFT write against the pipeline        Lane-bins taken before the write i
                                               POWER_SHIFT response has replaced it.
 Window write to an enabled lane               SLVERR, no write.
 Window write to a disabled lane               Performed before the response, even while a flush runs.
-Write and read presented together             The write is performed first.
+Write and read presented together             (``s_axil_awvalid``, ``s_axil_wvalid`` and ``s_axil_arvalid``
+                                              high in one cycle) The write is performed first. A read
+                                              presented while a write has only its address or only its
+                                              data valid is performed first.
 Record with the queue full                    Dropped whole and counted.
 Lane disabled during a frame                  The frame completes and is accumulated, then the lane
                                               flushes.
@@ -290,4 +305,4 @@ Response crossing back to axi_clk               4
 ==============================================  ======
 
 The sum, 63 core cycles, is rounded to a bound of 64 core cycles from the
-address handshake to the response.
+access's handshake (section 3) to the response.

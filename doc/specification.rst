@@ -314,10 +314,11 @@ no more words. In both cases the next pass primes, starting with the first
 word left in the FIFO. With a gap met at word ``j`` of a pass at full rate,
 words ``j`` to 31 of that pass are discarded, so the new sequence starts
 ``32 - j`` words after the gap. A gap after a frame's 32nd word leaves that
-frame complete. Whenever no frame or priming pass runs, the sequencer
-discards the FIFO's words as they arrive: while the lane is disabled, while
-it flushes (flush passes take no words), and after an enable until the
-priming pass starts. These words are not counted as lost, so LANE_DROPPED
+frame complete. While the lane is disabled and while it flushes (flush
+passes take no words), the sequencer discards the FIFO's words as they
+arrive. After an enable the FIFO keeps its words, and the priming pass
+starts with the first word not discarded when the lane sees the enable (or
+the flush ends). Discarded words are not counted as lost, so LANE_DROPPED
 and the lost-word interrupt count only words that a full FIFO refuses while
 frame or priming passes run.
 
@@ -328,7 +329,7 @@ whose flag is clear is read out and cleared if the readout queue has room at
 that point of the pass; its flag is then set. When every flag is set the
 sweep ends, and an end-of-sweep item follows the last bin on the readout
 link. If INT_LEN frames have passed before a sweep ends, the next sweep starts
-with the first frame after it ends.
+with the first frame whose pass starts after the sweep has ended.
 
 When the lane is disabled, the pass in progress completes, and flush passes
 then run until a whole pass finds no bin with M > 0. Each bin so handed over
@@ -396,7 +397,8 @@ Bits       Field      Content
 =========  =========  ==============================
 
 An end-of-sweep item has ``rd_last`` high, ``flush`` in bit 131, the lane's
-frame count (``stat_frames``) in bits 31:0 and zeros elsewhere. Both ends
+frame count at the end of the sweep (``stat_frames``, counted as in the
+end-of-sweep record of section 4.3) in bits 31:0 and zeros elsewhere. Both ends
 register the link.
 
 4 Top level
@@ -471,11 +473,16 @@ Beat   Bits    Field
 0      59:57   lane
 0      56      flush (the sweep was ended by a flush)
 0      55:40   sweep number of this lane, from 0 after reset,
+               one more for every end-of-sweep record made,
+               flush records and dropped records included,
                modulo 65536
 0      39:24   records of any lane dropped since the last
                queued end-of-sweep record, saturating at 65535
 0      23:0    zero
-1      63:32   the lane's frame count at the end of the sweep
+1      63:32   the lane's frame count at the end of the sweep:
+               it counts the frame in which the sweep's last
+               bin was read, and may count the next frame when
+               frames run back to back
 1      31:0    zero
 =====  ======  ==============================================
 
