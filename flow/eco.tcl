@@ -4,6 +4,7 @@
 
 set flow_input route
 set flow_clocks_propagated 1
+set flow_shift_mode 1
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] extract.tcl]
 
@@ -28,14 +29,17 @@ proc eco_master_count {} {
 # ----------------------------------------------------------------------------
 
 # Routing of the changed nets
-# The router runs only when a cell was added or resized.
+# The router runs only when a cell was added or resized. The layout gate
+# reads "eco: nothing changed" as a stage without a router pass, so that
+# line is written once, after the last repair, and only then.
+set eco_routed 0
 proc eco_route {cells_before masters_before} {
-  global flow_build top_routing_layer
+  global flow_build top_routing_layer eco_routed
   if {[eco_cell_count] == $cells_before && [eco_master_count] eq $masters_before} {
-    puts "eco: nothing changed"
-    close [open $flow_build/reports/eco_drc.rpt w]
+    puts "eco: no cell changed since the last repair"
     return
   }
+  set eco_routed 1
   detailed_route -output_drc $flow_build/reports/eco_drc.rpt \
     -bottom_routing_layer M2 -top_routing_layer $top_routing_layer
   foreach seed {7 11 19} {
@@ -84,6 +88,47 @@ foreach round {2 3} {
   check_placement
   global_route -end_incremental
   eco_route $cells_before $masters_before
+}
+
+# ----------------------------------------------------------------------------
+# Hold in shift
+# ----------------------------------------------------------------------------
+
+# The repair above sees the functional mode alone. The shift mode is added
+# on the extracted wires and its hold repaired with both modes timed. Where
+# functional setup or hold then falls below both its figure before and its
+# margin, one more round repairs both modes together.
+flow_add_shift_mode
+flow_extract
+set functional [flow_slacks $flow_corners]
+puts "functional before the shift repair:\n[flow_slack_text $flow_corners]"
+puts "shift before repair:\n[flow_slack_text $flow_shift_scenes]"
+set cells_before [eco_cell_count]
+set masters_before [eco_master_count]
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental
+puts "eco: shift hold repair added [expr {[eco_cell_count] - $cells_before}] buffers"
+eco_route $cells_before $masters_before
+
+flow_extract
+if {[flow_functional_lost $functional]} {
+  puts "eco: functional round after the shift repair"
+  set cells_before [eco_cell_count]
+  set masters_before [eco_master_count]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  eco_route $cells_before $masters_before
+}
+if {!$eco_routed} {
+  puts "eco: nothing changed"
+  close [open $flow_build/reports/eco_drc.rpt w]
 }
 flow_hook eco
 

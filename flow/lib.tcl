@@ -146,13 +146,74 @@ proc flow_report {stage} {
   }
   set summary [open $base.summary.rpt a]
   puts $summary "cells $cells, taps and fillers $fill"
+  puts $summary [flow_slack_text $::flow_corners]
   close $summary
-  report_worst_slack -max -digits 1 >> $base.summary.rpt
-  report_worst_slack -min -digits 1 >> $base.summary.rpt
-  report_tns -digits 1 >> $base.summary.rpt
-  report_tns -min -digits 1 >> $base.summary.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $base.summary.rpt
   puts [read [open $base.summary.rpt]]
+
+  # Shift mode, where the stage has added it
+  if {[info exists ::flow_shift_scenes]} {
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -corner slow_shift > $base.shift.setup.rpt
+    report_checks -path_delay min -group_path_count 5 -corner fast_shift > $base.shift.hold.rpt
+    set summary [open $base.shift.summary.rpt w]
+    puts $summary "shift mode"
+    puts $summary [flow_slack_text $::flow_shift_scenes]
+    close $summary
+    puts [read [open $base.shift.summary.rpt]]
+  }
+}
+
+# Worst slack and total negative slack over some scenes, in ps, as
+# report_worst_slack and report_tns give them over all scenes.
+proc flow_slacks {scenes} {
+  set found [dict create]
+  foreach side {max min} {
+    set worst {}
+    set total {}
+    foreach name $scenes {
+      set scene [sta::find_scene $name]
+      lappend worst [expr {[sta::worst_slack_scene $scene $side] * 1e12}]
+      lappend total [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]
+    }
+    dict set found wns_$side [tcl::mathfunc::min {*}$worst]
+    dict set found tns_$side [tcl::mathfunc::min {*}$total]
+  }
+  return $found
+}
+
+proc flow_slack_text {scenes} {
+  set found [flow_slacks $scenes]
+  return [format "worst slack max %.1f\nworst slack min %.1f\ntns max %.1f\ntns min %.1f" \
+    [dict get $found wns_max] [dict get $found wns_min] [dict get $found tns_max] [dict get $found tns_min]]
+}
+
+# The shift constraints beside the functional ones, in a mode of their own
+# with a scene for each corner (slow_shift, fast_shift). The functional mode
+# stays the mode of commands. The new scenes have no parasitics until the
+# stage's extraction or estimate runs again.
+proc flow_add_shift_mode {{reader flow_read_sdc}} {
+  set_mode shift
+  set ::flow_shift_scenes {}
+  foreach corner $::flow_corners {
+    define_scene ${corner}_shift -mode shift -liberty [dict get $::flow_liberty $corner]
+    lappend ::flow_shift_scenes ${corner}_shift
+  }
+  $reader $::env(FLOW_SHIFT_SDC)
+  set_propagated_clock [all_clocks]
+  set_mode func
+}
+
+# Whether functional setup or hold, after a repair in shift, has fallen
+# below both its figure before that repair and its margin.
+proc flow_functional_lost {before} {
+  set after [flow_slacks $::flow_corners]
+  puts "functional after the shift repair:\n[flow_slack_text $::flow_corners]"
+  foreach {side margin} [list max $::setup_margin min $::hold_margin] {
+    if {[dict get $after wns_$side] < min([dict get $before wns_$side], $margin)} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Clock arrival at the registers of each clock pin, midway between early

@@ -6,6 +6,7 @@
 # own, and keeps its wires here.
 set flow_input $::env(FLOW_ROUTE_INPUT)
 set flow_clocks_propagated 1
+set flow_shift_mode 1
 source [file join [file dirname [info script]] setup.tcl]
 
 if {![info exists hold_margin]} {
@@ -25,6 +26,30 @@ flow_report global_route_initial
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# ----------------------------------------------------------------------------
+# Hold in shift
+# ----------------------------------------------------------------------------
+
+# The shift stage met hold in shift on placed wires, and the repair above
+# sees the functional mode alone. The shift mode is added here and its hold
+# repaired on the global routes with both modes timed. Hold repair can
+# still take slack from setup paths that already miss, so where functional
+# setup or hold has fallen below both its figure before and its margin,
+# both are repaired once more.
+set functional [flow_slacks $flow_corners]
+puts "functional before the shift repair:\n[flow_slack_text $flow_corners]"
+flow_add_shift_mode
+estimate_parasitics -global_routing
+puts "shift before repair:\n[flow_slack_text $flow_shift_scenes]"
+set cells_before [llength [[flow_block] getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+puts "route: shift hold repair added [expr {[llength [[flow_block] getInsts]] - $cells_before}] buffers"
+if {[flow_functional_lost $functional]} {
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+}
+
 detailed_placement
 check_placement
 global_route -congestion_report_file $flow_build/reports/congestion_repaired.rpt

@@ -36,22 +36,28 @@ if {![info exists flow_corners]} {
   set flow_corners {slow fast}
 }
 define_corners {*}$flow_corners
+set flow_liberty [dict create]
 foreach corner $flow_corners {
   set code [dict get {slow SS fast FF typical TT} $corner]
+  set files {}
   foreach vt $vt_names {
     foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${code}_nldm_$release.lib.gz
+      lappend files $lib_dir/asap7sc7p5t_${group}_${vt}_${code}_nldm_$release.lib.gz
     }
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
   }
 
   # The memories have a typical view only, used at both corners.
   foreach cell $memory_cells {
-    read_liberty -corner $corner $lib_dir/$cell.lib
+    lappend files $lib_dir/$cell.lib
   }
   if {$flow_level eq "skt_top"} {
-    read_liberty -corner $corner $::env(FLOW_LANE)/skt_lane_$corner.lib
+    lappend files $::env(FLOW_LANE)/skt_lane_$corner.lib
   }
+  foreach file $files {
+    read_liberty -corner $corner $file
+  }
+  dict set flow_liberty $corner $files
 }
 
 # ----------------------------------------------------------------------------
@@ -94,6 +100,12 @@ if {![info exists flow_sdc]} {
 # Port delays count from the mean arrival of the built tree.
 if {[info exists flow_clocks_propagated]} {
   set ::clock_tree_built 1
+}
+# A stage that adds the shift mode later reads these constraints into a
+# mode named func. The timer empties its first mode when a second one is
+# made, so the functional constraints cannot stay in that first mode.
+if {[info exists flow_shift_mode]} {
+  set_mode func
 }
 flow_read_sdc $flow_sdc
 if {[info exists flow_clocks_propagated]} {
