@@ -12,6 +12,12 @@ foreach corner {slow fast} {
     lappend gate_items ${kind}_wns_${corner}_ps
   }
 }
+lappend gate_items shift_setup_wns_ps shift_setup_tns_ps shift_hold_wns_ps
+foreach corner {slow fast} {
+  foreach kind {setup output_setup hold output_hold} {
+    lappend gate_items shift_${kind}_wns_${corner}_ps
+  }
+}
 set gate_values [dict create]
 foreach item $gate_items {
   dict set gate_values $item unknown
@@ -24,7 +30,7 @@ proc gate_set {item value} {
   file mkdir [file dirname $::gate_path]
   set out [open $::gate_path.new w]
   foreach name $::gate_items {
-    puts $out [format "%-24s %s" $name [dict get $::gate_values $name]]
+    puts $out [format "%-30s %s" $name [dict get $::gate_values $name]]
   }
   close $out
   file rename -force $::gate_path.new $::gate_path
@@ -65,6 +71,9 @@ if {$flow_input eq ""} {
 if {$flow_input ne "place"} {
   set flow_clocks_propagated 1
 }
+
+# The shift mode is added at the end, for its own timing.
+set flow_shift_mode 1
 
 # Messages of the constraints are kept, to count the patterns that match
 # nothing.
@@ -263,18 +272,18 @@ proc gate_ps {seconds} {
 # Paths to output ports are told apart from the rest, as sign-off names
 # them. Sorted by slack, the first path of a search is its worst, and one
 # path more than there are outputs in each group reaches the rest.
-proc gate_slacks {corner side} {
+proc gate_slacks {scene side} {
   set outputs [all_outputs]
   set ports [dict create]
   foreach port $outputs {
     dict set ports [get_full_name $port] 1
   }
   set found [dict create]
-  foreach path [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack -to $outputs] {
+  foreach path [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack -to $outputs] {
     dict set found output [gate_ps [$path slack]]
     break
   }
-  foreach path [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack \
+  foreach path [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack \
                   -group_path_count [expr {[llength $outputs] + 1}] -endpoint_path_count 1] {
     if {![dict exists $ports [get_full_name [get_property $path endpoint]]]} {
       dict set found other [gate_ps [$path slack]]
@@ -284,35 +293,44 @@ proc gate_slacks {corner side} {
   return $found
 }
 
-set worst [dict create max {} min {}]
-set total {}
-foreach corner $flow_corners {
-  set scene [sta::find_scene $corner]
+# Slack of one mode, each corner's scene and the worst over them. Items of
+# the shift mode take its name in front.
+proc gate_timing {mode} {
+  set prefix [expr {$mode eq "func" ? "" : "${mode}_"}]
+  set worst [dict create max {} min {}]
+  set total {}
+  foreach corner $::flow_corners {
+    set name [expr {$mode eq "func" ? $corner : "${corner}_$mode"}]
+    set scene [sta::find_scene $name]
+    foreach {kind side} {setup max hold min} {
+      set slack [gate_ps [sta::worst_slack_scene $scene $side]]
+      dict lappend worst $side $slack
+      set found [gate_slacks $name $side]
+      set parts [dict values $found]
+      if {$slack eq "unknown" || [llength $parts] == 0 || "unknown" in $parts
+          || abs([tcl::mathfunc::min {*}$parts] - $slack) > 0.15} {
+        puts "gate: $mode $kind at $corner: worst $slack against the paths' [dict get $found]"
+        continue
+      }
+      foreach {other part} {other {} output output_} {
+        gate_set ${prefix}${part}${kind}_wns_${corner}_ps \
+          [expr {[dict exists $found $other] ? [dict get $found $other] : "none"}]
+      }
+    }
+    lappend total [gate_ps [sta::total_negative_slack_scene_cmd $scene max]]
+  }
   foreach {kind side} {setup max hold min} {
-    set slack [gate_ps [sta::worst_slack_scene $scene $side]]
-    dict lappend worst $side $slack
-    set found [gate_slacks $corner $side]
-    set parts [dict values $found]
-    if {$slack eq "unknown" || [llength $parts] == 0 || "unknown" in $parts
-        || abs([tcl::mathfunc::min {*}$parts] - $slack) > 0.15} {
-      puts "gate: $kind at $corner: worst $slack against the paths' [dict get $found]"
-      continue
-    }
-    foreach {name part} {other {} output output_} {
-      gate_set ${part}${kind}_wns_${corner}_ps [expr {[dict exists $found $name] ? [dict get $found $name] : "none"}]
+    set values [dict get $worst $side]
+    if {"unknown" ni $values && [llength $values] == [llength $::flow_corners]} {
+      gate_set ${prefix}${kind}_wns_ps [tcl::mathfunc::min {*}$values]
     }
   }
-  lappend total [gate_ps [sta::total_negative_slack_scene_cmd $scene max]]
-}
-foreach {kind side} {setup max hold min} {
-  set values [dict get $worst $side]
-  if {"unknown" ni $values && [llength $values] == [llength $flow_corners]} {
-    gate_set ${kind}_wns_ps [tcl::mathfunc::min {*}$values]
+  if {"unknown" ni $total && [llength $total] == [llength $::flow_corners]} {
+    gate_set ${prefix}setup_tns_ps [tcl::mathfunc::min {*}$total]
   }
 }
-if {"unknown" ni $total && [llength $total] == [llength $flow_corners]} {
-  gate_set setup_tns_ps [tcl::mathfunc::min {*}$total]
-}
+
+gate_timing func
 
 # ----------------------------------------------------------------------------
 # Endpoints
@@ -369,5 +387,20 @@ if {[regexp {There (?:is|are) ([0-9]+) unconstrained endpoint} $unconstrained_te
 } elseif {![regexp -nocase {unconstrained} $unconstrained_text]} {
   gate_set unconstrained_endpoints 0
 }
+
+# ----------------------------------------------------------------------------
+# Timing in shift
+# ----------------------------------------------------------------------------
+
+# The shift constraints are read as written, as sign-off reads them, since
+# the flow's own view leaves out setup to the scan outputs and through the
+# partitions' scan pins, which shift times.
+flow_add_shift_mode read_sdc
+if {$gate_routed} {
+  flow_extract
+} else {
+  estimate_parasitics -placement
+}
+gate_timing shift
 
 puts [read [open $gate_path]]

@@ -7,7 +7,8 @@ import os
 import re
 import sys
 
-MODE = "func"
+# Each mode's items take the prefix in front of their names.
+MODES = {"func": "", "shift": "shift_"}
 CORNERS = {"slow": "SS", "fast": "FF"}
 ROUTED_STAGES = ("route", "final")
 
@@ -23,10 +24,13 @@ COUNTS = {
     "router_violations":       ("routing", False),
     "drc_violations":          ("routing", False),
 }
-# Slack of each kind at each corner, by the item that sign-off gives it.
+# Slack of each kind at each corner in each mode, by the item that sign-off
+# gives it.
 SLACK_KINDS = {"setup": "setup", "output_setup": "setup", "hold": "hold", "output_hold": "hold"}
-CORNER_SLACKS = {f"{kind}_wns_{corner}_ps": (kind, corner) for corner in CORNERS for kind in SLACK_KINDS}
-WORST_SLACKS = {"setup_wns_ps": "setup", "setup_tns_ps": "setup", "hold_wns_ps": "hold"}
+CORNER_SLACKS = {f"{prefix}{kind}_wns_{corner}_ps": (kind, corner, mode)
+                 for mode, prefix in MODES.items() for corner in CORNERS for kind in SLACK_KINDS}
+WORST_SLACKS = {f"{prefix}{item}": (kind, mode) for mode, prefix in MODES.items()
+                for item, kind in (("setup_wns_ps", "setup"), ("setup_tns_ps", "setup"), ("hold_wns_ps", "hold"))}
 ITEMS = ["stage", *COUNTS, *WORST_SLACKS, *CORNER_SLACKS]
 
 
@@ -95,8 +99,8 @@ def covering_row(rows, check, item=None, any_item=False):
     return None
 
 
-def slack_item(kind, corner):
-    return f"{kind}/{MODE}/{CORNERS[corner]}"
+def slack_item(kind, corner, mode):
+    return f"{kind}/{mode}/{CORNERS[corner]}"
 
 
 def parse_number(text, integer):
@@ -134,34 +138,39 @@ def judge(values, rows):
             else:
                 record(item, "FAIL", f"{count}, and no pending row under {check}")
 
-    negative = {"setup": [], "hold": []}
-    for item, (kind, corner) in CORNER_SLACKS.items():
-        slack = parse_number(values.get(item, "missing"), False)
-        if values.get(item) == "none":
-            record(item, "no path")
-        elif slack is None:
-            record(item, "FAIL", f"not measured ({values.get(item, 'missing')})")
-        elif slack >= 0:
-            record(item, "ok")
-        else:
-            negative[SLACK_KINDS[kind]].append(item)
-            key = covering_row(rows, "slack", slack_item(kind, corner))
-            if key:
-                record(item, f"listed {key}")
+    for mode in MODES:
+        negative = {"setup": [], "hold": []}
+        for item, (kind, corner, item_mode) in CORNER_SLACKS.items():
+            if item_mode != mode:
+                continue
+            slack = parse_number(values.get(item, "missing"), False)
+            if values.get(item) == "none":
+                record(item, "no path")
+            elif slack is None:
+                record(item, "FAIL", f"not measured ({values.get(item, 'missing')})")
+            elif slack >= 0:
+                record(item, "ok")
             else:
-                record(item, "FAIL", f"{slack} ps, and no pending row for slack {slack_item(kind, corner)}")
+                negative[SLACK_KINDS[kind]].append(item)
+                key = covering_row(rows, "slack", slack_item(kind, corner, mode))
+                if key:
+                    record(item, f"listed {key}")
+                else:
+                    record(item, "FAIL", f"{slack} ps, and no pending row for slack {slack_item(kind, corner, mode)}")
 
-    # The worst over both corners is judged through the corners behind it.
-    for item, kind in WORST_SLACKS.items():
-        slack = parse_number(values.get(item, "missing"), False)
-        if slack is None:
-            record(item, "FAIL", f"not measured ({values.get(item, 'missing')})")
-        elif slack >= 0:
-            record(item, "ok")
-        elif not negative[kind]:
-            record(item, "FAIL", f"{slack} ps, but no corner of {kind} is negative")
-        else:
-            record(item, "see " + ", ".join(negative[kind]))
+        # The worst over both corners is judged through the corners behind it.
+        for item, (kind, item_mode) in WORST_SLACKS.items():
+            if item_mode != mode:
+                continue
+            slack = parse_number(values.get(item, "missing"), False)
+            if slack is None:
+                record(item, "FAIL", f"not measured ({values.get(item, 'missing')})")
+            elif slack >= 0:
+                record(item, "ok")
+            elif not negative[kind]:
+                record(item, "FAIL", f"{slack} ps, but no corner of {kind} is negative")
+            else:
+                record(item, "see " + ", ".join(negative[kind]))
 
     return verdicts, problems
 
