@@ -49,6 +49,10 @@ Run   Level       Stage     WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC    Ar
 11    skt_lane    eco       +7.4        0.0       +9.9       0         0      18,232      Run 11, release 1.1
 11    skt_top     place     +50.6       0.0       -          -         -      246,262     Run 11, release 1.1
 11    skt_top     eco       +16.6       0.0       +12.8      0         0      248,856     Run 11, release 1.1
+12    skt_lane    place     +11.1       0.0       -          -         -      17,632      Run 12, hold in shift
+12    skt_lane    eco       +9.3        0.0       +9.9       0         0      18,248      Run 12, hold in shift
+12    skt_top     place     +40.3       0.0       -          -         -      246,259     Run 12, hold in shift
+12    skt_top     eco       +34.4       0.0       +13.0      0         0      249,043     Run 12, hold in shift
 ====  ==========  ========  ==========  ========  =========  ========  =====  ==========  ============================
 
 "est" marks the synthesis tool's estimate of the layout's slack. The hold
