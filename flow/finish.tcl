@@ -50,16 +50,34 @@ if {$flow_view eq ""} {
 } else {
 
   # --------------------------------------------------------------------------
-  # Timing view of one corner
+  # Timing view of one mode and corner
   # --------------------------------------------------------------------------
+
+  # A view is named by its corner in functional mode and by shift_ and its
+  # corner in scan shift.
+  if {![regexp {^(shift_)?(slow|fast|typical)$} $flow_view -> shift_prefix corner]} {
+    error "finish: no view named $flow_view"
+  }
+  set flow_corners [list $corner]
+  set flow_input final
+  set flow_clocks_propagated 1
+  if {$shift_prefix eq ""} {
+    set mode_sdc $::env(FLOW_SDC)
+    set reference_clock core_clk
+  } else {
+    set mode_sdc $::env(FLOW_SHIFT_SDC)
+    set reference_clock scan_clk
+
+    # A shift view is written under the shift constraints as they stand,
+    # with scan_en held at 1, and the top reads the lanes' shift views.
+    set flow_sdc_as_written 1
+    set flow_lane_mode shift
+  }
 
   # The view is written from the constraints without their driving cells,
   # which would otherwise be counted into every arc.
-  set flow_corners [list $flow_view]
-  set flow_input final
-  set flow_clocks_propagated 1
-  set flow_sdc $::env(FLOW_BUILD)/${::env(FLOW_LEVEL)}_views.sdc
-  set source [open $::env(FLOW_SDC)]
+  set flow_sdc $::env(FLOW_BUILD)/${::env(FLOW_LEVEL)}_${shift_prefix}views.sdc
+  set source [open $mode_sdc]
   set target [open $flow_sdc w]
   foreach line [split [read $source] \n] {
     if {![string match set_driving_cell* [string trim $line]]} {
@@ -71,11 +89,30 @@ if {$flow_view eq ""} {
   source [file join [file dirname [info script]] setup.tcl]
   source [file join [file dirname [info script]] extract.tcl]
 
-  flow_extract
-  if {$flow_level in $extract_by_def_levels} {
-    file copy -force $flow_build/extract.spef $flow_build/${flow_level}_$flow_view.spef
+  # A shift view is timed on the parasitics of its corner's functional view,
+  # which is written first.
+  set view_name ${flow_level}_$flow_view
+  if {$shift_prefix ne ""} {
+    read_spef $flow_build/${flow_level}_$corner.spef
+  } elseif {$flow_level in $extract_by_def_levels} {
+    flow_extract
+    file copy -force $flow_build/extract.spef $flow_build/$view_name.spef
   } else {
-    write_spef $flow_build/${flow_level}_$flow_view.spef
+    flow_extract
+    write_spef $flow_build/$view_name.spef
   }
-  write_timing_model -library_name ${flow_level}_$flow_view $flow_build/${flow_level}_$flow_view.lib
+  write_timing_model -library_name $view_name $flow_build/$view_name.lib
+
+  # Reference arrival
+  # The view's arcs hold each path's own insertion, but not the mean
+  # arrival at the registers that the port budgets count from. The chip's
+  # constraints read it from this file beside the view.
+  set reference_path $flow_build/${view_name}_reference.tcl
+  set reference [open $reference_path w]
+  puts $reference "# [string repeat - 76]"
+  puts $reference "# [file tail $reference_path] : mean clock arrival at the registers"
+  puts $reference "# [string repeat - 76]"
+  puts $reference "# Written with the timing view $view_name by flow/finish.tcl, in ps."
+  puts $reference [format "set skt_reference_ps(%s) %.1f" $reference_clock [mean_clock_arrival $reference_clock]]
+  close $reference
 }

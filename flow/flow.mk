@@ -23,7 +23,7 @@ flow_inputs_trunk_route = $(flow_common) flow/$1/settings.tcl flow/trunk_route.t
 flow_inputs_route     = $(flow_common) flow/$1/settings.tcl flow/route.tcl
 flow_inputs_eco       = $(flow_common) flow/$1/settings.tcl flow/eco.tcl flow/extract.tcl scripts/extract_spef.tcl
 flow_inputs_finish    = $(flow_common) flow/$1/settings.tcl flow/finish.tcl flow/extract.tcl scripts/extract_spef.tcl \
-                        scripts/merge_gds.py
+                        scripts/merge_gds.py $(flow_shift_views_$1)
 
 flow_previous_place   := floorplan
 flow_previous_cts     := place
@@ -41,13 +41,16 @@ flow_previous_eco     := route
 flow_previous_finish  := eco
 
 # The top reads the lane's abstract and timing views, which the lane's last
-# stage writes. LANE_VIEWS may name another folder holding the same three
-# files, such as an early abstract of a placed lane.
+# stage writes. LANE_VIEWS may name another folder holding the same files,
+# such as an early abstract of a placed lane. The top's own shift views are
+# written from the lane's, so only its last stage reads those.
 LANE_VIEWS            ?= build/skt_lane
 lane_view_files       := skt_lane.lef skt_lane_slow.lib skt_lane_fast.lib
+lane_shift_view_files := skt_lane_shift_slow.lib skt_lane_shift_fast.lib skt_lane_shift_typical.lib
 flow_views_skt_top    := $(addprefix $(LANE_VIEWS)/,$(lane_view_files))
+flow_shift_views_skt_top := $(addprefix $(LANE_VIEWS)/,$(lane_shift_view_files))
 
-$(addprefix build/skt_lane/,$(lane_view_files)): build/skt_lane/final.odb ;
+$(addprefix build/skt_lane/,$(lane_view_files) $(lane_shift_view_files)): build/skt_lane/final.odb ;
 
 # ============================================================================
 # Content stamps
@@ -109,9 +112,10 @@ endef
 # Hand-off views
 # ============================================================================
 
-# Each view is written in a session of its own, one corner at a time, so
-# that no corner's delays leak into another's view.
-flow_finish_views = $(foreach view,lef slow fast typical, \
+# Each view is written by a timer run of its own, one mode and corner at a
+# time, so that no corner's delays leak into another's view. A shift view
+# reads the parasitics of its corner's functional view, which comes first.
+flow_finish_views = $(foreach view,lef slow fast typical shift_slow shift_fast shift_typical, \
 	$(call flow_environment,$1) FLOW_VIEW=$(view) $(call layout_run,flow/finish.tcl,build/$1/finish_$(view).log) \
 	  || { tail -20 build/$1/finish_$(view).log; exit 1; };) \
 	klayout -zz -r scripts/merge_gds.py -rd platform=$(FLOW_PLATFORM) -rd def=build/$1/final.def \
@@ -181,10 +185,12 @@ flow_force:
 # Hand-off views
 # ============================================================================
 
-# Every view of both levels, gathered for the chip team. The top's own
+# Every view of both levels, gathered for the chip team. Each timing view
+# has the mean clock arrival at its registers beside it, and the top's own
 # constraints for the chip stand beside the modes' SDC.
 VIEW_CORNERS := slow fast typical
 VIEW_MODES   := func shift
+VIEW_NAMES   := $(VIEW_CORNERS) $(addprefix shift_,$(VIEW_CORNERS))
 
 define view_rules
 .PHONY: views-$1
@@ -192,7 +198,8 @@ views-$1: build/$1/final.odb
 	@mkdir -p build/views/$1
 	cp build/$1/$1.gds build/$1/$1.lef build/views/$1/
 	cp build/$1/final.v build/views/$1/$1.v
-	$$(foreach corner,$(VIEW_CORNERS),cp build/$1/$1_$$(corner).lib build/$1/$1_$$(corner).spef build/views/$1/;)
+	$$(foreach corner,$(VIEW_CORNERS),cp build/$1/$1_$$(corner).spef build/views/$1/;)
+	$$(foreach view,$(VIEW_NAMES),cp build/$1/$1_$$(view).lib build/$1/$1_$$(view)_reference.tcl build/views/$1/;)
 	$$(foreach mode,$(VIEW_MODES),cp constraints/$1_$$(mode).sdc build/views/$1/;)
 	$$(if $$(filter skt_top,$1),cp constraints/skt_top_chip.sdc build/views/$1/)
 	@ls build/views/$1

@@ -50,7 +50,11 @@ foreach corner $flow_corners {
     read_liberty -corner $corner $lib_dir/$cell.lib
   }
   if {$flow_level eq "skt_top"} {
-    read_liberty -corner $corner $::env(FLOW_LANE)/skt_lane_$corner.lib
+    set lane_view skt_lane_$corner.lib
+    if {[info exists flow_lane_mode] && $flow_lane_mode eq "shift"} {
+      set lane_view skt_lane_shift_$corner.lib
+    }
+    read_liberty -corner $corner $::env(FLOW_LANE)/$lane_view
   }
 }
 
@@ -95,7 +99,11 @@ if {![info exists flow_sdc]} {
 if {[info exists flow_clocks_propagated]} {
   set ::clock_tree_built 1
 }
-flow_read_sdc $flow_sdc
+if {[info exists flow_sdc_as_written]} {
+  read_sdc $flow_sdc
+} else {
+  flow_read_sdc $flow_sdc
+}
 if {[info exists flow_clocks_propagated]} {
   set_propagated_clock [all_clocks]
 }
