@@ -18,6 +18,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/gate.mk
 include flow/report.mk
+include flow/chip.mk
 include flow/scan_flush.mk
 include flow/power.mk
 
@@ -525,7 +526,7 @@ CI_STEPS := model slice-unit slice-unit-case xcheck xcheck-case flight-parity fl
             function-skt_lane function-skt_top coverage-skt_top mutants-skt_top \
             layout-skt_lane gate-skt_lane early-skt_lane equiv-skt_lane \
             vt-share-skt_lane check-floorplan-skt_lane scan-flush-skt_lane scan-flush-case \
-            layout-skt_top gate-skt_top early-skt_top equiv-skt_top \
+            layout-skt_top chip-timing chip-timing-case gate-skt_top early-skt_top equiv-skt_top \
             vt-share-skt_top check-floorplan-skt_top scan-flush-skt_top
 
 # Each step runs whatever failed before it; the summary line comes last.
