@@ -164,7 +164,8 @@ Each ``lane_clkN`` comes with ``lane_dataN`` and ``lane_validN`` from the
 receiver of lane N, and its budget counts from the lane clock pin. The lane
 clocks are asynchronous to core_clk and to each other. The block
 synchronizes every crossing inside, and the chip constraints place each of
-them in a clock group of its own. Clock periods and uncertainties are given
+them in a clock group of its own. core_clk and ``axi_clk_out`` are
+synchronous, and paths between them are timed. Clock periods and uncertainties are given
 in the Kampen-SKT specification, section 6.1.
 
 The block has the two modes in the following table.
@@ -263,14 +264,35 @@ registers alone, the ones behind the AXI4-Stream and the scan ports'
 buffers, and the flat timing of both levels counts from the same point.
 
 In functional mode the scan ports are timed for hold only, since
-``scan_en`` is held at 0 and they carry no data. The chip constraints of the
-hand-off views give the same budgets at the block's pins for the chip's own
-timing, in which the block's timing views hold its share of each budget. The
-chip constraints expect the instance name in ``skt_instance`` (``u_skt``
-when unset) and the mode in ``skt_mode`` (``func`` or ``shift``). The timing
-views are written in functional mode and hold no arc from ``scan_clk``, so
-in shift the chip's timer finds no path through them. The block's shift
-budgets are met in its own sign-off.
+``scan_en`` is held at 0 and they carry no data.
+
+The chip constraints of the hand-off views give the same budgets at the
+block's pins, from the same reference points, for the chip's own timing, in
+which the block's timing views hold its share of each budget. They expect
+the instance name in ``skt_instance`` (``u_skt`` when unset), the mode in
+``skt_mode`` (``func`` or ``shift``) and the folder of the views in
+``skt_views`` (the folder of the constraints when unset). Each run of the
+chip's timer loads one view, the functional view in ``func`` and the shift
+view in ``shift``, because a timer with several corners loaded mixes their
+delays.
+
+The views carry the block's own clock insertion inside their arcs, and the
+arc from core_clk (scan_clk in shift) to ``axi_clk_out`` gives the forwarded
+clock its insertion at the pin, so the chip constraints propagate the clocks
+from the block's pins. The mean arrival at the top's registers is a figure
+of the layout that no arc carries. It is written beside each view, and the
+chip constraints read the figure of the view that is loaded and count the
+AXI4-Stream and scan budgets from a clock of the same period with that
+figure as its source latency (``core_clk_mean``, ``scan_clk_mean``).
+core_clk and ``axi_clk_out`` stand in one clock group. The views relate the
+AXI4-Lite pins to core_clk, although the block launches and captures them
+on axi_clk, and the chip constraints therefore allow two core_clk cycles
+for setup at those pins and check hold on the same edge.
+
+``make chip-timing`` times the views alone in a chip with these
+constraints, in one timer run for each mode at the slow and at the fast
+corner. It fails on negative slack, on a pin that has an arc of the view but
+no timed check, and on a port delay given on a pin of the other direction.
 
 7 Clock trunk
 =============
@@ -347,9 +369,15 @@ File                                Content
 ``skt_top.gds``                     layout, with the lane layouts merged in
 ``skt_top.lef``                     abstract with pins, supply pins and
                                     obstructions
-``skt_top_slow.lib``                timing view, slow corner
-``skt_top_typical.lib``             timing view, typical corner
-``skt_top_fast.lib``                timing view, fast corner
+``skt_top_slow.lib``                timing view, functional mode, slow corner
+``skt_top_typical.lib``             timing view, functional mode, typical
+                                    corner
+``skt_top_fast.lib``                timing view, functional mode, fast corner
+``skt_top_shift_slow.lib``          timing view, scan shift, slow corner
+``skt_top_shift_typical.lib``       timing view, scan shift, typical corner
+``skt_top_shift_fast.lib``          timing view, scan shift, fast corner
+``skt_top_VIEW_reference.tcl``      mean clock arrival at the top's
+                                    registers, beside each timing view
 ``skt_top.v``                       routed netlist
 ``skt_top_slow.spef``               parasitics, slow corner
 ``skt_top_typical.spef``            parasitics, typical corner
@@ -372,5 +400,13 @@ stands in the pending list. Sign-off's release-bar runs (``signoff run
 --release``) have not yet been made on its commit. Its views replace release
 1.0's as the hand-off.
 
-The timing views hold no arc from ``scan_clk`` (section 6), so the chip's
-timer cannot time shift paths through the block.
+Release 1.1's views hold neither the shift views nor the mean arrival
+beside each view, which the chip constraints of section 6 read, so those
+constraints need the views of a later build. The chip-level timing of run
+12 met every budget on such views of release 1.1's layout.
+
+The chip constraints set the input budgets on the block's input pins.
+OpenSTA 3.1 starts no path at an input delay on a pin that is also the
+endpoint of a check in the view, so in that timer the input budgets must
+be set on the chip's drivers of those pins.
+

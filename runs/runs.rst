@@ -49,6 +49,8 @@ Run   Level       Stage     WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC    Ar
 11    skt_lane    eco       +7.4        0.0       +9.9       0         0      18,232      Run 11, release 1.1
 11    skt_top     place     +50.6       0.0       -          -         -      246,262     Run 11, release 1.1
 11    skt_top     eco       +16.6       0.0       +12.8      0         0      248,856     Run 11, release 1.1
+12    skt_lane    eco       +7.4        0.0       +9.9       -         0      18,232      Run 12, chip timing
+12    skt_top     eco       +16.6       0.0       +12.8      -         0      248,856     Run 12, chip timing
 ====  ==========  ========  ==========  ========  =========  ========  =====  ==========  ============================
 
 "est" marks the synthesis tool's estimate of the layout's slack. The hold
