@@ -52,7 +52,11 @@ foreach corner $flow_corners {
     lappend files $lib_dir/$cell.lib
   }
   if {$flow_level eq "skt_top"} {
-    lappend files $::env(FLOW_LANE)/skt_lane_$corner.lib
+    set lane_view skt_lane_$corner.lib
+    if {[info exists flow_lane_mode] && $flow_lane_mode eq "shift"} {
+      set lane_view skt_lane_shift_$corner.lib
+    }
+    lappend files $::env(FLOW_LANE)/$lane_view
   }
   foreach file $files {
     read_liberty -corner $corner $file
@@ -107,7 +111,11 @@ if {[info exists flow_clocks_propagated]} {
 if {[info exists flow_shift_mode]} {
   set_mode func
 }
-flow_read_sdc $flow_sdc
+if {[info exists flow_sdc_as_written]} {
+  read_sdc $flow_sdc
+} else {
+  flow_read_sdc $flow_sdc
+}
 if {[info exists flow_clocks_propagated]} {
   set_propagated_clock [all_clocks]
 }

@@ -53,6 +53,8 @@ Run   Level       Stage     WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC    Ar
 12    skt_lane    eco       +9.3        0.0       +9.9       0         0      18,248      Run 12, hold in shift
 12    skt_top     place     +40.3       0.0       -          -         -      246,259     Run 12, hold in shift
 12    skt_top     eco       +34.4       0.0       +13.0      0         0      249,043     Run 12, hold in shift
+13    skt_lane    eco       +7.4        0.0       +9.9       -         0      18,232      Run 13, chip timing
+13    skt_top     eco       +16.6       0.0       +12.8      -         0      248,856     Run 13, chip timing
 ====  ==========  ========  ==========  ========  =========  ========  =====  ==========  ============================
 
 "est" marks the synthesis tool's estimate of the layout's slack. The hold
