@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// skt_tb_lane_cases.sv : lane power saturation case of skt_tb
+// skt_tb_lane_cases.sv : lane saturation and re-enable cases of skt_tb
 // ----------------------------------------------------------------------------
 // Included in the body of skt_tb.
 
@@ -98,3 +98,304 @@
     check_parked();
     finish($sformatf("saturation: %0d records checked", chk.records));
   endtask
+
+  // ==========================================================================
+  // Resets of minimum length
+  // ==========================================================================
+  // core_rst_n for 16 core cycles, axi_rst_n for 8 more after it, and each
+  // lane_rst_nN for 4 of its lane cycles and 16 core cycles
+  task automatic power_on_minimum();
+    core_rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    lane_rst_n = '0;
+    fork
+      begin
+        cycles(16);
+        #(period_ns / 4.0);
+        core_rst_n = 1'b1;
+        cycles(8);
+        #(period_ns / 4.0);
+        axi_rst_n = 1'b1;
+      end
+      lane_release_minimum(0);
+      lane_release_minimum(1);
+      lane_release_minimum(2);
+      lane_release_minimum(3);
+      lane_release_minimum(4);
+      lane_release_minimum(5);
+      lane_release_minimum(6);
+      lane_release_minimum(7);
+    join
+    wait_init();
+  endtask
+
+  // ==========================================================================
+  // Records of each lane at the port
+  // ==========================================================================
+  // Kept apart from the checker, so that a case can judge a lane whose
+  // frames the model does not follow. sweep_from[l][k] is the number of bin
+  // records of lane l that came before its end-of-sweep record k.
+  bin_record_t   lane_bins [8][$];
+  sweep_record_t lane_sweeps [8][$];
+  int            sweep_from [8][$];
+
+  task automatic tap_records();
+    record_checker own;
+    logic [63:0]   beat0;
+    bin_record_t   bin;
+    sweep_record_t sweep;
+    own = chk;
+    for (int l = 0; l < 8; l++) begin
+      lane_bins[l].delete();
+      lane_sweeps[l].delete();
+      sweep_from[l].delete();
+    end
+    forever begin
+      @(stream_beats);
+      if (chk != own) break;
+      if (!m_axis_tlast) beat0 = m_axis_tdata;
+      else if (beat0[63:60] == 4'd1) begin
+        bin = unpack_bin(beat0, m_axis_tdata);
+        lane_bins[bin.lane].push_back(bin);
+      end else if (beat0[63:60] == 4'd2) begin
+        sweep = unpack_sweep(beat0, m_axis_tdata);
+        sweep_from[sweep.lane].push_back(lane_bins[sweep.lane].size());
+        lane_sweeps[sweep.lane].push_back(sweep);
+      end
+    end
+  endtask
+
+  // Flush end-of-sweep record after a disable, within FLUSH_WAIT core cycles
+  localparam int FLUSH_WAIT = 20000;
+
+  task automatic await_flush_record(input int lane, input int sweeps, input string when,
+                                    output int index);
+    logic [31:0] frames;
+    int          waited;
+    waited = 0;
+    index = sweeps;
+    forever begin
+      while (index < lane_sweeps[lane].size() && !lane_sweeps[lane][index].flush) index++;
+      if (index < lane_sweeps[lane].size()) break;
+      cycles(8);
+      waited += 8;
+      if (waited >= FLUSH_WAIT) begin
+        rd(LANE_FRAMES + 16'(4 * lane), frames);
+        bench_fail($sformatf("lane %0d disabled %s: no flush end-of-sweep record in %0d core cycles, expected one with sweep %0d and frame count %0d (LANE_FRAMES)",
+                             lane, when, FLUSH_WAIT, (index == 0) ? 0 : lane_sweeps[lane][index - 1].sweep + 1, frames));
+      end
+    end
+    $display("[%0t] lane %0d disabled %s: flush record %0d core cycles later, sweep %0d frame count %0d",
+             $time, lane, when, waited, lane_sweeps[lane][index].sweep, lane_sweeps[lane][index].frames);
+  endtask
+
+  // ==========================================================================
+  // reenable_prime
+  // ==========================================================================
+  // Lane 4 at the full rate is disabled 20 words into the new half of a
+  // frame pass and enabled again one core cycle after the write's response,
+  // so that the lane sees both within that pass. The frame completes, the
+  // lane flushes and must then prime, so that its first frame holds 256
+  // samples that arrived after the frame in progress. Words keep coming
+  // throughout, so no gap forces the priming pass.
+  localparam int PRIME_LANE = 4;
+
+  // Words of the new half of the frame in progress at the disable
+  word_t overlap_words [32];
+
+  // Frame of the recording from word start on, a priming pass on words
+  // start to start + 31 ahead of it. With stale set the first frame takes
+  // its first half from the frame in progress at the disable instead.
+  function automatic void fresh_frame(input lane_model lm, input int start, input int frame, input bit stale,
+                                      output int unsigned power[256]);
+    word_t block[64];
+    for (int j = 0; j < 64; j++) begin
+      if (stale && frame == 0 && j < 32) block[j] = overlap_words[j];
+      else block[j] = lm.recorded[start + 32 * frame + j];
+    end
+    frame_power(block, lm.window, lm.power_shift, power);
+  endfunction
+
+  // Records first to last of the lane against the frames from a start.
+  // Returns how many records the frames explain, in order, and the first
+  // record that they do not.
+  function automatic int records_explained(input int lane, input int first, input int last, input int start,
+                                           input bit stale, output int missed);
+    lane_model       lm;
+    int unsigned     power[$];
+    int unsigned     frame[256];
+    int              next [256];
+    longint unsigned s1;
+    int unsigned     peak;
+    bin_record_t     r;
+    lm = chk.lanes[lane];
+    for (int b = 0; b < 256; b++) next[b] = 0;
+    missed = last;
+    for (int i = first; i < last; i++) begin
+      r = lane_bins[lane][i];
+      while (power.size() < 256 * (next[r.bin] + int'(r.m))) begin
+        if (start + 32 * (power.size() / 256) + 64 > lm.recorded.size()) begin
+          missed = i;
+          return i - first;
+        end
+        fresh_frame(lm, start, power.size() / 256, stale, frame);
+        for (int b = 0; b < 256; b++) power.push_back(frame[b]);
+      end
+      s1 = 0;
+      peak = 0;
+      for (int f = next[r.bin]; f < next[r.bin] + int'(r.m); f++) begin
+        s1 += power[256 * f + r.bin];
+        if ((power[256 * f + r.bin] >> 6) > peak) peak = power[256 * f + r.bin] >> 6;
+      end
+      if (r.m == 0 || s1 != r.s1 || peak != r.peak) begin
+        missed = i;
+        return i - first;
+      end
+      next[r.bin] += r.m;
+    end
+    return last - first;
+  endfunction
+
+  // Sums that the frames of a priming pass from start give a record
+  function automatic string expected_sums(input int lane, input int first, input int index, input int start);
+    lane_model       lm;
+    int              next;
+    bin_record_t     r;
+    int unsigned     frame[256];
+    longint unsigned s1;
+    int unsigned     peak;
+    lm = chk.lanes[lane];
+    r = lane_bins[lane][index];
+    next = 0;
+    for (int i = first; i < index; i++) if (lane_bins[lane][i].bin == r.bin) next += lane_bins[lane][i].m;
+    if (start + 32 * (next + int'(r.m)) + 32 > lm.recorded.size()) return "frames beyond the words recorded";
+    s1 = 0;
+    peak = 0;
+    for (int f = next; f < next + int'(r.m); f++) begin
+      fresh_frame(lm, start, f, 0, frame);
+      s1 += frame[r.bin];
+      if ((frame[r.bin] >> 6) > peak) peak = frame[r.bin] >> 6;
+    end
+    return $sformatf("S1 %0d peak %0d over frames %0d to %0d", s1, peak, next, next + int'(r.m) - 1);
+  endfunction
+
+  task automatic test_reenable_prime();
+    sweep_record_t flush;
+    logic [31:0]   frames;
+    int            lane;
+    int            frames_before;
+    int            sweeps;
+    int            index;
+    int            first;
+    int            last;
+    int            best;
+    int            best_count;
+    int            best_missed;
+    int            found;
+    int            guard;
+    lane = PRIME_LANE;
+    watchdog_cycles = 150000;
+    power_on_minimum();
+    wr(INT_LEN, 4);
+    wr(POWER_SHIFT, 14);
+    limits_zero(8'h01 << lane);
+    fork
+      tap_records();
+    join_none
+    traffic = 1;
+    enable_lanes(8'h01 << lane);
+    wait_sweeps(8'h01 << lane, 2);
+
+    // Disable and enable inside one frame pass
+    while (chk.lanes[lane].pending.size() != 52) lane_fall(lane);
+    for (int j = 0; j < 20; j++) overlap_words[j] = chk.lanes[lane].pending[32 + j];
+    frames_before = chk.lanes[lane].frames;
+    sweeps = lane_sweeps[lane].size();
+    chk.lanes[lane].recorded.delete();
+    chk.lanes[lane].recording = 1;
+    chk.flushing[lane] = 1;
+    lane_mask = lane_mask & ~(8'h01 << lane);
+    wr(LANE_ENABLE, lane_mask);
+    cycles(1);
+    lane_mask = lane_mask | (8'h01 << lane);
+    wr(LANE_ENABLE, lane_mask);
+
+    // The frame in progress ends the accumulation and the flush follows.
+    // The model takes no word after the flush, so the checker judges the
+    // lane's later records by their fields alone.
+    await_flush_record(lane, sweeps, "and enabled again within a frame pass", index);
+    flush = lane_sweeps[lane][index];
+    chk.track[lane] = UNCHECKED;
+    chk.accounting[lane] = 0;
+    if (!flush.flush || flush.frames != frames_before + 1)
+      bench_fail($sformatf("lane %0d: end-of-sweep record flush %0d frame count %0d after the disable, expected flush 1 and frame count %0d with the frame in progress",
+                           lane, flush.flush, flush.frames, frames_before + 1));
+
+    // Two sweeps after the flush
+    guard = 0;
+    while (lane_sweeps[lane].size() < index + 3) begin
+      cycles(32);
+      guard += 32;
+      if (guard > 40000) bench_fail($sformatf("lane %0d: %0d sweeps in %0d core cycles after the flush",
+                                              lane, lane_sweeps[lane].size() - index - 1, guard));
+    end
+    lane_run[lane] = 0;
+    chk.lanes[lane].recording = 0;
+    first = sweep_from[lane][index];
+    last = sweep_from[lane][index + 2];
+
+    // Words 0 to 11 of the recording complete the frame in progress
+    for (int j = 20; j < 32; j++) overlap_words[j] = chk.lanes[lane].recorded[j - 20];
+    found = -1;
+    best = 12;
+    best_count = -1;
+    best_missed = first;
+    for (int start = 12; start + 64 <= chk.lanes[lane].recorded.size() && found < 0; start++) begin
+      int count;
+      int missed;
+      count = records_explained(lane, first, last, start, 0, missed);
+      if (count == last - first) found = start;
+      else if (count > best_count) begin
+        best = start;
+        best_count = count;
+        best_missed = missed;
+      end
+    end
+
+    // Without a priming pass the first frame would start with the overlap
+    // of the frame in progress, and its second half would be the first new words
+    if (found < 0) begin
+      bin_record_t r;
+      bit          explained;
+      int          stale;
+      explained = 0;
+      for (int start = -20; start + 96 <= chk.lanes[lane].recorded.size() && !explained; start++) begin
+        int missed;
+        if (records_explained(lane, first, last, start, 1, missed) == last - first) begin
+          explained = 1;
+          stale = start;
+        end
+      end
+      r = lane_bins[lane][first];
+      if (explained)
+        bench_fail($sformatf("lane %0d after the flush: bin %0d read with M %0d S1 %0d peak %0d, expected a priming pass on words %0d to %0d after the disable and %s; the lane's %0d records since the flush match a first frame of the overlap left by the frame in progress and words %0d to %0d, so no priming pass ran",
+                             lane, r.bin, r.m, r.s1, r.peak, stale + 32, stale + 63, expected_sums(lane, first, first, stale + 32),
+                             last - first, stale + 32, stale + 63));
+      r = lane_bins[lane][best_missed];
+      bench_fail($sformatf("lane %0d after the flush: bin %0d read with M %0d S1 %0d peak %0d; no frames of 256 new samples give the lane's %0d records, the closest (primed from word %0d after the disable) explains %0d and gives this one %s",
+                           lane, r.bin, r.m, r.s1, r.peak, last - first, best, best_count, expected_sums(lane, first, best_missed, best)));
+    end
+    $display("[%0t] lane %0d: %0d records of two sweeps after the flush match frames of new samples, primed from word %0d after the disable",
+             $time, lane, last - first, found);
+
+    set_enable(lane, 0);
+    await_flush_record(lane, lane_sweeps[lane].size(), "at the end", index);
+    flush = lane_sweeps[lane][index];
+    rd(LANE_FRAMES + 16'(4 * lane), frames);
+    if (flush.frames != frames) bench_fail($sformatf("lane %0d: flush record frame count %0d, LANE_FRAMES %0d", lane, flush.frames, frames));
+    traffic = 0;
+    check_parked();
+    finish($sformatf("reenable_prime: %0d records checked", chk.records));
+  endtask
+
+  initial begin wait (bench_ready); forever begin await_turn("reenable_prime"); test_reenable_prime(); end_test(); end end

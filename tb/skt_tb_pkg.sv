@@ -375,6 +375,10 @@ package skt_tb_pkg;
     // after its flush the lane takes no words until the bench starts it
     bit              held;
 
+    // every word presented while recording, whether the model takes it or not
+    bit              recording;
+    word_t           recorded[$];
+
     // a coefficient that a reset may have kept from being written: frames
     // from open_first on are computed with both values until a record
     // tells them apart
@@ -390,6 +394,7 @@ package skt_tb_pkg;
       words = 0;
       gaps = 0;
       window_open = 0;
+      recording = 0;
       reset();
     endfunction
 
@@ -471,6 +476,7 @@ package skt_tb_pkg;
     function void push_word(word_t w);
       word_t block[64];
       int unsigned p[256];
+      if (recording) recorded.push_back(w);
       if (held) return;
       words++;
       if (discard > 0) begin
