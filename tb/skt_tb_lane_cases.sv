@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// skt_tb_lane_cases.sv : lane saturation and re-enable cases of skt_tb
+// skt_tb_lane_cases.sv : lane saturation, re-enable and flush cases of skt_tb
 // ----------------------------------------------------------------------------
 // Included in the body of skt_tb.
 
@@ -399,3 +399,81 @@
   endtask
 
   initial begin wait (bench_ready); forever begin await_turn("reenable_prime"); test_reenable_prime(); end_test(); end end
+
+  // ==========================================================================
+  // idle_flush
+  // ==========================================================================
+  // Every disable ends in a flush record, also when nothing has been
+  // accumulated since the last flush: after an enable without words, after
+  // a priming pass alone, and after an enable and disable with no word
+  // between them.
+
+  // Exactly count words from the next rising edge of the lane clock
+  task automatic send_words(input int lane, input int count);
+    lane_fall(lane);
+    lane_run[lane] = 1;
+    repeat (count) lane_rise(lane);
+    #(0.1);
+    lane_run[lane] = 0;
+  endtask
+
+  // The next end-of-sweep record of the lane, with the next sweep number
+  // and LANE_FRAMES as its frame count
+  task automatic expect_flush_record(input int lane, input string when);
+    logic [31:0]   frames;
+    sweep_record_t r;
+    int            sweeps;
+    int            sweep;
+    int            index;
+    sweeps = lane_sweeps[lane].size();
+    sweep = (sweeps == 0) ? 0 : lane_sweeps[lane][sweeps - 1].sweep + 1;
+    set_enable(lane, 0);
+    await_flush_record(lane, sweeps, when, index);
+    r = lane_sweeps[lane][sweeps];
+    rd(LANE_FRAMES + 16'(4 * lane), frames);
+    if (index != sweeps || r.sweep != sweep || r.frames != frames)
+      bench_fail($sformatf("lane %0d disabled %s: end-of-sweep record flush %0d sweep %0d frame count %0d, expected flush 1 sweep %0d frame count %0d (LANE_FRAMES)",
+                           lane, when, r.flush, r.sweep, r.frames, sweep, frames));
+  endtask
+
+  localparam int IDLE_LANE = 2;
+
+  task automatic test_idle_flush();
+    int lane;
+    lane = IDLE_LANE;
+    watchdog_cycles = 150000;
+    power_on_minimum();
+    wr(INT_LEN, 4);
+    fork
+      tap_records();
+    join_none
+    traffic = 1;
+
+    set_enable(lane, 1);
+    cycles(200);
+    expect_flush_record(lane, "after 200 core cycles without a word");
+
+    set_enable(lane, 1);
+    cycles(24);
+    chk.lanes[lane].held = 0;
+    lane_accept[lane] = 1;
+    send_words(lane, 32);
+    cycles(300);
+    expect_flush_record(lane, "after the 32 words of one priming pass");
+
+    set_enable(lane, 1);
+    cycles(24);
+    chk.lanes[lane].held = 0;
+    send_words(lane, 64);
+    cycles(300);
+    expect_flush_record(lane, "after one frame");
+    set_enable(lane, 1);
+    expect_flush_record(lane, "with no word since its last flush");
+
+    traffic = 0;
+    check_counters(8'h01 << lane);
+    check_parked();
+    finish($sformatf("idle_flush: %0d flush records of lane %0d checked", lane_sweeps[lane].size(), lane));
+  endtask
+
+  initial begin wait (bench_ready); forever begin await_turn("idle_flush"); test_idle_flush(); end_test(); end end
