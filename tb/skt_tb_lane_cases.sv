@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// skt_tb_lane_cases.sv : lane saturation, re-enable and flush cases of skt_tb
+// skt_tb_lane_cases.sv : lane saturation, flush and lost-word cases of skt_tb
 // ----------------------------------------------------------------------------
 // Included in the body of skt_tb.
 
@@ -477,3 +477,95 @@
   endtask
 
   initial begin wait (bench_ready); forever begin await_turn("idle_flush"); test_idle_flush(); end_test(); end end
+
+  // ==========================================================================
+  // dropped_irq
+  // ==========================================================================
+  // Lane 5's clock is overdriven to 1,900 ps with a word in every cycle, so
+  // that its FIFO refuses words all along: the lane takes at most one word
+  // every 4 core cycles. Clearing IRQ_STATUS bit 1 must let the next lost
+  // word set it again, before and after LANE_DROPPED saturates.
+  localparam int OVERDRIVE_LANE = 5;
+  localparam int OVERDRIVE_PS   = 1900;
+  localparam int LOST_WAIT      = 2000;
+
+  task automatic lost_word_again(input int lane, input string when);
+    logic [31:0] status;
+    logic [31:0] dropped;
+    longint      start;
+    longint      words;
+    longint      lost;
+    wr(IRQ_STATUS, 32'h2);
+    start = core_cycle;
+    words = lane_words[lane];
+    do rd(IRQ_STATUS, status);
+    while (!(status[1] && irq) && core_cycle - start < LOST_WAIT);
+    if (!status[1] || !irq) begin
+      rd(LANE_DROPPED + 16'(4 * lane), dropped);
+
+      // Words offered, less the most that the lane can take and its FIFO hold
+      lost = (lane_words[lane] - words) - (core_cycle - start) / 4 - 1 - 32;
+      bench_fail($sformatf("IRQ_STATUS 0x%08h, irq %b for %0d core cycles after bit 1 was cleared %s (LANE_DROPPED %0d reads %0d), while lane %0d lost at least %0d words: expected bit 1 set again by the next lost word",
+                           status, irq, core_cycle - start, when, lane, dropped, lane, lost));
+    end
+    $display("[%0t] lane %0d: IRQ_STATUS bit 1 set again %0d core cycles after it was cleared %s", $time, lane,
+             core_cycle - start, when);
+  endtask
+
+  task automatic test_dropped_irq();
+    logic [31:0] dropped;
+    logic [31:0] status;
+    int          polls;
+    int          lane;
+    lane = OVERDRIVE_LANE;
+    watchdog_cycles = 100000;
+    power_on_minimum();
+    wr(INT_LEN, 4);
+    wr(IRQ_ENABLE, 32'h2);
+    chk.track[lane] = UNCHECKED;
+    traffic = 1;
+    set_enable(lane, 1);
+    cycles(24);
+    lane_period[lane] = OVERDRIVE_PS;
+    lane_accept[lane] = 0;
+    lane_run[lane] = 1;
+
+    // Below saturation
+    polls = 0;
+    do begin
+      rd(LANE_DROPPED + 16'(4 * lane), dropped);
+      polls++;
+      if (polls > 2000) bench_fail($sformatf("lane %0d stimulus: LANE_DROPPED %0d after %0d reads", lane, dropped, polls));
+    end while (dropped < 20);
+    if (dropped > 199) bench_fail($sformatf("lane %0d stimulus: LANE_DROPPED %0d at its first reading of 20 or more", lane, dropped));
+    lost_word_again(lane, $sformatf("at LANE_DROPPED %0d", dropped));
+
+    // Saturated
+    polls = 0;
+    do begin
+      rd(LANE_DROPPED + 16'(4 * lane), dropped);
+      polls++;
+      if (polls > 2000) bench_fail($sformatf("lane %0d: LANE_DROPPED %0d after %0d reads of a lane losing words", lane, dropped, polls));
+    end while (dropped != 255);
+    lost_word_again(lane, "with LANE_DROPPED saturated at 255");
+    expect_read(LANE_DROPPED + 16'(4 * lane), 255, "LANE_DROPPED after saturation");
+
+    // A lane reset returns the count to zero and loses no word
+    lane_run[lane] = 0;
+    lane_period[lane] = LANE_PERIOD_PS;
+    repeat (40) lane_fall(lane);
+    wr(IRQ_STATUS, 32'h2);
+    rd(IRQ_STATUS, status);
+    if (status[1]) bench_fail($sformatf("IRQ_STATUS 0x%08h with the words of lane %0d stopped", status, lane));
+    lane_rst_n[lane] = 1'b0;
+    lane_release_minimum(lane);
+    repeat (10) lane_fall(lane);
+    expect_read(LANE_DROPPED + 16'(4 * lane), 0, "LANE_DROPPED after the lane reset");
+    rd(IRQ_STATUS, status);
+    if (status[1] || irq)
+      bench_fail($sformatf("IRQ_STATUS 0x%08h, irq %b after the reset of lane %0d, which loses no word", status, irq, lane));
+    traffic = 0;
+    finish($sformatf("dropped_irq: lost-word interrupt of lane %0d seen before and after saturation", lane));
+  endtask
+
+  initial begin wait (bench_ready); forever begin await_turn("dropped_irq"); test_dropped_irq(); end_test(); end end
