@@ -172,7 +172,8 @@
       "+test=window_writes",
       "+test=stream",
       "+test=decisions",
-      "+test=lane_traffic"
+      "+test=lane_traffic",
+      "+test=drain_rate"
     ]
   },
   "spec": "doc/specification.rst",

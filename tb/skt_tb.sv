@@ -3101,7 +3101,8 @@ module skt_tb;
                         "transfer_limit", "transfer_floor", "transfer_window",
                         "flush_rate", "reset_traffic", "reset_min_together", "reset_min_alone", "parked",
                         "kurtosis_rows", "flight_writes", "power_squares", "window_reopen",
-                        "gate_timing", "reset_bypass", "reenable_prime", "idle_flush", "dropped_irq"};
+                        "gate_timing", "reset_bypass", "reenable_prime", "idle_flush", "dropped_irq",
+                        "drain_rate"};
   endfunction
 
   // Bench state as at time 0

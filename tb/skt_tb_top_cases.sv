@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// skt_tb_top_cases.sv : power squarer and window handshake cases of skt_tb
+// skt_tb_top_cases.sv : squarer, window and drain cases of skt_tb
 // ----------------------------------------------------------------------------
 // Included in the body of skt_tb.
 
@@ -136,3 +136,125 @@
   endtask
 
   initial begin wait (bench_ready); forever begin await_turn("window_reopen"); test_window_reopen(); end_test(); end end
+
+  // ==========================================================================
+  // drain_rate
+  // ==========================================================================
+  // Eight lanes at the full rate with clocks within 3 ppm of each other, so
+  // that they pass in step, at INT_LEN 23, the shortest integration that is
+  // drained as fast as it is produced. Limits of 0 queue every lane-bin as a
+  // record and tready stays high. Nothing is written or read after the
+  // enable until the sweeps have been judged.
+  localparam int DRAIN_INT_LEN = 23;
+  localparam int DRAIN_SWEEPS  = 4;
+
+  // A bin read in frame f hands over the frames since its last read and is
+  // written with frame f, so the sum of its M values is the frame in which
+  // it was read. A sweep starts with the first frame in which one of its
+  // bins is read: at full rate a lane hands a bin to the arbiter at least
+  // every 17 core cycles, several in every frame pass.
+  task automatic check_sweep_starts(input int lane, output int checked, output int late, output int overrun,
+                                    output string starts);
+    int            read [256];
+    bit            seen [256];
+    sweep_record_t e;
+    int            first;
+    int            last;
+    int            due;
+    bin_record_t   r;
+    due = 0;
+    checked = 0;
+    late = 0;
+    overrun = 0;
+    starts = "";
+    for (int b = 0; b < 256; b++) read[b] = 0;
+    for (int k = 0; k < lane_sweeps[lane].size() && !lane_sweeps[lane][k].flush; k++) begin
+      e = lane_sweeps[lane][k];
+      first = -1;
+      last = -1;
+      for (int b = 0; b < 256; b++) seen[b] = 0;
+      for (int i = (k == 0) ? 0 : sweep_from[lane][k - 1]; i < sweep_from[lane][k]; i++) begin
+        r = lane_bins[lane][i];
+        if (seen[r.bin]) bench_fail($sformatf("lane %0d bin %0d read twice in sweep %0d", lane, r.bin, e.sweep));
+        seen[r.bin] = 1;
+        read[r.bin] += r.m;
+        if (first < 0 || read[r.bin] < first) first = read[r.bin];
+        if (read[r.bin] > last) last = read[r.bin];
+      end
+      for (int b = 0; b < 256; b++)
+        if (!seen[b]) bench_fail($sformatf("lane %0d sweep %0d ends without a record of bin %0d", lane, e.sweep, b));
+      if (e.sweep != k) bench_fail($sformatf("lane %0d: end-of-sweep record %0d carries sweep number %0d", lane, k, e.sweep));
+      checked++;
+      due += DRAIN_INT_LEN;
+      starts = {starts, $sformatf(" %0d", first)};
+
+      // Started INT_LEN frames after the one before, ended before the next is due
+      if (first != due) late++;
+      if (last >= first + DRAIN_INT_LEN || int'(e.frames) < last || int'(e.frames) > first + DRAIN_INT_LEN) begin
+        if (overrun == 0)
+          $display("[%0t] lane %0d sweep %0d starts at frame %0d, reads its last bin in frame %0d and ends at frame count %0d, after the next sweep was due at frame %0d",
+                   $time, lane, e.sweep, first, last, e.frames, first + DRAIN_INT_LEN);
+        overrun++;
+      end
+      due = first;
+    end
+  endtask
+
+  function automatic string expected_starts(input int sweeps);
+    string text;
+    text = "";
+    for (int k = 1; k <= sweeps; k++) text = {text, $sformatf(" %0d", k * DRAIN_INT_LEN)};
+    return text;
+  endfunction
+
+  task automatic test_drain_rate();
+    int    checked [8];
+    int    late [8];
+    int    overrun [8];
+    int    sweeps;
+    int    late_total;
+    int    overrun_total;
+    int    shown;
+    string starts [8];
+    watchdog_cycles = 200000;
+    power_on_minimum();
+    wr(INT_LEN, DRAIN_INT_LEN);
+    limits_zero(8'hFF);
+    for (int l = 0; l < 8; l++) begin
+      lane_drift[l] = (l == 0) ? 0 : ((l % 2) ? 1 : -1) * (90000 + 10000 * l);
+      lane_tone_bin[l] = 17 + 29 * l;
+      lane_tone_amp[l] = 4096 + 2048 * (l % 3);
+    end
+    fork
+      tap_records();
+    join_none
+    traffic = 1;
+    enable_lanes(8'hFF);
+    wait_sweeps(8'hFF, DRAIN_SWEEPS);
+
+    sweeps = 0;
+    late_total = 0;
+    overrun_total = 0;
+    shown = 0;
+    for (int l = 0; l < 8; l++) begin
+      check_sweep_starts(l, checked[l], late[l], overrun[l], starts[l]);
+      $display("[%0t] lane %0d sweeps start at frames%s", $time, l, starts[l]);
+      sweeps += checked[l];
+      late_total += late[l];
+      overrun_total += overrun[l];
+      if (late[l] + overrun[l] > 0 && late[shown] + overrun[shown] == 0) shown = l;
+    end
+    if (late_total + overrun_total > 0)
+      bench_fail($sformatf("INT_LEN %0d: %0d of %0d sweeps do not start %0d frames after the one before and %0d end after the next was due; lane %0d sweeps start at frames%s, expected%s",
+                           DRAIN_INT_LEN, late_total, sweeps, DRAIN_INT_LEN, overrun_total, shown, starts[shown],
+                           expected_starts(checked[shown])));
+
+    disable_lanes(8'hFF);
+    traffic = 0;
+    for (int l = 0; l < 8; l++) if (chk.skipped[l] != 0) bench_fail($sformatf("lane %0d: %0d records with frames missed", l, chk.skipped[l]));
+    expect_read(DROPPED_RECORDS, 0, "DROPPED_RECORDS after the drain");
+    check_counters(8'hFF);
+    finish($sformatf("drain_rate: %0d sweeps started on time, %0d records checked", sweeps, chk.records));
+  endtask
+
+  initial begin wait (bench_ready); forever begin await_turn("drain_rate"); test_drain_rate(); end_test(); end end
