@@ -621,10 +621,12 @@ package skt_tb_pkg;
     bit              limit_pending[2048];
     entry_t          history[int][$];
 
-    // floor memory restarted by a POWER_SHIFT write in traffic
-    bit              restart_pending[2048];
-    bit              restart_settled;
-    longint          restart_horizon;
+    // floor memory restarted by POWER_SHIFT writes in traffic: the record
+    // count at which each restart was seen done, how many of them the
+    // records so far follow, and how many each entry's mirror has taken
+    longint          restart_horizons[$];
+    int              restarts_done;
+    int              restarts_taken[2048];
 
     // per lane-bin and per lane tracking
     int              next_start[2048];
@@ -778,9 +780,10 @@ package skt_tb_pkg;
         limit_pending[i] = 0;
         next_start[i] = 0;
         seen[i] = 0;
-        restart_pending[i] = 0;
+        restarts_taken[i] = 0;
       end
-      restart_settled = 0;
+      restart_horizons.delete();
+      restarts_done = 0;
       history.delete();
       drop_settled();
       for (int l = 0; l < 8; l++) begin
@@ -814,26 +817,24 @@ package skt_tb_pkg;
     // none is taken during the pass of 2048 cycles, in which the record
     // queue empties. So every record that leaves before the pass is seen to
     // end was judged on the earlier entry, and every later one is the first
-    // since the restart for its lane-bin or follows such a record.
+    // since the restart for its lane-bin or follows such a record. Writes
+    // in quick succession give one restart each, and a lane-bin whose last
+    // record came before several of them takes them all at once.
     function void floor_restart(bit in_traffic);
       entry_t blank;
       blank = '{seeded: 0, floor: 0, duty: 0};
       foreach (history[i]) history[i].push_back(blank);
+      if (in_traffic) return;
       for (int i = 0; i < 2048; i++) begin
-        if (in_traffic) restart_pending[i] = 1;
-        else begin
-          mirror[i] = blank;
-          known[i] = 1;
-          write_pending[i] = 0;
-          restart_pending[i] = 0;
-        end
+        mirror[i] = blank;
+        known[i] = 1;
+        write_pending[i] = 0;
+        restarts_taken[i] = restart_horizons.size();
       end
-      restart_settled = !in_traffic;
     endfunction
 
     function void floor_restart_done();
-      restart_horizon = longint'(records);
-      restart_settled = 1;
+      restart_horizons.push_back(longint'(records));
     endfunction
 
     // Start keeping the states of an entry, for reads taken during traffic
@@ -983,10 +984,12 @@ package skt_tb_pkg;
 
       // Decision against every admissible floor entry and limit
       flush = flushing[r.lane] ? r.partial : 0;
-      if (restart_pending[index] && restart_settled && longint'(records) > restart_horizon) begin
+      while (restarts_done < restart_horizons.size() && longint'(records) > restart_horizons[restarts_done])
+        restarts_done++;
+      if (restarts_taken[index] < restarts_done) begin
         mirror[index] = '{seeded: 0, floor: 0, duty: 0};
         known[index] = 1;
-        restart_pending[index] = 0;
+        restarts_taken[index] = restarts_done;
       end
       if (known[index] && !(shifted && track[r.lane] == LOOSE)) begin
         bases.push_back(mirror[index]);
