@@ -155,6 +155,21 @@ bench: build/bench/$(BENCH_TOP)
 	done; \
 	exit $$failed
 
+# Testbench runs too long for sign-off's bench limit, each judged as above.
+# power_shift_rate takes about 500,000 core cycles.
+LONG_RUNS      := +test=power_shift_rate
+
+.PHONY: bench-long
+bench-long: build/bench/$(BENCH_TOP)
+	@failed=0; \
+	for run in $(LONG_RUNS); do \
+	  log=build/bench/run$${run//[+=,]/_}.log; \
+	  build/bench/$(BENCH_TOP) $${run//,/ } +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || true; \
+	  if [[ "$$(grep -v "^- " $$log | tail -1)" == "BENCH PASS" ]] && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "pass  $$run"; else grep -m1 "BENCH FAIL" $$log || tail -3 $$log; echo "FAIL  $$run ($$log)"; failed=1; fi; \
+	done; \
+	exit $$failed
+
 # ============================================================================
 # Unit test of the stream port's register slice
 # ============================================================================
@@ -522,7 +537,7 @@ CI_STEPS := model slice-unit slice-unit-case xcheck xcheck-case flight-parity fl
             fft-switch-proof fft-switch-proof-case \
             vt-share-case gate-case check-floorplan-case \
             flat-timing-case trunk-report-case trunk-wires-case \
-            function-skt_lane function-skt_top coverage-skt_top mutants-skt_top \
+            function-skt_lane function-skt_top bench-long coverage-skt_top mutants-skt_top \
             layout-skt_lane gate-skt_lane early-skt_lane equiv-skt_lane \
             vt-share-skt_lane check-floorplan-skt_lane scan-flush-skt_lane scan-flush-case \
             layout-skt_top gate-skt_top early-skt_top equiv-skt_top \

@@ -3102,7 +3102,7 @@ module skt_tb;
                         "flush_rate", "reset_traffic", "reset_min_together", "reset_min_alone", "parked",
                         "kurtosis_rows", "flight_writes", "power_squares", "window_reopen",
                         "gate_timing", "reset_bypass", "reenable_prime", "idle_flush", "dropped_irq",
-                        "drain_rate"};
+                        "drain_rate", "power_shift_rate"};
   endfunction
 
   // Bench state as at time 0

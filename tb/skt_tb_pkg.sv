@@ -882,6 +882,22 @@ package skt_tb_pkg;
       endcase
     endfunction
 
+    // The frames from start whose sums a record holds, for a failure
+    // message: a count that wrapped shows as a longer span
+    function string span_text(lane_model lm, int start, bin_record_t r);
+      longint unsigned total;
+      int unsigned     highest;
+      total = 0;
+      highest = 0;
+      for (int f = start; f < lm.frames && total < r.s1; f++) begin
+        total += lm.p(f, r.bin);
+        if ((lm.p(f, r.bin) >> 6) > highest) highest = lm.p(f, r.bin) >> 6;
+        if (total == r.s1 && highest == r.peak)
+          return $sformatf("; the record holds the sums of frames %0d to %0d, M %0d", start, f, f - start + 1);
+      end
+      return "";
+    endfunction
+
     function void check_bin(bin_record_t r, logic [63:0] beat0, logic [63:0] beat1);
       int index;
       int start;
@@ -905,7 +921,8 @@ package skt_tb_pkg;
       index = r.lane * 256 + r.bin;
       lm = lanes[r.lane];
       if (beat0[2:0] != 0 || beat1[1:0] != 0) bench_fail($sformatf("reserved record bits set: %h %h", beat0, beat1));
-      if (r.m == 0) bench_fail($sformatf("record with M = 0: %s", record_text(r)));
+      if (r.m == 0) bench_fail($sformatf("record with M = 0: %s%s", record_text(r),
+                                         (track[r.lane] == UNCHECKED) ? "" : span_text(lm, next_start[index], r)));
       bin_records[r.lane]++;
       records_since_normal[r.lane]++;
       if (track[r.lane] == UNCHECKED) begin
@@ -964,8 +981,9 @@ package skt_tb_pkg;
           s1 = 0;
           peak = 0;
         end
-        bench_fail($sformatf("sums: %s, expected frames %0d to %0d of %0d: S1 %0d peak %0d",
-                             record_text(r), start, start + int'(r.m) - 1, lm.frames, s1, peak));
+        bench_fail($sformatf("sums: %s, expected frames %0d to %0d of %0d: S1 %0d peak %0d%s",
+                             record_text(r), start, start + int'(r.m) - 1, lm.frames, s1, peak,
+                             span_text(lm, start, r)));
       end
       if (shifted) begin
         skipped[r.lane]++;

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// skt_tb_top_cases.sv : squarer, window and drain cases of skt_tb
+// skt_tb_top_cases.sv : squarer, window, drain and floor restart cases of skt_tb
 // ----------------------------------------------------------------------------
 // Included in the body of skt_tb.
 
@@ -258,3 +258,39 @@
   endtask
 
   initial begin wait (bench_ready); forever begin await_turn("drain_rate"); test_drain_rate(); end_test(); end end
+
+  // ==========================================================================
+  // power_shift_rate
+  // ==========================================================================
+  // POWER_SHIFT written with its value again as soon as STATUS bit 0 shows
+  // the floor restart done, while eight lanes run at the full rate with
+  // every limit 0, over more than 2048 frames, so that a lane-bin left
+  // unread that long would wrap its 11-bit M. Every record must hold
+  // exactly the frames since the lane-bin's last read. The run takes about
+  // 500,000 core cycles and stands apart from sign-off's bench runs.
+  localparam int RESTART_INT_LEN = 4;
+  localparam int RESTART_FRAMES  = 2300;
+
+  task automatic test_power_shift_rate();
+    int writes;
+    watchdog_cycles = 700000;
+    power_on_minimum();
+    wr(INT_LEN, RESTART_INT_LEN);
+    limits_zero(8'hFF);
+    traffic = 1;
+    enable_lanes(8'hFF);
+    writes = 0;
+    while (chk.lanes[0].frames < RESTART_FRAMES) begin
+      wr(POWER_SHIFT, 16);
+      writes++;
+    end
+    $display("[%0t] %0d POWER_SHIFT writes over %0d frames", $time, writes, chk.lanes[0].frames);
+    wait_sweeps(8'hFF, 2);
+    disable_lanes(8'hFF);
+    traffic = 0;
+    for (int l = 0; l < 8; l++) if (chk.skipped[l] != 0) bench_fail($sformatf("lane %0d: %0d records with frames missed", l, chk.skipped[l]));
+    check_counters(8'hFF);
+    finish($sformatf("power_shift_rate: %0d POWER_SHIFT writes, %0d records checked", writes, chk.records));
+  endtask
+
+  initial begin wait (bench_ready); forever begin await_turn("power_shift_rate"); test_power_shift_rate(); end_test(); end end
