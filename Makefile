@@ -156,8 +156,9 @@ bench: build/bench/$(BENCH_TOP)
 	exit $$failed
 
 # Testbench runs too long for sign-off's bench limit, each judged as above.
-# power_shift_rate takes about 500,000 core cycles.
-LONG_RUNS      := +test=power_shift_rate
+# power_shift_rate takes about 500,000 core cycles, and drain_rate over 24
+# sweeps of every lane about 160,000.
+LONG_RUNS      := +test=power_shift_rate +test=drain_rate,+drain_sweeps=24
 
 .PHONY: bench-long
 bench-long: build/bench/$(BENCH_TOP)

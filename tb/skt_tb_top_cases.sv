@@ -144,7 +144,8 @@
   // that they pass in step, at INT_LEN 23, the shortest integration that is
   // drained as fast as it is produced. Limits of 0 queue every lane-bin as a
   // record and tready stays high. Nothing is written or read after the
-  // enable until the sweeps have been judged.
+  // enable until the sweeps have been judged. +drain_sweeps=N judges N
+  // sweeps of every lane instead of 4, for a long run.
   localparam int DRAIN_INT_LEN = 23;
   localparam int DRAIN_SWEEPS  = 4;
 
@@ -216,7 +217,9 @@
     int    overrun_total;
     int    shown;
     string starts [8];
-    watchdog_cycles = 200000;
+    int    wanted;
+    if (!$value$plusargs("drain_sweeps=%d", wanted)) wanted = DRAIN_SWEEPS;
+    watchdog_cycles = 120000 + 5000 * wanted;
     power_on_minimum();
     wr(INT_LEN, DRAIN_INT_LEN);
     limits_zero(8'hFF);
@@ -230,7 +233,7 @@
     join_none
     traffic = 1;
     enable_lanes(8'hFF);
-    wait_sweeps(8'hFF, DRAIN_SWEEPS);
+    wait_sweeps(8'hFF, wanted);
 
     sweeps = 0;
     late_total = 0;
