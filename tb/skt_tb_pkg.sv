@@ -375,6 +375,10 @@ package skt_tb_pkg;
     // after its flush the lane takes no words until the bench starts it
     bit              held;
 
+    // every word presented while recording, whether the model takes it or not
+    bit              recording;
+    word_t           recorded[$];
+
     // a coefficient that a reset may have kept from being written: frames
     // from open_first on are computed with both values until a record
     // tells them apart
@@ -390,6 +394,7 @@ package skt_tb_pkg;
       words = 0;
       gaps = 0;
       window_open = 0;
+      recording = 0;
       reset();
     endfunction
 
@@ -471,6 +476,7 @@ package skt_tb_pkg;
     function void push_word(word_t w);
       word_t block[64];
       int unsigned p[256];
+      if (recording) recorded.push_back(w);
       if (held) return;
       words++;
       if (discard > 0) begin
@@ -615,10 +621,12 @@ package skt_tb_pkg;
     bit              limit_pending[2048];
     entry_t          history[int][$];
 
-    // floor memory restarted by a POWER_SHIFT write in traffic
-    bit              restart_pending[2048];
-    bit              restart_settled;
-    longint          restart_horizon;
+    // floor memory restarted by POWER_SHIFT writes in traffic: the record
+    // count at which each restart was seen done, how many of them the
+    // records so far follow, and how many each entry's mirror has taken
+    longint          restart_horizons[$];
+    int              restarts_done;
+    int              restarts_taken[2048];
 
     // per lane-bin and per lane tracking
     int              next_start[2048];
@@ -772,9 +780,10 @@ package skt_tb_pkg;
         limit_pending[i] = 0;
         next_start[i] = 0;
         seen[i] = 0;
-        restart_pending[i] = 0;
+        restarts_taken[i] = 0;
       end
-      restart_settled = 0;
+      restart_horizons.delete();
+      restarts_done = 0;
       history.delete();
       drop_settled();
       for (int l = 0; l < 8; l++) begin
@@ -808,26 +817,24 @@ package skt_tb_pkg;
     // none is taken during the pass of 2048 cycles, in which the record
     // queue empties. So every record that leaves before the pass is seen to
     // end was judged on the earlier entry, and every later one is the first
-    // since the restart for its lane-bin or follows such a record.
+    // since the restart for its lane-bin or follows such a record. Writes
+    // in quick succession give one restart each, and a lane-bin whose last
+    // record came before several of them takes them all at once.
     function void floor_restart(bit in_traffic);
       entry_t blank;
       blank = '{seeded: 0, floor: 0, duty: 0};
       foreach (history[i]) history[i].push_back(blank);
+      if (in_traffic) return;
       for (int i = 0; i < 2048; i++) begin
-        if (in_traffic) restart_pending[i] = 1;
-        else begin
-          mirror[i] = blank;
-          known[i] = 1;
-          write_pending[i] = 0;
-          restart_pending[i] = 0;
-        end
+        mirror[i] = blank;
+        known[i] = 1;
+        write_pending[i] = 0;
+        restarts_taken[i] = restart_horizons.size();
       end
-      restart_settled = !in_traffic;
     endfunction
 
     function void floor_restart_done();
-      restart_horizon = longint'(records);
-      restart_settled = 1;
+      restart_horizons.push_back(longint'(records));
     endfunction
 
     // Start keeping the states of an entry, for reads taken during traffic
@@ -875,6 +882,22 @@ package skt_tb_pkg;
       endcase
     endfunction
 
+    // The frames from start whose sums a record holds, for a failure
+    // message: a count that wrapped shows as a longer span
+    function string span_text(lane_model lm, int start, bin_record_t r);
+      longint unsigned total;
+      int unsigned     highest;
+      total = 0;
+      highest = 0;
+      for (int f = start; f < lm.frames && total < r.s1; f++) begin
+        total += lm.p(f, r.bin);
+        if ((lm.p(f, r.bin) >> 6) > highest) highest = lm.p(f, r.bin) >> 6;
+        if (total == r.s1 && highest == r.peak)
+          return $sformatf("; the record holds the sums of frames %0d to %0d, M %0d", start, f, f - start + 1);
+      end
+      return "";
+    endfunction
+
     function void check_bin(bin_record_t r, logic [63:0] beat0, logic [63:0] beat1);
       int index;
       int start;
@@ -898,7 +921,8 @@ package skt_tb_pkg;
       index = r.lane * 256 + r.bin;
       lm = lanes[r.lane];
       if (beat0[2:0] != 0 || beat1[1:0] != 0) bench_fail($sformatf("reserved record bits set: %h %h", beat0, beat1));
-      if (r.m == 0) bench_fail($sformatf("record with M = 0: %s", record_text(r)));
+      if (r.m == 0) bench_fail($sformatf("record with M = 0: %s%s", record_text(r),
+                                         (track[r.lane] == UNCHECKED) ? "" : span_text(lm, next_start[index], r)));
       bin_records[r.lane]++;
       records_since_normal[r.lane]++;
       if (track[r.lane] == UNCHECKED) begin
@@ -957,8 +981,9 @@ package skt_tb_pkg;
           s1 = 0;
           peak = 0;
         end
-        bench_fail($sformatf("sums: %s, expected frames %0d to %0d of %0d: S1 %0d peak %0d",
-                             record_text(r), start, start + int'(r.m) - 1, lm.frames, s1, peak));
+        bench_fail($sformatf("sums: %s, expected frames %0d to %0d of %0d: S1 %0d peak %0d%s",
+                             record_text(r), start, start + int'(r.m) - 1, lm.frames, s1, peak,
+                             span_text(lm, start, r)));
       end
       if (shifted) begin
         skipped[r.lane]++;
@@ -977,10 +1002,12 @@ package skt_tb_pkg;
 
       // Decision against every admissible floor entry and limit
       flush = flushing[r.lane] ? r.partial : 0;
-      if (restart_pending[index] && restart_settled && longint'(records) > restart_horizon) begin
+      while (restarts_done < restart_horizons.size() && longint'(records) > restart_horizons[restarts_done])
+        restarts_done++;
+      if (restarts_taken[index] < restarts_done) begin
         mirror[index] = '{seeded: 0, floor: 0, duty: 0};
         known[index] = 1;
-        restart_pending[index] = 0;
+        restarts_taken[index] = restarts_done;
       end
       if (known[index] && !(shifted && track[r.lane] == LOOSE)) begin
         bases.push_back(mirror[index]);
