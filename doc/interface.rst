@@ -271,6 +271,8 @@ Record with the queue full                    Dropped whole and counted.
 Lane disabled during a frame                  The frame completes and is accumulated, then the lane
                                               flushes.
 Lane enabled during its flush                 The flush completes, then the lane primes.
+Lane disabled and enabled again before the    The pass completes and the lane flushes, then primes.
+pass in progress ends
 ============================================  ==============================================================
 
 6 Memory access time

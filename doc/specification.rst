@@ -336,7 +336,8 @@ carries the ``flush`` flag and is written with zeros. An end-of-sweep item
 follows, with ``flush`` set. The flush ends any sweep in progress, sets every
 read flag and clears the frame count since the last sweep start.
 The gated clock keeps running until that item has left the lane. A later
-enable starts with a priming pass. An enable during the flush takes effect
+enable starts with a priming pass, also one that returns before the pass in
+progress at the disable has ended. An enable during the flush takes effect
 after it.
 
 3.3 Gated clock

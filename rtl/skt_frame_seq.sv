@@ -224,15 +224,17 @@ module skt_frame_seq
     end
   end
 
-  // Prime state, lost on a disable or an abandoned pass. A pass that starts
-  // in the last cycle of a prime or frame takes that pass's outcome, not the
-  // flop, or a prime would be run twice.
+  // Prime state, lost on a disable, a flush or an abandoned pass. A pass that
+  // starts in the last cycle of a prime or frame takes that pass's outcome,
+  // not the flop, or a prime would be run twice. The flush clears it too,
+  // because an enable that returns before the pass in progress ends would
+  // otherwise let that pass set it again.
   assign primed_now = (pass_valid & fifo_pass) ? ~abandoned : primed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       primed <= 1'b0;
-    end else if (~cfg_enable) begin
+    end else if (~cfg_enable | flushing) begin
       primed <= 1'b0;
     end else if (pass_last & fifo_pass) begin
       primed <= ~abandoned;
