@@ -212,11 +212,11 @@ domain alone has the following effects on the others.
   not yet requested is requested after the release and made as usual. A
   POWER_SHIFT write waiting for its response is answered OKAY, since the
   initialization after the release clears the floors as well.
-* ``axi_rst_n``: every register returns to its reset value, so all lanes are
-  disabled and flush, and AXI4-Lite ports accept nothing until the release.
-  Memories keep their contents. A transfer in flight is completed by the core
-  side with its fields as loaded, so the addressed word is written whole (or
-  read and discarded) and no other memory word changes. No AXI4-Lite
+* ``axi_rst_n``: every register returns to its reset value, so every enabled
+  lane is disabled and flushes, and AXI4-Lite ports accept nothing until the
+  release. Memories keep their contents. A transfer in flight is completed by
+  the core side with its fields as loaded, so the addressed word is written
+  whole (or read and discarded) and no other memory word changes. No AXI4-Lite
   response is given for it, and after the release the register file accepts
   no transaction until its acknowledge has returned. A transfer decoded but
   not yet requested is dropped. A POWER_SHIFT write cut before its response
@@ -273,6 +273,10 @@ Lane disabled during a frame                  The frame completes and is accumul
 Lane enabled during its flush                 The flush completes, then the lane primes.
 Lane disabled and enabled again before the    The pass completes and the lane flushes, then primes.
 pass in progress ends
+Lane disabled with no frame accumulated       The lane flushes and queues a flush end-of-sweep record.
+since its last flush
+Lane disabled again during its flush          The flush serves it, unless it has queued its end-of-sweep
+                                              item; the flush then runs again.
 ============================================  ==============================================================
 
 6 Memory access time

@@ -330,15 +330,19 @@ sweep ends, and an end-of-sweep item follows the last bin on the readout
 link. If INT_LEN frames have passed before a sweep ends, the next sweep starts
 with the first frame after it ends.
 
-When the lane is disabled, the pass in progress completes, and flush passes
-then run until a whole pass finds no bin with M > 0. Each bin so handed over
-carries the ``flush`` flag and is written with zeros. An end-of-sweep item
-follows, with ``flush`` set. The flush ends any sweep in progress, sets every
-read flag and clears the frame count since the last sweep start.
-The gated clock keeps running until that item has left the lane. A later
-enable starts with a priming pass, also one that returns before the pass in
-progress at the disable has ended. An enable during the flush takes effect
-after it.
+A disable is a fall of the lane's enable from 1 to 0. After every disable
+the pass in progress completes, and flush passes then run until a whole pass
+finds no bin with M > 0, also when nothing has been accumulated since the
+last flush. Each bin so handed over carries the ``flush`` flag and is written
+with zeros. An end-of-sweep item follows, with ``flush`` set. The flush ends
+any sweep in progress, sets every read flag and clears the frame count since
+the last sweep start. The gated clock keeps running until that item has left
+the lane. A later enable starts with a priming pass, also one that returns
+before the pass in progress at the disable has ended. An enable during the
+flush takes effect after it. A disable during the flush is served by it,
+unless the flush has already queued its end-of-sweep item, in which case the
+flush runs again. A lane that has not been enabled since a core reset sees
+no disable and does not flush.
 
 3.3 Gated clock
 ---------------

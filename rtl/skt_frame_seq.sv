@@ -59,7 +59,8 @@ module skt_frame_seq
 
   logic                 init_pending;
   logic                 primed;
-  logic                 dirty;
+  logic                 enable_seen;
+  logic                 disable_again;
   logic                 flushing;
   logic                 flush_first;
   logic                 abandoned;
@@ -79,7 +80,9 @@ module skt_frame_seq
   logic                 fifo_ready;
   logic                 want_fifo;
   logic                 want_flush;
+  logic                 flush_finished;
   logic                 flush_over;
+  logic                 disable_edge;
   logic                 start_init;
   logic                 start_flush;
   logic                 start_fifo;
@@ -126,8 +129,9 @@ module skt_frame_seq
                       & fifo_ready;
 
   // A flush pass waits until the previous one has left the accumulators
-  assign want_flush = flushing & ~win_pending & ~win_issued & ~pass_valid & ~pipe_busy;
-  assign flush_over = want_flush & ~flush_first & ~flush_found;
+  assign want_flush     = flushing & ~win_pending & ~win_issued & ~pass_valid & ~pipe_busy;
+  assign flush_finished = flushing & ~flush_first & ~flush_found & ~pass_valid & ~pipe_busy;
+  assign flush_over     = flush_finished & ~win_pending & ~win_issued;
 
   assign start_init  = slot & init_pending;
   assign start_flush = slot & gate_en & want_flush & (flush_first | flush_found);
@@ -241,24 +245,32 @@ module skt_frame_seq
     end
   end
 
-  // Flush after a disable once frames have been accumulated
+  // Flush after every disable
+  // A disable seen during a flush is served by it, unless the flush has
+  // already queued its end-of-sweep item; the flush then runs again.
+  assign disable_edge = enable_seen & ~cfg_enable;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dirty       <= 1'b0;
-      flushing    <= 1'b0;
-      flush_first <= 1'b0;
+      enable_seen   <= 1'b0;
+      disable_again <= 1'b0;
+      flushing      <= 1'b0;
+      flush_first   <= 1'b0;
     end else begin
-      if (frame_done) begin
-        dirty <= 1'b1;
-      end else if (flush_over) begin
-        dirty <= 1'b0;
+      enable_seen <= cfg_enable;
+
+      if (flush_over) begin
+        disable_again <= 1'b0;
+      end else if (disable_edge & flush_finished) begin
+        disable_again <= 1'b1;
       end
 
-      if (~cfg_enable & dirty & ~flushing) begin
+      if (disable_edge & ~flushing) begin
         flushing    <= 1'b1;
         flush_first <= 1'b1;
       end else if (flush_over) begin
-        flushing <= 1'b0;
+        flushing    <= disable_again | disable_edge;
+        flush_first <= disable_again | disable_edge;
       end else if (start_flush) begin
         flush_first <= 1'b0;
       end

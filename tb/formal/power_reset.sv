@@ -495,8 +495,9 @@ module power_reset #(
   wire seq_equal = `SEQ_EQUAL(pass_valid) && `SEQ_EQUAL(pass_kind) && `SEQ_EQUAL(pass_k)
                 && `SEQ_EQUAL(pass_keep) && `SEQ_EQUAL(pass_sweep) && `SEQ_EQUAL(abandoned)
                 && `SEQ_EQUAL(starved) && `SEQ_EQUAL(smp_new) && `SEQ_EQUAL(word_rest)
-                && `SEQ_EQUAL(init_pending) && `SEQ_EQUAL(primed) && `SEQ_EQUAL(dirty)
-                && `SEQ_EQUAL(flushing) && `SEQ_EQUAL(flush_first) && `SEQ_EQUAL(sweep_count)
+                && `SEQ_EQUAL(init_pending) && `SEQ_EQUAL(primed) && `SEQ_EQUAL(enable_seen)
+                && `SEQ_EQUAL(disable_again) && `SEQ_EQUAL(flushing) && `SEQ_EQUAL(flush_first)
+                && `SEQ_EQUAL(sweep_count)
                 && `SEQ_EQUAL(stat_frames) && `SEQ_EQUAL(win_wr) && `SEQ_EQUAL(win_issued)
                 && `SEQ_EQUAL(stat_win_ack) && `SEQ_EQUAL(gate_en)
                 && (d_seq_pop == m_seq_pop);
