@@ -91,6 +91,7 @@ rd_last             out    1      core_clk_gated   end-of-sweep item
 rd_data             out    132    core_clk_gated   item fields (specification, readout link)
 stat_frames         out    32     core_clk_free    frames accumulated since core reset, wraps
 stat_dropped        out    8      core_clk_free    ingest words lost to a full FIFO, saturates at 255
+stat_lost           out    2      core_clk_free    the same words in a two-bit Johnson count, wraps
 stat_parked         out    1      core_clk_free    the gated clock is off
 test_mode           in     1      static           scan shift
 scan_en             in     1      scan_clk         scan enable
@@ -148,6 +149,14 @@ one entry. The staging register is 0 after ``axi_rst_n``.
 The interrupt status bits are set by the following events: bit 0 when a
 record is dropped, bit 1 when any lane loses an ingest word, bit 2 when an
 end-of-sweep record is queued.
+
+Bit 1 is set also by words lost after LANE_DROPPED has saturated, because
+each lane passes a wrapping count of its lost words as well. The register
+file takes a step of either count as the event while LANE_DROPPED is
+nonzero, so a lane or core reset, which returns both to zero, raises none.
+A loss is seen while fewer than four words can be lost in one axi_clk
+period, that is for lane clock periods above a third of the axi_clk period
+(453 ps against 1360 ps).
 
 A write to POWER_SHIFT, of any value and the present one included, restarts
 the initialization of the floor memory: every floor entry returns to

@@ -18,7 +18,8 @@ module skt_ingest_fifo
   output logic [127:0]            rd_word,
   output logic                    rd_gap,
   input  logic                    rd_pop,
-  output logic [DROP_COUNT_W-1:0] stat_dropped
+  output logic [DROP_COUNT_W-1:0] stat_dropped,
+  output logic [LOST_COUNT_W-1:0] stat_lost
 );
 
   localparam int ADDR_W = $clog2(FIFO_DEPTH);
@@ -70,6 +71,7 @@ module skt_ingest_fifo
   logic [PTR_W-1:0]        rd_gray_seen;
   logic [DROP_COUNT_W-1:0] drop_gray;
   logic [DROP_COUNT_W-1:0] drop_bin;
+  logic [LOST_COUNT_W-1:0] lost_gray;
   logic [128:0]            entry [FIFO_DEPTH];
 
   logic [PTR_W-1:0]        rd_bin;
@@ -77,6 +79,7 @@ module skt_ingest_fifo
   logic [PTR_W-1:0]        wr_gray_seen;
   logic [PTR_W-1:0]        wr_bin_seen;
   logic [DROP_COUNT_W-1:0] drop_gray_seen;
+  logic [LOST_COUNT_W-1:0] lost_gray_seen;
 
   // ==========================================================================
   // Clock and resets
@@ -162,6 +165,17 @@ module skt_ingest_fifo
     end
   end
 
+  // Lost words, wrapping
+  // The saturated count stops moving, so every loss also steps a Johnson
+  // count, whose states differ in one bit from step to step.
+  always_ff @(posedge wr_clk) begin
+    if (!wr_rst_n) begin
+      lost_gray <= '0;
+    end else if (lost) begin
+      lost_gray <= {lost_gray[LOST_COUNT_W-2:0], ~lost_gray[LOST_COUNT_W-1]};
+    end
+  end
+
   for (genvar i = 0; i < PTR_W; i++) begin : g_rd_ptr_sync
     skt_sync u_sync (
       .clk   (wr_clk),
@@ -192,13 +206,26 @@ module skt_ingest_fifo
     );
   end
 
+  for (genvar i = 0; i < LOST_COUNT_W; i++) begin : g_lost_sync
+    skt_sync u_sync (
+      .clk   (clk),
+      .rst_n (rd_rst_n),
+      .d     (lost_gray[i]),
+      .q     (lost_gray_seen[i])
+    );
+  end
+
+  // Both counts are cleared by the same edge, so a reset never shows the
+  // lost count moving while the dropped count is nonzero.
   always_ff @(posedge clk) begin
     if (!rd_rst_n) begin
       wr_bin_seen  <= '0;
       stat_dropped <= '0;
+      stat_lost    <= '0;
     end else begin
       wr_bin_seen  <= from_gray(wr_gray_seen);
       stat_dropped <= drop_from_gray(drop_gray_seen);
+      stat_lost    <= lost_gray_seen;
     end
   end
 

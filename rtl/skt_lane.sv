@@ -36,6 +36,7 @@ module skt_lane
   // Status
   output logic [31:0]             stat_frames,
   output logic [DROP_COUNT_W-1:0] stat_dropped,
+  output logic [LOST_COUNT_W-1:0] stat_lost,
   output logic                    stat_parked,
 
   // Test
@@ -170,7 +171,8 @@ module skt_lane
     .rd_word      (fifo_word),
     .rd_gap       (fifo_gap),
     .rd_pop       (fifo_pop),
-    .stat_dropped (stat_dropped)
+    .stat_dropped (stat_dropped),
+    .stat_lost    (stat_lost)
   );
 
   // ==========================================================================

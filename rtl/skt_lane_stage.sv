@@ -35,12 +35,14 @@ module skt_lane_stage (
   input  logic        lane_win_ack,
   input  logic [31:0] lane_frames,
   input  logic [7:0]  lane_dropped,
+  input  logic [1:0]  lane_lost,
   input  logic        lane_parked,
 
   // Status to the shared stage
   output logic        win_ack,
   output logic [31:0] frames,
   output logic [7:0]  dropped,
+  output logic [1:0]  lost,
   output logic        parked
 );
 
@@ -96,6 +98,7 @@ module skt_lane_stage (
     win_ack <= lane_win_ack;
     frames  <= lane_frames;
     dropped <= lane_dropped;
+    lost    <= lane_lost;
     parked  <= lane_parked;
   end
 

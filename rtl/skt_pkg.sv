@@ -50,6 +50,7 @@ package skt_pkg;
   parameter int FIFO_DEPTH    = 32;
   parameter int FIFO_START    = 16;
   parameter int DROP_COUNT_W  = 8;
+  parameter int LOST_COUNT_W  = 2;
 
   // Scan
   parameter int LANE_CHAINS   = 4;

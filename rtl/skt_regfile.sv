@@ -64,6 +64,7 @@ module skt_regfile (
   input  logic        init_done,
   input  logic [31:0] lane_frames [8],
   input  logic [7:0]  lane_dropped [8],
+  input  logic [1:0]  lane_lost [8],
   input  logic [7:0]  lane_parked,
   input  logic [3:0]  drop_count,
   input  logic [3:0]  sweep_count
@@ -148,11 +149,13 @@ module skt_regfile (
   // so they take one more register here before any logic.
   logic [31:0] lane_frames_q [8];
   logic [7:0]  lane_dropped_q [8];
+  logic [1:0]  lane_lost_q [8];
   logic [7:0]  lane_parked_q;
 
   always_ff @(posedge axi_clk) begin
     lane_frames_q  <= lane_frames;
     lane_dropped_q <= lane_dropped;
+    lane_lost_q    <= lane_lost;
     lane_parked_q  <= lane_parked;
   end
 
@@ -201,10 +204,15 @@ module skt_regfile (
   // Event counts from the core
   // Counts are followed but not added at the notice of a core reset, because
   // the reset restarts them from zero. Events are registered once before
-  // use, so that the core paths stay short.
+  // use, so that the core paths stay short. A lane's loss shows as a step of
+  // its wrapping lost count, which keeps moving once LANE_DROPPED saturates,
+  // or as the first step of LANE_DROPPED, whichever crosses first. Both are
+  // taken only while LANE_DROPPED is nonzero, so the return to zero at a
+  // lane or core reset raises nothing.
   logic [3:0]  drop_seen;
   logic [3:0]  sweep_seen;
   logic [7:0]  lane_dropped_seen [8];
+  logic [1:0]  lane_lost_seen [8];
   logic [3:0]  drop_new;
   logic        lost_event;
   logic [2:0]  irq_events;
@@ -213,7 +221,8 @@ module skt_regfile (
   always_comb begin
     lost_event = 1'b0;
     for (int n = 0; n < 8; n++) begin
-      if ((lane_dropped_q[n] != lane_dropped_seen[n]) && lanes_lost[n]) begin
+      if (lanes_lost[n] && ((lane_dropped_q[n] != lane_dropped_seen[n])
+                            || (lane_lost_q[n] != lane_lost_seen[n]))) begin
         lost_event = 1'b1;
       end
     end
@@ -224,6 +233,7 @@ module skt_regfile (
     sweep_seen <= sweep_count;
     for (int n = 0; n < 8; n++) begin
       lane_dropped_seen[n] <= lane_dropped_q[n];
+      lane_lost_seen[n]    <= lane_lost_q[n];
     end
   end
 

@@ -143,6 +143,7 @@ module skt_top
   logic [7:0]   win_ack_q;
   logic [31:0]  frames_q [8];
   logic [7:0]   dropped_q [8];
+  logic [1:0]   lost_q [8];
   logic [7:0]   parked_q;
 
   skt_regfile u_regfile (
@@ -193,6 +194,7 @@ module skt_top
     .init_done      (init_done),
     .lane_frames    (frames_q),
     .lane_dropped   (dropped_q),
+    .lane_lost      (lost_q),
     .lane_parked    (parked_q),
     .drop_count     (drop_count),
     .sweep_count    (sweep_count)
@@ -210,6 +212,7 @@ module skt_top
   logic [7:0]   stat_win_ack;
   logic [31:0]  stat_frames [8];
   logic [7:0]   stat_dropped [8];
+  logic [1:0]   stat_lost [8];
   logic [7:0]   stat_parked;
 
   always_ff @(posedge root_clk) begin
@@ -222,6 +225,7 @@ module skt_top
     win_ack_q     <= stat_win_ack;
     frames_q      <= stat_frames;
     dropped_q     <= stat_dropped;
+    lost_q        <= stat_lost;
     parked_q      <= stat_parked;
   end
 
@@ -238,6 +242,7 @@ module skt_top
   logic [7:0]   lane_win_ack;
   logic [31:0]  lane_frames [8];
   logic [7:0]   lane_dropped [8];
+  logic [1:0]   lane_lost [8];
   logic [7:0]   lane_parked;
   logic [7:0]   rd_valid;
   logic [7:0]   rd_ready;
@@ -272,10 +277,12 @@ module skt_top
     .lane_win_ack     (lane_win_ack[0]),
     .lane_frames      (lane_frames[0]),
     .lane_dropped     (lane_dropped[0]),
+    .lane_lost        (lane_lost[0]),
     .lane_parked      (lane_parked[0]),
     .win_ack          (stat_win_ack[0]),
     .frames           (stat_frames[0]),
     .dropped          (stat_dropped[0]),
+    .lost             (stat_lost[0]),
     .parked           (stat_parked[0])
   );
 
@@ -305,10 +312,12 @@ module skt_top
     .lane_win_ack     (lane_win_ack[1]),
     .lane_frames      (lane_frames[1]),
     .lane_dropped     (lane_dropped[1]),
+    .lane_lost        (lane_lost[1]),
     .lane_parked      (lane_parked[1]),
     .win_ack          (stat_win_ack[1]),
     .frames           (stat_frames[1]),
     .dropped          (stat_dropped[1]),
+    .lost             (stat_lost[1]),
     .parked           (stat_parked[1])
   );
 
@@ -338,10 +347,12 @@ module skt_top
     .lane_win_ack     (lane_win_ack[2]),
     .lane_frames      (lane_frames[2]),
     .lane_dropped     (lane_dropped[2]),
+    .lane_lost        (lane_lost[2]),
     .lane_parked      (lane_parked[2]),
     .win_ack          (stat_win_ack[2]),
     .frames           (stat_frames[2]),
     .dropped          (stat_dropped[2]),
+    .lost             (stat_lost[2]),
     .parked           (stat_parked[2])
   );
 
@@ -371,10 +382,12 @@ module skt_top
     .lane_win_ack     (lane_win_ack[3]),
     .lane_frames      (lane_frames[3]),
     .lane_dropped     (lane_dropped[3]),
+    .lane_lost        (lane_lost[3]),
     .lane_parked      (lane_parked[3]),
     .win_ack          (stat_win_ack[3]),
     .frames           (stat_frames[3]),
     .dropped          (stat_dropped[3]),
+    .lost             (stat_lost[3]),
     .parked           (stat_parked[3])
   );
 
@@ -404,10 +417,12 @@ module skt_top
     .lane_win_ack     (lane_win_ack[4]),
     .lane_frames      (lane_frames[4]),
     .lane_dropped     (lane_dropped[4]),
+    .lane_lost        (lane_lost[4]),
     .lane_parked      (lane_parked[4]),
     .win_ack          (stat_win_ack[4]),
     .frames           (stat_frames[4]),
     .dropped          (stat_dropped[4]),
+    .lost             (stat_lost[4]),
     .parked           (stat_parked[4])
   );
 
@@ -437,10 +452,12 @@ module skt_top
     .lane_win_ack     (lane_win_ack[5]),
     .lane_frames      (lane_frames[5]),
     .lane_dropped     (lane_dropped[5]),
+    .lane_lost        (lane_lost[5]),
     .lane_parked      (lane_parked[5]),
     .win_ack          (stat_win_ack[5]),
     .frames           (stat_frames[5]),
     .dropped          (stat_dropped[5]),
+    .lost             (stat_lost[5]),
     .parked           (stat_parked[5])
   );
 
@@ -470,10 +487,12 @@ module skt_top
     .lane_win_ack     (lane_win_ack[6]),
     .lane_frames      (lane_frames[6]),
     .lane_dropped     (lane_dropped[6]),
+    .lane_lost        (lane_lost[6]),
     .lane_parked      (lane_parked[6]),
     .win_ack          (stat_win_ack[6]),
     .frames           (stat_frames[6]),
     .dropped          (stat_dropped[6]),
+    .lost             (stat_lost[6]),
     .parked           (stat_parked[6])
   );
 
@@ -503,10 +522,12 @@ module skt_top
     .lane_win_ack     (lane_win_ack[7]),
     .lane_frames      (lane_frames[7]),
     .lane_dropped     (lane_dropped[7]),
+    .lane_lost        (lane_lost[7]),
     .lane_parked      (lane_parked[7]),
     .win_ack          (stat_win_ack[7]),
     .frames           (stat_frames[7]),
     .dropped          (stat_dropped[7]),
+    .lost             (stat_lost[7]),
     .parked           (stat_parked[7])
   );
 
@@ -657,6 +678,7 @@ module skt_top
     .rd_data         (rd_data[0]),
     .stat_frames     (lane_frames[0]),
     .stat_dropped    (lane_dropped[0]),
+    .stat_lost       (lane_lost[0]),
     .stat_parked     (lane_parked[0]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
@@ -686,6 +708,7 @@ module skt_top
     .rd_data         (rd_data[1]),
     .stat_frames     (lane_frames[1]),
     .stat_dropped    (lane_dropped[1]),
+    .stat_lost       (lane_lost[1]),
     .stat_parked     (lane_parked[1]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
@@ -715,6 +738,7 @@ module skt_top
     .rd_data         (rd_data[2]),
     .stat_frames     (lane_frames[2]),
     .stat_dropped    (lane_dropped[2]),
+    .stat_lost       (lane_lost[2]),
     .stat_parked     (lane_parked[2]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
@@ -744,6 +768,7 @@ module skt_top
     .rd_data         (rd_data[3]),
     .stat_frames     (lane_frames[3]),
     .stat_dropped    (lane_dropped[3]),
+    .stat_lost       (lane_lost[3]),
     .stat_parked     (lane_parked[3]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
@@ -773,6 +798,7 @@ module skt_top
     .rd_data         (rd_data[4]),
     .stat_frames     (lane_frames[4]),
     .stat_dropped    (lane_dropped[4]),
+    .stat_lost       (lane_lost[4]),
     .stat_parked     (lane_parked[4]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
@@ -802,6 +828,7 @@ module skt_top
     .rd_data         (rd_data[5]),
     .stat_frames     (lane_frames[5]),
     .stat_dropped    (lane_dropped[5]),
+    .stat_lost       (lane_lost[5]),
     .stat_parked     (lane_parked[5]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
@@ -831,6 +858,7 @@ module skt_top
     .rd_data         (rd_data[6]),
     .stat_frames     (lane_frames[6]),
     .stat_dropped    (lane_dropped[6]),
+    .stat_lost       (lane_lost[6]),
     .stat_parked     (lane_parked[6]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
@@ -860,6 +888,7 @@ module skt_top
     .rd_data         (rd_data[7]),
     .stat_frames     (lane_frames[7]),
     .stat_dropped    (lane_dropped[7]),
+    .stat_lost       (lane_lost[7]),
     .stat_parked     (lane_parked[7]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),

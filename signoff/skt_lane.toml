@@ -125,8 +125,8 @@ reason = "asynchronous resets, each released through a two-flop synchronizer in 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_fifo.wr_gray", "u_fifo.rd_gray", "u_fifo.drop_gray"]
-reason = "ingest FIFO pointers and lost-word count in Gray code, one bit changing at a time, into two-flop synchronizers"
+from   = ["u_fifo.wr_gray", "u_fifo.rd_gray", "u_fifo.drop_gray", "u_fifo.lost_gray"]
+reason = "ingest FIFO pointers and lost-word counts in Gray code, one bit changing at a time, into two-flop synchronizers"
 
 [[crossing]]
 scheme = "reset"

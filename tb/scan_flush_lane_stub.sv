@@ -20,6 +20,7 @@ module skt_lane (
   output logic         stat_win_ack,
   output logic         stat_parked,
   output logic [7:0]   stat_dropped,
+  output logic [1:0]   stat_lost,
   output logic [31:0]  stat_frames,
   output logic         gate_en,
   input  logic [127:0] lane_data,
@@ -35,6 +36,7 @@ module skt_lane (
   assign stat_win_ack = 1'b0;
   assign stat_parked  = 1'b0;
   assign stat_dropped = '0;
+  assign stat_lost    = '0;
   assign stat_frames  = '0;
   assign gate_en      = 1'b1;
   assign rd_valid     = 1'b0;

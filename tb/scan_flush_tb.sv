@@ -114,6 +114,7 @@ module scan_flush_tb;
       .stat_win_ack    (),
       .stat_parked     (),
       .stat_dropped    (),
+      .stat_lost       (),
       .stat_frames     (),
       .gate_en         (),
       .lane_data       ('0),
