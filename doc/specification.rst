@@ -275,7 +275,7 @@ Window             two coefficients per cycle, one word per cycle  SP 128x64    
 FFT                two-path radix-2 DIF, 64-word delays in SRAM    2 x 1R1W 64x64      gated
 Power              P and P2 for two bins per cycle                 flops               gated
 Accumulators       read-add-write, read-and-clear, flush           4 x 1R1W 128x64     gated
-Readout            queue of four items to the top                  flops               gated
+Readout            queue of 14 items to the top                    flops               gated
 =================  ==============================================  ==================  ===========
 
 A pass takes 128 core cycles. In cycle ``k`` (0 to 127) of a pass the FFT
@@ -534,6 +534,21 @@ lane-bin every second cycle and 16 of 17 slots, the drain takes
 integration of 23 frames or more is drained as fast as it is produced. With
 a shorter one, sweeps run back to back and bins hold more frames each.
 
+The drain rate needs every lane's readout queue to keep its link supplied
+while the eight lanes pass in step. The arbiter then serves a lane once
+every 16 core cycles, 12 times in a frame period of 191.4 cycles. A lane's
+accumulators take a queue entry only while a frame pass reaches a bin not
+yet read. None is taken in the 63 cycles between passes, and late in a
+sweep, when the bins at the start of each pass have been read, none until
+the pass reaches the first unread bin. A lane can so go most of a frame
+period without adding an item, and its queue must hold the 12 items that
+the arbiter takes meanwhile. One more entry is kept free for the
+end-of-sweep item, and one covers the credit loop: a taken item frees its
+entry only after the arbiter's ready register, the register beside the lane
+and the lane's port register, and the bin then granted needs about 11 cycles
+to reach the arbiter's buffer. The queue therefore holds 14 items of 133
+bits besides its output register.
+
 6 Clocks, resets and modes
 ==========================
 
@@ -576,11 +591,11 @@ specification.
 Each lane has four scan chains on its own scan ports, and the top has four
 of its own, so the block has 36 chains on ports ``scan_in`` and
 ``scan_out`` (lane N on bits 4N+3 to 4N, the top on bits 35 to 32). The
-chains of a level are balanced to within one flop. The lane's about 21,400
-scan flops give chains of about 5,360 flops, and the top's about 13,450 give
+chains of a level are balanced to within one flop. The lane's about 22,700
+scan flops give chains of about 5,690 flops, and the top's about 13,450 give
 about 3,360. All 36 chains shift together, so a pattern is loaded in as
 many scan_clk cycles as the longest chain has flops while the previous one
-is unloaded: about 5,360 cycles, or 53.6 us at the 100 MHz scan clock. The
+is unloaded: about 5,690 cycles, or 56.9 us at the 100 MHz scan clock. The
 measured lengths of each run stand in its run record.
 
 In ``shift`` mode every reset synchronizer passes its reset input straight

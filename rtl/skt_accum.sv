@@ -26,7 +26,7 @@ module skt_accum
   input  logic [SQUARE_W-1:0] pw_p2_b,
 
   // Readout queue
-  input  logic [2:0]          rdq_space,
+  input  logic [READOUT_SPACE_W-1:0] rdq_space,
   output logic                reserve_a,
   output logic                reserve_b,
   output logic                cancel_a,
@@ -206,8 +206,8 @@ module skt_accum
   end
 
   // One queue slot stays free for an end-of-sweep item
-  assign room_one = rdq_space >= 3'd2;
-  assign room_two = rdq_space >= 3'd3;
+  assign room_one = rdq_space >= READOUT_SPACE_W'(2);
+  assign room_two = rdq_space >= READOUT_SPACE_W'(3);
 
   always_comb begin
     for (int i = 0; i < PATHS; i++) begin

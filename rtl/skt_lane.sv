@@ -114,7 +114,7 @@ module skt_lane
   logic [SQUARE_W-1:0]    pw_p2_b;
   logic                   power_busy;
 
-  logic [2:0]             rdq_space;
+  logic [READOUT_SPACE_W-1:0] rdq_space;
   logic                   reserve_a;
   logic                   reserve_b;
   logic                   cancel_a;

@@ -34,6 +34,10 @@ package skt_pkg;
   parameter int RD_BIN_LSB    = 123;
   parameter int RD_FLUSH_BIT  = 131;
 
+  // Readout queue, entries besides the output register
+  parameter int READOUT_DEPTH   = 14;
+  parameter int READOUT_SPACE_W = $clog2(READOUT_DEPTH + 2);
+
   // Configuration
   parameter int INT_LEN_W     = 10;
   parameter int SHIFT_W       = 5;

@@ -12,7 +12,7 @@ module skt_readout
   input  logic            reserve_b,
   input  logic            cancel_a,
   input  logic            cancel_b,
-  output logic [2:0]      space,
+  output logic [READOUT_SPACE_W-1:0] space,
 
   // Items
   input  logic            push_a,
@@ -31,18 +31,31 @@ module skt_readout
   output logic            busy
 );
 
-  localparam int BUFFER_DEPTH = 4;
-  localparam int CAPACITY     = BUFFER_DEPTH + 1;
+  localparam int CAPACITY = READOUT_DEPTH + 1;
+  localparam int SPACE_W  = READOUT_SPACE_W;
+  localparam int INDEX_W  = $clog2(READOUT_DEPTH);
+  localparam int LEVEL_W  = $clog2(READOUT_DEPTH + 1);
 
-  logic [RD_W:0]   entry [BUFFER_DEPTH];
-  logic [1:0]      head;
-  logic [1:0]      tail;
-  logic [2:0]      count;
-  logic [RD_W:0]   end_item;
-  logic [RD_W:0]   first_item;
-  logic [1:0]      arrivals;
-  logic            load;
-  logic            taken;
+  logic [RD_W:0]          entry [READOUT_DEPTH];
+  logic [INDEX_W-1:0]     head;
+  logic [INDEX_W-1:0]     tail;
+  logic [LEVEL_W-1:0]     count;
+  logic [RD_W:0]          end_item;
+  logic [RD_W:0]          first_item;
+  logic [1:0]             arrivals;
+  logic                   load;
+  logic                   taken;
+
+  // Queue index moved on by 0 to 2 entries, wrapping at the depth
+  function automatic logic [INDEX_W-1:0] advance(input logic [INDEX_W-1:0] index,
+                                                 input logic [1:0]         step);
+    logic [INDEX_W:0] next;
+    next = {1'b0, index} + (INDEX_W + 1)'(step);
+    if (next >= (INDEX_W + 1)'(READOUT_DEPTH)) begin
+      next = next - (INDEX_W + 1)'(READOUT_DEPTH);
+    end
+    return next[INDEX_W-1:0];
+  endfunction
 
   // ==========================================================================
   // Incoming items, at most two per cycle
@@ -66,7 +79,7 @@ module skt_readout
       entry[tail] <= first_item;
     end
     if (push_a & push_b) begin
-      entry[tail + 1'b1] <= {1'b0, item_b};
+      entry[advance(tail, 2'd1)] <= {1'b0, item_b};
     end
   end
 
@@ -95,16 +108,27 @@ module skt_readout
       count    <= '0;
       rd_valid <= 1'b0;
     end else begin
-      head     <= head + 2'(load);
-      tail     <= tail + arrivals;
-      count    <= count + 3'(arrivals) - 3'(load);
+      head     <= advance(head, 2'(load));
+      tail     <= advance(tail, arrivals);
+      count    <= count + LEVEL_W'(arrivals) - LEVEL_W'(load);
       rd_valid <= load | (rd_valid & ~ready_q);
+    end
+  end
+
+  // An index past the depth, which only a start without reset can hold,
+  // reads an entry from the start again, so that every index has a defined
+  // item and the netlist's select agrees with the RTL's.
+  logic [RD_W:0]          by_index [2**INDEX_W];
+
+  always_comb begin
+    for (int i = 0; i < 2**INDEX_W; i++) begin
+      by_index[i] = entry[i % READOUT_DEPTH];
     end
   end
 
   always_ff @(posedge clk) begin
     if (load) begin
-      {rd_last, rd_data} <= entry[head];
+      {rd_last, rd_data} <= by_index[head];
     end
   end
 
@@ -113,10 +137,10 @@ module skt_readout
   // ==========================================================================
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      space <= 3'(CAPACITY);
+      space <= SPACE_W'(CAPACITY);
     end else begin
-      space <= space + 3'(cancel_a) + 3'(cancel_b) + 3'(taken)
-                     - 3'(reserve_a) - 3'(reserve_b) - 3'(push_end);
+      space <= space + SPACE_W'(cancel_a) + SPACE_W'(cancel_b) + SPACE_W'(taken)
+                     - SPACE_W'(reserve_a) - SPACE_W'(reserve_b) - SPACE_W'(push_end);
     end
   end
 
@@ -129,9 +153,9 @@ module skt_readout
     !rst_n || !push_end || !(push_a | push_b));
 
   credit_in_range : assert property (@(posedge clk)
-    !rst_n || space <= 3'(CAPACITY));
+    !rst_n || space <= SPACE_W'(CAPACITY));
 
   buffer_in_range : assert property (@(posedge clk)
-    !rst_n || count <= 3'(BUFFER_DEPTH));
+    !rst_n || count <= LEVEL_W'(READOUT_DEPTH));
 
 endmodule

@@ -66,7 +66,7 @@ module fft_tag
   input  logic [6:0]             pass_k,
   input  logic                   pass_keep,
   input  logic [31:0]            stat_frames,
-  input  logic [2:0]             rdq_space
+  input  logic [READOUT_SPACE_W-1:0] rdq_space
 );
 
   // ==========================================================================

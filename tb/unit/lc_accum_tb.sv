@@ -38,7 +38,7 @@ module lc_accum_tb;
   logic [POWER_W-1:0]  pw_p_b = '0;
   logic [SQUARE_W-1:0] pw_p2_b = '0;
 
-  logic [2:0]      rdq_space;
+  logic [READOUT_SPACE_W-1:0] rdq_space;
   logic            reserve_a;
   logic            reserve_b;
   logic            cancel_a;
