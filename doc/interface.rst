@@ -160,15 +160,19 @@ period, that is for lane clock periods above a third of the axi_clk period
 
 A write to POWER_SHIFT, of any value and the present one included, restarts
 the initialization of the floor memory: every floor entry returns to
-unseeded with a floor and a duty count of 0. Limits are kept. The decision
-pipeline first lets the lane-bins it holds write back, then writes the 2048
-floor entries and takes no lane-bin until it has finished, within 2070 core
-cycles of the write's response. The lanes keep their bins queued meanwhile,
-so none is lost and their M grows. STATUS bit 0 is low from the write's
+unseeded with a floor and a duty count of 0. Limits are kept. The floor
+initialization starts only once 4608 core cycles have passed since the
+previous one of a POWER_SHIFT write ended, and the decision pipeline takes
+lane-bins as usual during that rest. It then lets the lane-bins it holds
+write back, writes the 2048 floor entries and takes no lane-bin until it has
+finished, within 2070 core cycles of the write's response or of the end of
+the rest, whichever is later. The lanes keep their bins queued meanwhile, so
+none is lost and their M grows. A write met while an initialization waits
+for its rest or runs is served by it. STATUS bit 0 is low from the write's
 response until the pass ends, and register-file accesses to the floor memory
 are held without a response until then, as after a core reset. Limit
-accesses are served during the pass. The write is answered once the decision
-pipeline has taken the request.
+accesses are served during the rest and the pass. The write is answered once
+the decision pipeline has taken the request.
 
 The register file answers a write with ``s_axil_bvalid`` one axi_clk cycle
 after the address and data handshake, and a read with ``s_axil_rvalid`` two
@@ -268,10 +272,10 @@ Memory access while the pipeline is full      The access takes the next slot giv
 Memory access before initialization ends      Held without a response until initialization has finished,
                                               then performed as above. During the floor initialization
                                               of a POWER_SHIFT write only floor accesses are held.
-POWER_SHIFT write against the pipeline        Lane-bins taken before the write is answered are decided
-                                              and written back before the first floor entry is cleared.
-                                              The next lane-bin is taken after the pass and reads an
-                                              unseeded entry, unless a floor write presented after the
+POWER_SHIFT write against the pipeline        Lane-bins taken before the pass starts, also during its rest,
+                                              are decided and written back before the first floor entry is
+                                              cleared. The next lane-bin is taken after the pass and reads
+                                              an unseeded entry, unless a floor write presented after the
                                               POWER_SHIFT response has replaced it.
 Window write to an enabled lane               SLVERR, no write.
 Window write to a disabled lane               Performed before the response, even while a flush runs.

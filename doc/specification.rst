@@ -510,9 +510,17 @@ the arbiter at least every 17 core cycles (eight lanes, one lane-bin every
 second cycle, 16 of 17 slots), so at least 11 bins per frame period, and a
 sweep of 256 bins ends within about 23 frame periods on average. A bin is
 read at most about 23 frames after its sweep starts, so M stays near
-1023 + 23 = 1046. The widths below hold for any sweep that ends within 1024
-frames of its start, a wide margin over the drain rate. With P below ``2^24``, S1 stays below ``1046 * 2^24 < 2^35`` and S2
-below ``1046 * 2^48 < 2^59``. The peak keeps the top 18 bits of P, so that
+1023 + 23 = 1046. A floor initialization after a POWER_SHIFT write takes no
+lane-bin for up to 2070 cycles, about 11 frame periods, and starts only 4608
+cycles after the previous one ended, more than the whole drain of section
+5.4. A sweep therefore waits for one initialization at most, whatever the
+rate of POWER_SHIFT writes, and ends within about 34 frame periods of its
+start. Two reads of a bin are at most an integration and a sweep apart, so M
+stays below 1023 + 34 = 1057, and below 34 + 1 + 34 = 69 while sweeps run
+back to back. The widths below hold for any sweep that ends within 1024
+frames of its start, a wide margin over the drain rate. With P below
+``2^24``, S1 stays below ``1057 * 2^24 < 2^35`` and S2 below
+``1057 * 2^48 < 2^59``. The peak keeps the top 18 bits of P, so that
 ``{S1, M, peak}`` fills one 64-bit word.
 
 5.3 Ingest FIFO

@@ -17,6 +17,7 @@ module skt_decision
   output logic         access_floor,
   output logic [10:0]  access_index,
   output logic         init_done,
+  output logic         init_hold,
 
   // Floor re-initialization and core reset notice
   input  logic         init_req,
@@ -124,10 +125,21 @@ module skt_decision
   // on an entry already cleared. A request met while a pass is pending or
   // running is absorbed by it, because no lane-bin is decided before the
   // pass ends.
+  //
+  // A re-initialization starts only FLOOR_REST cycles after the previous one
+  // ended, and lane-bins are served meanwhile. The rest is longer than a
+  // full-rate drain of every lane-bin (4352 cycles), so at any rate of
+  // POWER_SHIFT writes a sweep waits for one pass at most.
+  localparam int FLOOR_REST = 4608;
+  localparam int REST_W     = $clog2(FLOOR_REST + 1);
+
   logic         init_active;
   logic         init_limits;
+  logic         init_wait;
   logic         init_drain;
   logic [10:0]  init_addr;
+  logic [REST_W-1:0] rest_count;
+  logic         resting;
   logic         drained;
   logic         writeback_valid;
   logic         limit_write_valid;
@@ -135,20 +147,28 @@ module skt_decision
 
   assign drained = ~item_valid & ~(|stage_valid) & ~writeback_valid & ~access_grant & ~acc_active
                  & ~limit_write_valid;
+  assign resting = rest_count != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       init_active    <= 1'b1;
       init_limits    <= 1'b1;
+      init_wait      <= 1'b0;
       init_drain     <= 1'b0;
       init_addr      <= '0;
       init_done      <= 1'b0;
       init_ack       <= 1'b0;
+      rest_count     <= '0;
     end else begin
       init_ack <= init_req;
       if (init_req && !init_ack && init_done) begin
-        init_drain <= 1'b1;
+        init_wait  <= resting;
+        init_drain <= ~resting;
         init_done  <= 1'b0;
+      end
+      if (init_wait && !resting) begin
+        init_wait  <= 1'b0;
+        init_drain <= 1'b1;
       end
       if (init_drain && drained) begin
         init_drain  <= 1'b0;
@@ -163,8 +183,16 @@ module skt_decision
           init_done   <= 1'b1;
         end
       end
+      if (init_active && !init_limits && (&init_addr)) begin
+        rest_count <= REST_W'(FLOOR_REST);
+      end else if (resting) begin
+        rest_count <= rest_count - 1'b1;
+      end
     end
   end
+
+  // The arbiter takes no lane-bin from the drain to the end of the pass
+  assign init_hold = init_drain | init_active;
 
   // Core reset notice
   // Raised by every core reset, so that the register file can fail a
@@ -216,7 +244,8 @@ module skt_decision
   assign access_index = request_index;
 
   // Memory access handshake
-  // Limit accesses go ahead while the floor memory alone is initialized.
+  // Limit accesses go ahead while the floor memory alone is initialized or
+  // waits for its rest.
   logic         acc_req_q;
   logic [4:0]   acc_stage;
   logic         hazard;
@@ -245,7 +274,7 @@ module skt_decision
     end
   end
 
-  assign acc_ready    = init_done | (request_limit & init_active & ~init_limits);
+  assign acc_ready    = init_done | (request_limit & (init_active | init_wait) & ~init_limits);
   assign access_floor = acc_req_q & ~acc_ack & ~acc_active & ~request_limit;
   assign access_wait  = acc_req_q & ~acc_ack & ~acc_active & acc_ready & (request_limit | ~hazard);
 
@@ -504,8 +533,8 @@ module skt_decision
     end
   end
 
-  assign busy = init_active | init_drain | item_valid | access_grant | (|stage_valid) | writeback_valid | rec_valid
-              | acc_req | request_valid | acc_req_q | acc_active | acc_ack | limit_write_valid
-              | (init_req ^ init_ack) | core_restart;
+  assign busy = init_active | init_wait | init_drain | resting | item_valid | access_grant | (|stage_valid)
+              | writeback_valid | rec_valid | acc_req | request_valid | acc_req_q | acc_active | acc_ack
+              | limit_write_valid | (init_req ^ init_ack) | core_restart;
 
 endmodule

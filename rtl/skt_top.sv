@@ -138,6 +138,7 @@ module skt_top
   logic         core_restart;
   logic         restart_seen;
   logic         init_done;
+  logic         init_hold;
   logic [3:0]   drop_count;
   logic [3:0]   sweep_count;
   logic [7:0]   win_ack_q;
@@ -550,7 +551,7 @@ module skt_top
     .rd_last      (link_last),
     .rd_data      (link_data),
     .rd_ready     (rd_ready),
-    .hold         (~init_done),
+    .hold         (init_hold),
     .access_wait  (access_wait),
     .access_floor (access_floor),
     .access_index (access_index),
@@ -581,6 +582,7 @@ module skt_top
     .access_floor (access_floor),
     .access_index (access_index),
     .init_done    (init_done),
+    .init_hold    (init_hold),
     .init_req     (init_req),
     .init_ack     (init_ack),
     .core_restart (core_restart),
