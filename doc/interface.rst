@@ -91,6 +91,7 @@ rd_last             out    1      core_clk_gated   end-of-sweep item
 rd_data             out    132    core_clk_gated   item fields (specification, readout link)
 stat_frames         out    32     core_clk_free    frames accumulated since core reset, wraps
 stat_dropped        out    8      core_clk_free    ingest words lost to a full FIFO, saturates at 255
+stat_lost           out    2      core_clk_free    the same words in a two-bit Johnson count, wraps
 stat_parked         out    1      core_clk_free    the gated clock is off
 test_mode           in     1      static           scan shift
 scan_en             in     1      scan_clk         scan enable
@@ -151,17 +152,29 @@ The interrupt status bits are set by the following events: bit 0 when a
 record is dropped, bit 1 when any lane loses an ingest word, bit 2 when an
 end-of-sweep record is queued.
 
+Bit 1 is set also by words lost after LANE_DROPPED has saturated, because
+each lane passes a wrapping count of its lost words as well. The register
+file takes a step of either count as the event while LANE_DROPPED is
+nonzero, so a lane or core reset, which returns both to zero, raises none.
+A loss is seen while fewer than four words can be lost in one axi_clk
+period, that is for lane clock periods above a third of the axi_clk period
+(453 ps against 1360 ps).
+
 A write to POWER_SHIFT, of any value and the present one included, restarts
 the initialization of the floor memory: every floor entry returns to
-unseeded with a floor and a duty count of 0. Limits are kept. The decision
-pipeline first lets the lane-bins it holds write back, then writes the 2048
-floor entries and takes no lane-bin until it has finished, within 2070 core
-cycles of the write's response. The lanes keep their bins queued meanwhile,
-so none is lost and their M grows. STATUS bit 0 is low from the write's
+unseeded with a floor and a duty count of 0. Limits are kept. The floor
+initialization starts only once 4608 core cycles have passed since the
+previous one of a POWER_SHIFT write ended, and the decision pipeline takes
+lane-bins as usual during that rest. It then lets the lane-bins it holds
+write back, writes the 2048 floor entries and takes no lane-bin until it has
+finished, within 2070 core cycles of the write's response or of the end of
+the rest, whichever is later. The lanes keep their bins queued meanwhile, so
+none is lost and their M grows. A write met while an initialization waits
+for its rest or runs is served by it. STATUS bit 0 is low from the write's
 response until the pass ends, and register-file accesses to the floor memory
 are held without a response until then, as after a core reset. Limit
-accesses are served during the pass. The write is answered once the decision
-pipeline has taken the request.
+accesses are served during the rest and the pass. The write is answered once
+the decision pipeline has taken the request.
 
 The register file takes a write's address and data in the same cycle, once
 both ``s_axil_awvalid`` and ``s_axil_wvalid`` are high. It raises
@@ -225,15 +238,15 @@ domain alone has the following effects on the others.
   the floors as well.
 * ``axi_rst_n``: LANE_FRAMES, LANE_DROPPED and STATUS bits 23:8 show the
   core's state and keep it. Every other register returns to its reset value,
-  so all lanes are disabled and flush, and AXI4-Lite ports accept nothing
-  until the release. Memories keep their contents. A transfer in flight is
-  completed by the core side with its fields as loaded, so the addressed word
-  is written whole (or read and discarded) and no other memory word changes.
-  No AXI4-Lite response is given for it, and after the release the register
-  file accepts no transaction until its acknowledge has returned. A transfer
-  decoded but not yet requested is dropped. A POWER_SHIFT write cut before its
-  response restarts the floor initialization only if the decision pipeline had
-  taken the request.
+  so every enabled lane is disabled and flushes, and AXI4-Lite ports accept
+  nothing until the release. Memories keep their contents. A transfer in
+  flight is completed by the core side with its fields as loaded, so the
+  addressed word is written whole (or read and discarded) and no other memory
+  word changes. No AXI4-Lite response is given for it, and after the release
+  the register file accepts no transaction until its acknowledge has returned.
+  A transfer decoded but not yet requested is dropped. A POWER_SHIFT write cut
+  before its response restarts the floor initialization only if the decision
+  pipeline had taken the request.
 * ``lane_rst_nN``: both sides of lane N's ingest FIFO are held empty, lane
   words are ignored, and a frame in progress is abandoned as at a gap. The
   lane primes again after the release. LANE_DROPPED of lane N and its bit in
@@ -271,10 +284,10 @@ Memory access while the pipeline is full      The access takes the next slot giv
 Memory access before initialization ends      Held without a response until initialization has finished,
                                               then performed as above. During the floor initialization
                                               of a POWER_SHIFT write only floor accesses are held.
-POWER_SHIFT write against the pipeline        Lane-bins taken before the write is answered are decided
-                                              and written back before the first floor entry is cleared.
-                                              The next lane-bin is taken after the pass and reads an
-                                              unseeded entry, unless a floor write presented after the
+POWER_SHIFT write against the pipeline        Lane-bins taken before the pass starts, also during its rest,
+                                              are decided and written back before the first floor entry is
+                                              cleared. The next lane-bin is taken after the pass and reads
+                                              an unseeded entry, unless a floor write presented after the
                                               POWER_SHIFT response has replaced it.
 Window write to an enabled lane               SLVERR, no write.
 Window write to a disabled lane               Performed before the response, even while a flush runs.
@@ -286,6 +299,12 @@ Record with the queue full                    Dropped whole and counted.
 Lane disabled during a frame                  The frame completes and is accumulated, then the lane
                                               flushes.
 Lane enabled during its flush                 The flush completes, then the lane primes.
+Lane disabled and enabled again before the    The pass completes and the lane flushes, then primes.
+pass in progress ends
+Lane disabled with no frame accumulated       The lane flushes and queues a flush end-of-sweep record.
+since its last flush
+Lane disabled again during its flush          The flush serves it, unless it has queued its end-of-sweep
+                                              item; the flush then runs again.
 ============================================  ==============================================================
 
 6 Memory access time

@@ -275,7 +275,7 @@ Window             two coefficients per cycle, one word per cycle  SP 128x64    
 FFT                two-path radix-2 DIF, 64-word delays in SRAM    2 x 1R1W 64x64      gated
 Power              P and P2 for two bins per cycle                 flops               gated
 Accumulators       read-add-write, read-and-clear, flush           4 x 1R1W 128x64     gated
-Readout            queue of four items to the top                  flops               gated
+Readout            queue of 14 items to the top                    flops               gated
 =================  ==============================================  ==================  ===========
 
 A pass takes 128 core cycles. In cycle ``k`` (0 to 127) of a pass the FFT
@@ -331,14 +331,19 @@ sweep ends, and an end-of-sweep item follows the last bin on the readout
 link. If INT_LEN frames have passed before a sweep ends, the next sweep starts
 with the first frame whose pass starts after the sweep has ended.
 
-When the lane is disabled, the pass in progress completes, and flush passes
-then run until a whole pass finds no bin with M > 0. Each bin so handed over
-carries the ``flush`` flag and is written with zeros. An end-of-sweep item
-follows, with ``flush`` set. The flush ends any sweep in progress, sets every
-read flag and clears the frame count since the last sweep start.
-The gated clock keeps running until that item has left the lane. A later
-enable starts with a priming pass. An enable during the flush takes effect
-after it.
+A disable is a fall of the lane's enable from 1 to 0. After every disable
+the pass in progress completes, and flush passes then run until a whole pass
+finds no bin with M > 0, also when nothing has been accumulated since the
+last flush. Each bin so handed over carries the ``flush`` flag and is written
+with zeros. An end-of-sweep item follows, with ``flush`` set. The flush ends
+any sweep in progress, sets every read flag and clears the frame count since
+the last sweep start. The gated clock keeps running until that item has left
+the lane. A later enable starts with a priming pass, also one that returns
+before the pass in progress at the disable has ended. An enable during the
+flush takes effect after it. A disable during the flush is served by it,
+unless the flush has already queued its end-of-sweep item, in which case the
+flush runs again. A lane that has not been enabled since a core reset sees
+no disable and does not flush.
 
 3.3 Gated clock
 ---------------
@@ -512,9 +517,17 @@ the arbiter at least every 17 core cycles (eight lanes, one lane-bin every
 second cycle, 16 of 17 slots), so at least 11 bins per frame period, and a
 sweep of 256 bins ends within about 23 frame periods on average. A bin is
 read at most about 23 frames after its sweep starts, so M stays near
-1023 + 23 = 1046. The widths below hold for any sweep that ends within 1024
-frames of its start, a wide margin over the drain rate. With P below ``2^24``, S1 stays below ``1046 * 2^24 < 2^35`` and S2
-below ``1046 * 2^48 < 2^59``. The peak keeps the top 18 bits of P, so that
+1023 + 23 = 1046. A floor initialization after a POWER_SHIFT write takes no
+lane-bin for up to 2070 cycles, about 11 frame periods, and starts only 4608
+cycles after the previous one ended, more than the whole drain of section
+5.4. A sweep therefore waits for one initialization at most, whatever the
+rate of POWER_SHIFT writes, and ends within about 34 frame periods of its
+start. Two reads of a bin are at most an integration and a sweep apart, so M
+stays below 1023 + 34 = 1057, and below 34 + 1 + 34 = 69 while sweeps run
+back to back. The widths below hold for any sweep that ends within 1024
+frames of its start, a wide margin over the drain rate. With P below
+``2^24``, S1 stays below ``1057 * 2^24 < 2^35`` and S2 below
+``1057 * 2^48 < 2^59``. The peak keeps the top 18 bits of P, so that
 ``{S1, M, peak}`` fills one 64-bit word.
 
 5.3 Ingest FIFO
@@ -535,6 +548,21 @@ lane-bin every second cycle and 16 of 17 slots, the drain takes
 ``2048 * 2 * 17 / 16 = 4352`` core cycles, or 23 frame periods. An
 integration of 23 frames or more is drained as fast as it is produced. With
 a shorter one, sweeps run back to back and bins hold more frames each.
+
+The drain rate needs every lane's readout queue to keep its link supplied
+while the eight lanes pass in step. The arbiter then serves a lane once
+every 16 core cycles, 12 times in a frame period of 191.4 cycles. A lane's
+accumulators take a queue entry only while a frame pass reaches a bin not
+yet read. None is taken in the 63 cycles between passes, and late in a
+sweep, when the bins at the start of each pass have been read, none until
+the pass reaches the first unread bin. A lane can so go most of a frame
+period without adding an item, and its queue must hold the 12 items that
+the arbiter takes meanwhile. One more entry is kept free for the
+end-of-sweep item, and one covers the credit loop: a taken item frees its
+entry only after the arbiter's ready register, the register beside the lane
+and the lane's port register, and the bin then granted needs about 11 cycles
+to reach the arbiter's buffer. The queue therefore holds 14 items of 133
+bits besides its output register.
 
 6 Clocks, resets and modes
 ==========================
@@ -578,11 +606,11 @@ specification.
 Each lane has four scan chains on its own scan ports, and the top has four
 of its own, so the block has 36 chains on ports ``scan_in`` and
 ``scan_out`` (lane N on bits 4N+3 to 4N, the top on bits 35 to 32). The
-chains of a level are balanced to within one flop. The lane's about 21,400
-scan flops give chains of about 5,360 flops, and the top's about 13,450 give
+chains of a level are balanced to within one flop. The lane's about 22,700
+scan flops give chains of about 5,690 flops, and the top's about 13,450 give
 about 3,360. All 36 chains shift together, so a pattern is loaded in as
 many scan_clk cycles as the longest chain has flops while the previous one
-is unloaded: about 5,360 cycles, or 53.6 us at the 100 MHz scan clock. The
+is unloaded: about 5,690 cycles, or 56.9 us at the 100 MHz scan clock. The
 measured lengths of each run stand in its run record.
 
 In ``shift`` mode every reset synchronizer passes its reset input straight
