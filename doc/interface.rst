@@ -160,21 +160,24 @@ A loss is seen while fewer than four words can be lost in one axi_clk
 period, that is for lane clock periods above a third of the axi_clk period
 (453 ps against 1360 ps).
 
-A write to POWER_SHIFT, of any value and the present one included, restarts
-the initialization of the floor memory: every floor entry returns to
-unseeded with a floor and a duty count of 0. Limits are kept. The floor
+A write to POWER_SHIFT, of any value and the present one included, starts an
+initialization of the floor memory: every floor entry returns to unseeded with
+a floor and a duty count of 0. Limits are kept. A write made while a pass is
+pending or running is answered and absorbed by that pass. The floor
 initialization starts only once 4608 core cycles have passed since the
 previous one of a POWER_SHIFT write ended, and the decision pipeline takes
-lane-bins as usual during that rest. It then lets the lane-bins it holds
-write back, writes the 2048 floor entries and takes no lane-bin until it has
-finished, within 2070 core cycles of the write's response or of the end of
-the rest, whichever is later. The lanes keep their bins queued meanwhile, so
-none is lost and their M grows. A write met while an initialization waits
-for its rest or runs is served by it. STATUS bit 0 is low from the write's
-response until the pass ends, and register-file accesses to the floor memory
-are held without a response until then, as after a core reset. Limit
-accesses are served during the rest and the pass. The write is answered once
-the decision pipeline has taken the request.
+lane-bins as usual during that rest. It then lets the lane-bins it holds write
+back, writes the 2048 floor entries and takes no lane-bin until it has
+finished, within 2070 core cycles of the write's response or of the end of the
+rest, whichever is later. The lanes keep their bins queued meanwhile, so none
+is lost and their M grows. STATUS bit 0 is low from the write's response until
+the pass ends, and register-file accesses to the floor memory are held without
+a response until then, as after a core reset. Limit accesses are served during
+the rest and the pass. The write is answered once the decision pipeline has
+taken the request. The lanes apply the new value at the power stage, so every
+frame whose bins reach the power stage after the value has reached the lane
+uses it, frames already in the transform included, and an integration in
+progress at the write sums powers of both values.
 
 The register file takes a write's address and data in the same cycle, once
 both ``s_axil_awvalid`` and ``s_axil_wvalid`` are high. It raises

@@ -25,7 +25,7 @@ set supply_pin_layer      M6
 
 # Scan
 set scan_chains           4
-set scan_chain_limit      5400
+set scan_chain_limit      5700
 set scan_band_height      5.4
 set scan_enable_fanout    24
 set scan_tail_avoid       {*.stage1* u_fifo.*_gray* u_fifo.entry*}
