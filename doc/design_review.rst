@@ -113,8 +113,8 @@ following table.
      - A readout queue of two items or a strict bin order handed over too
        few bins per frame, so M grew without need.
      - minor
-     - The readout queue holds four items and every bin has a read flag for
-       the current sweep (Specification, sections 3.1 and 3.2).
+     - The readout queue holds 14 items and every bin has a read flag for
+       the current sweep (Specification, sections 3.1, 3.2 and 5.4).
      - test=workload
    * - R11
      - The clock sub-budgets allowed up to 165 ps between lane and top flops
@@ -253,11 +253,74 @@ following table.
        an enable that waits for the flush.
      - minor
      - The specification now states what the RTL does: words are discarded
-       uncounted whenever no frame or priming pass runs (Specification,
+       uncounted while the lane is disabled or flushes (Specification,
        section 3.2). The RTL did not change; the test passes on the design
        before and after the review.
      - test=flush_rate in run reviews (LANE_DROPPED, STATUS and IRQ_STATUS
        of five lanes toggled at the full rate)
+   * - R26
+     - A lane disabled and enabled again within the pass in progress kept
+       its prime state, so the first pass after the flush was a frame built
+       from the old overlap buffer and new words, and every bin took it.
+     - serious
+     - The prime state is cleared while the lane flushes as well as while
+       it is disabled, so the pass after every flush primes
+       (Specification, sections 2.2 and 3.2).
+     - test=reenable_prime in run lane_traffic
+   * - R27
+     - A disable with no frame accumulated since the last flush started no
+       flush, so no flush end-of-sweep record came and the sweep number
+       stood still.
+     - serious
+     - A disable is the fall of the lane's enable, and every disable runs
+       the flush passes and queues the flush end-of-sweep item
+       (Specification, section 3.2).
+     - test=idle_flush in run lane_traffic (three cases)
+   * - R28
+     - Once LANE_DROPPED had saturated at 255, lost words no longer set
+       IRQ_STATUS bit 1.
+     - minor
+     - Each lane also passes a wrapping count of its lost words
+       (``stat_lost``), and a step of either count raises the event
+       (Interface specification, sections 2 and 3).
+     - test=dropped_irq in run lane_traffic (lane clock of 1,900 ps)
+   * - R29
+     - With eight lanes in step at full rate and INT_LEN 23, the readout
+       queues of four items ran dry between passes, so most sweeps started
+       two to six frames late.
+     - serious
+     - The readout queue holds 14 items (Specification, section 5.4).
+     - test=drain_rate (own run, 32 sweeps; 192 sweeps in make bench-long)
+   * - R30
+     - POWER_SHIFT written again as soon as each floor pass ended starved
+       the arbiter, so a lane-bin went 2,052 frames unread and M wrapped.
+     - serious
+     - A floor initialization starts only 4608 core cycles after the
+       previous one ended, and lane-bins are served meanwhile
+       (Specification, section 5.2, and Interface specification, section
+       3).
+     - test=power_shift_rate in make bench-long (2,300 frames, every
+       record's M and sums exact)
+   * - R31
+     - The chip constraints put core_clk and axi_clk_out in asynchronous
+       groups, took the AXI4-Lite pins by wildcards of either direction and
+       counted the AXI4-Stream budget from the core_clk pin, so the chip's
+       timer dropped the AXI4-Lite paths and read the stream ports about
+       400 ps off.
+     - serious
+     - The chip constraints time core_clk with axi_clk_out, list pins by
+       direction and count from the mean clock arrival that each view
+       carries (Integration notes, section 6).
+     - make chip-timing and chip-timing-case (run 13)
+   * - R32
+     - The layout repaired hold in shift only after the clock tree, and its
+       gate judged functional slack alone, so routing could break shift
+       hold unseen by CI.
+     - serious
+     - The routing and ECO stages repair hold in shift after the
+       functional repair, and the gate judges shift setup and hold at both
+       corners.
+     - make gate-skt_lane, gate-skt_top and gate-case (run 12)
 
 2 Reset tests
 =============
@@ -331,7 +394,9 @@ replaced and the sample generators and stimulus draws start again, so each
 test makes the same checks as when it runs alone. The first failure ends
 the run, and BENCH PASS is printed only after its last test. The lane
 partition's bench uses the same runs except memory_transfers, in which no
-lane takes words.
+lane takes words. Two longer runs stand outside sign-off's time limit and
+are run by ``make bench-long`` in CI: drain_rate over 24 sweeps of every
+lane, and power_shift_rate over 2,300 frames.
 
 .. list-table::
    :header-rows: 1
@@ -360,4 +425,6 @@ lane takes words.
    * - decisions
      - kurtosis_rows, floor_access, flight_writes
    * - lane_traffic
-     - lane_toggle, gaps
+     - lane_toggle, gaps, reenable_prime, idle_flush, dropped_irq
+   * - drain_rate
+     - drain_rate
