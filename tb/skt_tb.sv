@@ -1184,8 +1184,12 @@ module skt_tb;
   // The model learns of a memory write before it is issued, since the
   // decision that reads it may leave the queue before the response.
   task automatic memory_write(input logic [15:0] addr, input logic [31:0] data);
-    logic [1:0] resp;
     int latency;
+    timed_memory_write(addr, data, latency);
+  endtask
+
+  task automatic timed_memory_write(input logic [15:0] addr, input logic [31:0] data, output int latency);
+    logic [1:0] resp;
     note_write(addr, data);
     write_resp(addr, data, 4'hF, resp, latency);
     if (resp != OKAY) bench_fail($sformatf("write 0x%04h answered %0d", addr, resp));
@@ -2581,126 +2585,249 @@ module skt_tb;
   // --------------------------------------------------------------------------
   // flight_writes
   // --------------------------------------------------------------------------
-  // One lane with every lane-bin recorded repeats its sweep every INT_LEN
-  // frames, so each lane-bin's next record is predicted from its last two.
-  // Floor writes are issued a lead of 2 to 41 core cycles before that
-  // prediction, in steps of 1, so that across the scan some reach the
-  // lane-bin before the pipeline reads it, some between its read and its
-  // write-back, and some after. The last bin of each sweep, just ahead of
-  // the end-of-sweep item, and bin 0, which an end-of-sweep item's fields
-  // resemble, are among the targets. Each written entry must stand.
-  localparam int FLIGHT_ROUNDS = 3;
+  // Floor writes are issued a lead of 2 to 41 core cycles before the record
+  // of their lane-bin on one lane with every lane-bin recorded, in steps of
+  // 1, so that across the scan some reach the lane-bin before the pipeline
+  // reads it, some between its read and its write-back, and some after. The
+  // last bin of each sweep, just ahead of the end-of-sweep item, and bin 0,
+  // which an end-of-sweep item's fields resemble, are among the targets.
+  // Each written entry must stand.
+  //
+  // Sweeps start every INT_LEN frames, but the order of the reads inside a
+  // sweep is not repeated. It follows the phase of the readout link against
+  // the passes, and every aimed write moves the rest of its sweep by the
+  // slot that it takes. Each write is therefore aimed from the sweep in
+  // progress. The latest record is looked up in the earlier sweep that
+  // agrees longest with the records before it, and the target is the
+  // lane-bin that follows it there at the target's distance, counting only
+  // lane-bins not yet recorded in this sweep. Its time is the latest
+  // record's plus that sweep's spacing over the same distance. Before the
+  // first record, the sweep's start stands in for the latest record.
+  localparam int FLIGHT_ROUNDS     = 3;
+  localparam int FLIGHT_REFERENCES = FLIGHT_ROUNDS + 2;
+  localparam int FLIGHT_INT_LEN    = 16;
+  localparam int FLIGHT_CONTEXT    = 20;
+  localparam int FLIGHT_LANDED     = 60;
 
   task automatic test_flight_writes();
-    realtime time_last [256];
-    realtime time_prev [256];
-    realtime period [256];
-    int order [$];
-    int planned_bin [$];
-    int planned_lead [$];
-    realtime planned_time [$];
-    int written_bins [$];
-    realtime spread_low;
-    realtime spread_high;
-    int early;
-    int late;
-    int skipped;
-    int count;
-    int late_lead;
-    int early_lead;
+    int      reference_bin [FLIGHT_REFERENCES][256];
+    realtime reference_time [FLIGHT_REFERENCES][256];
+    int      reference_position [FLIGHT_REFERENCES][256];
+    int      reference_size [FLIGHT_REFERENCES];
+    bit      reference_aimed [FLIGHT_REFERENCES];
+    int      references;
+    int      target_position [$];
+    int      target_lead [$];
+    int      aimed_bin [$];
+    int      aimed_latency [$];
+    int      late_latency [$];
+    realtime aimed_time [$];
+    int      written_bins [$];
+    real     frame_ns;
+    realtime start_period;
+    realtime sweep_start;
+    int      early;
+    int      late;
+    int      in_flight;
+    int      landed;
+    int      skipped;
+    int      count;
+    int      late_lead;
+    int      early_lead;
+    int      quickest;
     watchdog_cycles = 80000;
     power_on();
     every_bin_occupied();
-    wr(INT_LEN, 16);
+    wr(INT_LEN, FLIGHT_INT_LEN);
     wr(floor_address(2, 0, 1), 32'h0155);
     traffic = 1;
     enable_lanes(8'h04);
-    wait_sweeps(8'h04, 1);
-    for (int b = 0; b < 256; b++) time_prev[b] = chk.record_time[512 + b];
-    wait_sweeps(8'h04, 1);
-    for (int b = 0; b < 256; b++) begin
-      time_last[b] = chk.record_time[512 + b];
-      period[b] = time_last[b] - time_prev[b];
-    end
-    spread_low = 1.0e9;
-    spread_high = -1.0e9;
-    for (int b = 0; b < 256; b++) begin
-      if (period[b] < spread_low) spread_low = period[b];
-      if (period[b] > spread_high) spread_high = period[b];
-    end
-    $display("[%0t] lane-bin record period %.1f to %.1f core cycles", $time, spread_low / period_ns, spread_high / period_ns);
-    if (spread_high - spread_low > 4.0 * period_ns) bench_fail("lane 2 sweeps are not periodic, the aims would miss");
 
-    // The writes move the lane-bins of the sweep they aim at, so every
-    // round is aimed from the two undisturbed sweeps
     early = 0;
     late = 0;
+    landed = 0;
     skipped = 0;
     count = 0;
     late_lead = -1;
     early_lead = 1000;
-    for (int round = 0; round < FLIGHT_ROUNDS; round++) begin
-      int sweep;
+    quickest = 1000;
+    frame_ns = 32.0 * (real'(lane_period[2]) + ((lane_drift[2] == 0) ? 0.0 : 1.0 / real'(lane_drift[2]))) / 1000.0;
 
-      // Plan in time order
-      order = chk.previous_order[2];
-      planned_bin.delete();
-      planned_lead.delete();
-      planned_time.delete();
-      for (int p = 4; p < 256; p += 9) planned_bin.push_back(order[p]);
-      if (!(order[255] inside {planned_bin})) planned_bin.push_back(order[255]);
-      if (!(0 inside {planned_bin})) planned_bin.push_back(0);
-      foreach (planned_bin[i]) begin
-        int bin;
-        bin = planned_bin[i];
-        planned_lead.push_back(2 + (i * 7 + round * 13) % 40);
-        planned_time.push_back(time_last[bin] + real'(round + 1) * period[bin] - real'(planned_lead[i]) * period_ns);
-      end
-      for (int i = 0; i < planned_time.size(); i++)
-        for (int j = i + 1; j < planned_time.size(); j++)
-          if (planned_time[j] < planned_time[i]) begin
-            realtime t;
-            int v;
-            t = planned_time[i]; planned_time[i] = planned_time[j]; planned_time[j] = t;
-            v = planned_bin[i]; planned_bin[i] = planned_bin[j]; planned_bin[j] = v;
-            v = planned_lead[i]; planned_lead[i] = planned_lead[j]; planned_lead[j] = v;
+    // Two undisturbed sweeps, then one aimed round in each sweep
+    references = 0;
+    while (references < FLIGHT_REFERENCES) begin
+      if (references < 2) wait_sweeps(8'h04, 1);
+      else begin
+        int round;
+        int sweep;
+        int known;
+        bit recorded [256];
+        round = references - 2;
+
+        // Targets in position order, each with its lead. The positions move
+        // by 3 from round to round, so that a lane-bin whose write is still
+        // pending from the last round is seldom aimed at again.
+        target_position.delete();
+        target_lead.delete();
+        for (int p = 4 + 3 * round; p < 256; p += 9) target_position.push_back(p);
+        target_position.push_back(255);
+        target_position.push_back(0);
+        foreach (target_position[i]) target_lead.push_back(2 + (i * 7 + round * 13) % 40);
+        for (int i = 0; i < target_position.size(); i++)
+          for (int j = i + 1; j < target_position.size(); j++)
+            if (target_position[j] < target_position[i]) begin
+              int v;
+              v = target_position[i]; target_position[i] = target_position[j]; target_position[j] = v;
+              v = target_lead[i]; target_lead[i] = target_lead[j]; target_lead[j] = v;
+            end
+
+        sweep = chk.normal_eos[2];
+        sweep_start = reference_time[references - 1][0] + FLIGHT_INT_LEN * frame_ns;
+        known = 0;
+        foreach (recorded[b]) recorded[b] = 0;
+        aimed_bin.delete();
+        aimed_latency.delete();
+        aimed_time.delete();
+        foreach (target_position[i]) begin
+          bit first_look;
+          first_look = 1;
+          forever begin
+            int seen;
+            int best;
+            int best_score;
+            int anchor;
+            int distance;
+            int bin;
+            realtime planned;
+            while (known < chk.order[2].size()) begin
+              recorded[chk.order[2][known]] = 1;
+              known++;
+            end
+            seen = known;
+            if (chk.normal_eos[2] != sweep || seen > target_position[i]) begin
+              skipped++;
+              break;
+            end
+
+            // Lane-bin at the target's distance past the latest record, from
+            // the earlier sweep agreeing longest up to that record,
+            // undisturbed and then latest first. Lane-bins recorded already
+            // in this sweep are passed over.
+            distance = target_position[i] - ((seen == 0) ? 0 : seen - 1);
+            best = -1;
+            best_score = -1;
+            anchor = 0;
+            bin = -1;
+            for (int r = 0; r < references; r++) begin
+              int q;
+              int agree;
+              int score;
+              int found;
+              int n;
+              q = (seen == 0) ? 0 : reference_position[r][chk.order[2][seen - 1]];
+              if (q < 0 || q + distance >= reference_size[r]) continue;
+              agree = 0;
+              while (agree < FLIGHT_CONTEXT && agree <= q && agree < seen
+                     && reference_bin[r][q - agree] == chk.order[2][seen - 1 - agree]) agree++;
+              score = 2 * agree + !reference_aimed[r];
+              if (score < best_score) continue;
+              found = (distance == 0) ? reference_bin[r][q] : -1;
+              n = 0;
+              for (int p = q + 1; p < reference_size[r] && found < 0; p++) begin
+                if (recorded[reference_bin[r][p]]) continue;
+                n++;
+                if (n == distance) found = reference_bin[r][p];
+              end
+              if (found < 0) continue;
+              best = r;
+              best_score = score;
+              anchor = q;
+              bin = found;
+            end
+
+            // With no prediction yet, wait for the next record
+            if (bin < 0) begin
+              @(posedge core_clk);
+              continue;
+            end
+            planned = (seen == 0) ? sweep_start : chk.order_time[2][seen - 1];
+            planned += reference_time[best][anchor + distance] - reference_time[best][anchor] - real'(target_lead[i]) * period_ns;
+
+            if ($realtime >= planned) begin
+              entry_t e;
+              int latency;
+              // the model follows one pending write per entry
+              if ((first_look && $realtime > planned + period_ns) || chk.write_pending[512 + bin]) begin
+                skipped++;
+                break;
+              end
+              e.seeded = stimulus.range(0, 1);
+              e.floor = stimulus.range(1, 32'h003F_FFFF);
+              aimed_time.push_back($realtime);
+              timed_memory_write(floor_address(2, bin, 0), {5'b0, e.seeded, e.floor[25:0]}, latency);
+              aimed_bin.push_back(bin);
+              aimed_latency.push_back(latency);
+              written_bins.push_back(bin);
+              if (latency < quickest) quickest = latency;
+              count++;
+              break;
+            end
+            first_look = 0;
+            @(posedge core_clk);
           end
-
-      sweep = chk.normal_eos[2];
-      foreach (planned_bin[i]) begin
-        entry_t e;
-        // the model follows one pending write per entry
-        if ($realtime > planned_time[i] + period_ns || chk.write_pending[512 + planned_bin[i]]) begin
-          skipped++;
-          planned_lead[i] = -1;
-          continue;
         end
-        while ($realtime < planned_time[i]) @(posedge core_clk);
-        e.seeded = stimulus.range(0, 1);
-        e.floor = stimulus.range(1, 32'h003F_FFFF);
-        memory_write(floor_address(2, planned_bin[i], 0), {5'b0, e.seeded, e.floor[25:0]});
-        written_bins.push_back(planned_bin[i]);
-        count++;
+        while (chk.normal_eos[2] == sweep) cycles(8);
+
+        // The record after each write shows whether the write reached the
+        // entry before the pipeline read it
+        foreach (aimed_bin[i]) begin
+          int lead;
+          if (chk.record_time[512 + aimed_bin[i]] < aimed_time[i]) continue;
+          lead = cycles_between(aimed_time[i], chk.record_time[512 + aimed_bin[i]]);
+          if (lead <= FLIGHT_LANDED) landed++;
+          if (chk.record_written[512 + aimed_bin[i]]) begin
+            early++;
+            if (lead < early_lead) early_lead = lead;
+          end else begin
+            late++;
+            late_latency.push_back(aimed_latency[i]);
+            if (lead > late_lead) late_lead = lead;
+          end
+        end
       end
-      while (chk.normal_eos[2] == sweep) cycles(8);
 
-      // The record after each write shows whether the write reached the
-      // entry before the pipeline read it
-      foreach (planned_bin[i]) begin
-        if (planned_lead[i] < 0) continue;
-        if (chk.record_time[512 + planned_bin[i]] < planned_time[i]) continue;
-        if (chk.record_written[512 + planned_bin[i]]) begin
-          early++;
-          if (planned_lead[i] < early_lead) early_lead = planned_lead[i];
-        end else begin
-          late++;
-          if (planned_lead[i] > late_lead) late_lead = planned_lead[i];
-        end
+      // The sweep just ended joins the references
+      if (chk.previous_order[2].size() != 256 && references < 2)
+        bench_fail($sformatf("lane 2 sweep of %0d records, the aims need all 256", chk.previous_order[2].size()));
+      reference_size[references] = chk.previous_order[2].size();
+      for (int b = 0; b < 256; b++) reference_position[references][b] = -1;
+      foreach (chk.previous_order[2][p]) begin
+        reference_bin[references][p] = chk.previous_order[2][p];
+        reference_time[references][p] = chk.previous_order_time[2][p];
+        reference_position[references][chk.previous_order[2][p]] = p;
+      end
+      reference_aimed[references] = (references >= 2);
+      references++;
+
+      // Sweep starts against INT_LEN frames of lane 2's words
+      if (references == 2) begin
+        start_period = reference_time[1][0] - reference_time[0][0];
+        $display("[%0t] lane 2 sweeps start %.1f core cycles apart, INT_LEN frames take %.1f", $time,
+                 start_period / period_ns, FLIGHT_INT_LEN * frame_ns / period_ns);
+        if (start_period - FLIGHT_INT_LEN * frame_ns > 2.0 * period_ns || FLIGHT_INT_LEN * frame_ns - start_period > 2.0 * period_ns)
+          bench_fail("lane 2 sweeps do not start every INT_LEN frames, the aims would miss");
       end
     end
-    $display("[%0t] %0d aimed floor writes: %0d read by the pipeline (leads from %0d), %0d after its read (leads up to %0d), %0d skipped",
-             $time, count, early, early_lead, late, late_lead, skipped);
+
+    // A write that waited for the write-back of its lane-bin is answered
+    // later than the quickest
+    in_flight = 0;
+    foreach (late_latency[i]) if (late_latency[i] > quickest + 2) in_flight++;
+    $display("[%0t] %0d aimed floor writes: %0d read by the pipeline (records from %0d cycles after the write), %0d after its read (records up to %0d cycles after), %0d of them held for the write-back, %0d skipped",
+             $time, count, early, early_lead, late, late_lead, in_flight, skipped);
+    $display("[%0t] %0d records within %0d core cycles of their aimed writes", $time, landed, FLIGHT_LANDED);
     if (early < 5 || late < 5) bench_fail("the aimed writes do not straddle the pipeline's read of their lane-bins");
+    if (in_flight < 5) bench_fail("too few aimed writes meet their lane-bin between its read and its write-back");
     wait_sweeps(8'h04, 1);
     disable_lanes(8'h04);
     traffic = 0;

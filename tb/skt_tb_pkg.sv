@@ -648,6 +648,8 @@ package skt_tb_pkg;
     int              last_bin[8];
     int              order[8][$];
     int              previous_order[8][$];
+    realtime         order_time[8][$];
+    realtime         previous_order_time[8][$];
     int              bin_count[2048];
     int              seeded_count[2048];
 
@@ -795,6 +797,7 @@ package skt_tb_pkg;
         sweep_end[l] = 0;
         next_sweep[l] = 0;
         order[l].delete();
+        order_time[l].delete();
         sweep_occupied[l] = 0;
         sweep_over_floor[l] = 0;
         sweep_kurt_flags[l] = 0;
@@ -993,6 +996,7 @@ package skt_tb_pkg;
       end
       last_bin[r.lane] = r.bin;
       order[r.lane].push_back(r.bin);
+      order_time[r.lane].push_back($realtime);
       if (!r.partial) begin
         if (r.kurt_ok) kurt_true++;
         else kurt_false++;
@@ -1185,7 +1189,9 @@ package skt_tb_pkg;
       order_m[r.lane].delete();
       eos_total[r.lane]++;
       previous_order[r.lane] = order[r.lane];
+      previous_order_time[r.lane] = order_time[r.lane];
       order[r.lane].delete();
+      order_time[r.lane].delete();
       dropped_fields += r.dropped;
       next_sweep[r.lane] = r.sweep + 1;
       for (int b = 0; b < 256; b++) seen[r.lane * 256 + b] = 0;
