@@ -864,7 +864,7 @@ module skt_tb;
   // --------------------------------------------------------------------------
   // resets
   // --------------------------------------------------------------------------
-  task automatic expect_reset_values(input string when);
+  task automatic expect_reset_values(input string when, input logic [31:0] irq_status = 0);
     expect_read(ID, 32'h534B5401, when);
     expect_read(LANE_ENABLE, 0, when);
     expect_read(INT_LEN, INT_LEN_RESET, when);
@@ -876,7 +876,7 @@ module skt_tb;
     expect_read(FLOOR_STEP, FLOOR_STEP_RESET, when);
     expect_read(DROPPED_RECORDS, 0, when);
     expect_read(IRQ_ENABLE, 0, when);
-    expect_read(IRQ_STATUS, 0, when);
+    expect_read(IRQ_STATUS, irq_status, when);
   endtask
 
   // At the assertion of axi_rst_n; the thresholds are settled at its release
@@ -2411,9 +2411,15 @@ module skt_tb;
   task automatic test_reset_min(input bit together);
     entry_t e;
     logic [31:0] status;
+    bit flushed;
     watchdog_cycles = 80000;
     start_resets = 0;
     if (run_index != 0) bench_fail("a test of resets from a random start must be the first of its run");
+
+    // The register file keeps its random start until axi_rst_n reaches it,
+    // and the lanes act on its LANE_ENABLE as soon as core_rst_n releases
+    // them. Any lane may so be enabled and disabled again, and flush once.
+    for (int l = 0; l < 8; l++) chk.flushing[l] = 1;
     #(0.1);
     if (together) begin
       core_rst_n = 1'b0;
@@ -2456,7 +2462,17 @@ module skt_tb;
     $display("[%0t] resets of minimum length %s, from a random start", $time, together ? "together" : "alone in turn");
 
     wait_init();
-    expect_reset_values("register after resets of minimum length");
+
+    // The flushes end while the decision pipeline initializes, and their
+    // end-of-sweep records follow it
+    cycles(100);
+    flushed = 0;
+    for (int l = 0; l < 8; l++) begin
+      if (chk.flush_eos[l] > 1) bench_fail($sformatf("lane %0d flushed %0d times after resets of minimum length", l, chk.flush_eos[l]));
+      if (chk.flush_eos[l] != 0) flushed = 1;
+      chk.flushing[l] = 0;
+    end
+    expect_reset_values("register after resets of minimum length", flushed ? 32'h4 : 32'h0);
     rd(STATUS, status);
     if (status[15:8] != 8'hFF || status[23:16] != 0 || status[31:24] != 0 || status[7:1] != 0)
       bench_fail($sformatf("STATUS 0x%08h after resets of minimum length", status));
