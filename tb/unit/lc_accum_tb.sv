@@ -152,8 +152,28 @@ module lc_accum_tb;
     now <= now + 1;
   end
 
+  // Top side of the readout link
+  // The top works from a copy of the link taken every cycle, raises its
+  // ready for one cycle and takes the copied item at that edge. The ready
+  // passes a register beside the lane before the lane's own, and the top
+  // asks again only after a copy taken after the removal.
+  logic            copy_valid = 1'b0;
+  logic            copy_last;
+  logic [RD_W-1:0] copy_data;
+  logic            ask = 1'b0;
+  int              quiet = 0;
+
   always @(posedge clk) begin
-    rd_ready <= $urandom_range(99) < ready_percent;
+    copy_valid <= rd_valid;
+    copy_last  <= rd_last;
+    copy_data  <= rd_data;
+    rd_ready   <= ask;
+    if (ask) begin
+      quiet <= 3;
+    end else if (quiet != 0) begin
+      quiet <= quiet - 1;
+    end
+    ask <= !ask && quiet == 0 && copy_valid && $urandom_range(99) < ready_percent;
   end
 
   // Power stream, a fixed time after the pass start
@@ -189,22 +209,22 @@ module lc_accum_tb;
 
   // Readout checks
   always @(posedge clk) begin
-    if (rst_n && rd_valid && rd_ready) begin
+    if (rst_n && ask) begin
       items++;
-      if (rd_last) begin
+      if (copy_last) begin
         automatic int distinct = 0;
         for (int b = 0; b < 256; b++) begin
           distinct += int'(sweep_bins[b] != 0);
         end
-        if (rd_data[130:32] != '0) begin
-          $display("ERROR %0t: end-of-sweep item with data %h", $time, rd_data);
+        if (copy_data[130:32] != '0) begin
+          $display("ERROR %0t: end-of-sweep item with data %h", $time, copy_data);
           errors++;
         end
-        if (rd_data[31:0] > 32'(kept_frames)) begin
-          $display("ERROR %0t: end-of-sweep frame count %0d above %0d", $time, rd_data[31:0], kept_frames);
+        if (copy_data[31:0] > 32'(kept_frames)) begin
+          $display("ERROR %0t: end-of-sweep frame count %0d above %0d", $time, copy_data[31:0], kept_frames);
           errors++;
         end
-        if (rd_data[131]) begin
+        if (copy_data[131]) begin
           flushes++;
           for (int b = 0; b < 256; b++) begin
             if (pending[b].size() != 0) begin
@@ -227,12 +247,12 @@ module lc_accum_tb;
           sweep_bins[b] = 0;
         end
       end else begin
-        automatic int          bin = rd_data[130:123];
-        automatic int          m = rd_data[122:112];
+        automatic int          bin = copy_data[130:123];
+        automatic int          m = copy_data[122:112];
         automatic logic [34:0] s1 = '0;
         automatic logic [58:0] s2 = '0;
         automatic logic [17:0] peak = '0;
-        if (!rd_data[131]) begin
+        if (!copy_data[131]) begin
           sweep_bins[bin]++;
         end
         if (m < 1 || m > pending[bin].size()) begin
@@ -247,9 +267,9 @@ module lc_accum_tb;
               peak = p[23:6];
             end
           end
-          if (rd_data[111:77] != s1 || rd_data[76:18] != s2 || rd_data[17:0] != peak) begin
+          if (copy_data[111:77] != s1 || copy_data[76:18] != s2 || copy_data[17:0] != peak) begin
             $display("ERROR %0t: bin %0d M %0d sums %h %h %h, expected %h %h %h", $time, bin, m,
-                     rd_data[111:77], rd_data[76:18], rd_data[17:0], s1, s2, peak);
+                     copy_data[111:77], copy_data[76:18], copy_data[17:0], s1, s2, peak);
             errors++;
           end
           if (m > max_m) begin
@@ -344,7 +364,7 @@ module lc_accum_tb;
     ready_percent = 100;
     int_len = 2;
     run_pass(KIND_PRIME, 0, 30);
-    run_frames(40);
+    run_frames(80);
     ready_percent = 60;
     flush_lane();
 

@@ -306,20 +306,39 @@ module lc_lane_tb;
   int sweep_ends = 0;
   int flush_ends = 0;
 
+  // The top works from a copy of the link taken every cycle, raises its
+  // ready for one cycle and takes the copied item at that edge. The ready
+  // passes a register beside the lane before the lane's own, and the top
+  // asks again only after a copy taken after the removal.
+  logic            copy_valid = 1'b0;
+  logic            copy_last;
+  logic [RD_W-1:0] copy_data;
+  logic            ask = 1'b0;
+  int              quiet = 0;
+
   always @(posedge core_clk) begin
-    rd_ready <= $urandom_range(1);
+    copy_valid <= rd_valid;
+    copy_last  <= rd_last;
+    copy_data  <= rd_data;
+    rd_ready   <= ask;
+    if (ask) begin
+      quiet <= 3;
+    end else if (quiet != 0) begin
+      quiet <= quiet - 1;
+    end
+    ask <= !ask && quiet == 0 && copy_valid && $urandom_range(1);
   end
 
-  always @(posedge core_clk_gated) begin
-    if (rd_valid && rd_ready) begin
-      if (rd_last) begin
-        if (rd_data[131]) begin
+  always @(posedge core_clk) begin
+    if (ask) begin
+      if (copy_last) begin
+        if (copy_data[131]) begin
           flush_ends++;
         end else begin
           sweep_ends++;
         end
       end else begin
-        m_total[rd_data[130:123]] += int'(rd_data[122:112]);
+        m_total[copy_data[130:123]] += int'(copy_data[122:112]);
         items++;
       end
     end
@@ -378,7 +397,7 @@ module lc_lane_tb;
     // follows the one before without an idle cycle
     lane_half = 1350;
     cfg_enable = 1'b1;
-    wait_frames(24);
+    wait_frames(52);
     $display("frames %0d, sweeps started %0d, ended %0d, items %0d", frames_kept, sweep_starts, sweep_ends, items);
     check(sweep_ends >= 2, "too few sweeps");
     check(prime_frame_joined == 1, "no frame straight after the prime");
