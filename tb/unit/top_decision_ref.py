@@ -21,7 +21,7 @@ QUEUE_RECORDS = 256
 def decide(item, entry, limit, cfg):
     totals = model.Totals(item["s1"], item["s2"], item["m"], item["peak"])
     config = model.Config(cfg["kurt_lo"], cfg["kurt_hi"], cfg["power_thr"], cfg["limit_shift"],
-                          cfg["floor_step"])
+                          cfg["floor_step"], cfg["int_len"])
     decision = model.decide(totals, item["flush"], model.FloorEntry(bool(entry[0]), entry[1], entry[2]),
                             limit, config)
     new = decision.entry
@@ -73,7 +73,7 @@ def main():
 
     cfg = dict(kurt_lo=rng.choice([0x3000, 0x2000, 0x3800]), kurt_hi=rng.choice([0x5000, 0x6000, 0x4800]),
                power_thr=rng.choice([0x2000, 0x1000, 0x4000, 0xFFFF]), limit_shift=rng.randrange(16),
-               floor_step=rng.randrange(16))
+               floor_step=rng.randrange(16), int_len=rng.choice([2, 8, 64, 100, 1023]))
     lanes = [0] if args.stall else list(range(8))
     floors = {}
     limits = {}
@@ -180,11 +180,11 @@ def main():
             expect.append((lane,) + record)
 
     with open(args.out / "cfg.txt", "w") as f:
-        f.write("%x %x %x %x %x %x %x %x %x\n" % (cfg["kurt_lo"], cfg["kurt_hi"], cfg["power_thr"],
-                                                  cfg["limit_shift"], cfg["floor_step"], int(args.stall),
-                                                  dropped_total,
-                                                  hazard_entry[0] << 38 | hazard_entry[1] << 12 | hazard_entry[2],
-                                                  pre_entry[0] << 38 | pre_entry[1] << 12 | pre_entry[2]))
+        f.write("%x %x %x %x %x %x %x %x %x %x\n" % (cfg["kurt_lo"], cfg["kurt_hi"], cfg["power_thr"],
+                                                     cfg["limit_shift"], cfg["floor_step"], cfg["int_len"],
+                                                     int(args.stall), dropped_total,
+                                                     hazard_entry[0] << 38 | hazard_entry[1] << 12 | hazard_entry[2],
+                                                     pre_entry[0] << 38 | pre_entry[1] << 12 | pre_entry[2]))
     with open(args.out / "setup.txt", "w") as f:
         for kind, index, value in setup:
             f.write("%d %x %x\n" % (kind == "L", index, value))

@@ -25,6 +25,11 @@ module top_decision_tb;
   logic [131:0] item_data;
   logic         arbiter_busy;
   logic         init_done;
+  logic         init_hold;
+  logic         init_ack;
+  logic         core_restart;
+  logic         restart_seen = 1'b0;
+  logic [9:0]   int_len;
   logic [15:0]  kurt_lo;
   logic [15:0]  kurt_hi;
   logic [15:0]  power_thr;
@@ -51,7 +56,7 @@ module top_decision_tb;
 
   skt_arbiter u_arbiter (
     .clk (clk), .rst_n (rst_n), .rd_valid (rd_valid), .rd_last (rd_last), .rd_data (rd_data),
-    .rd_ready (rd_ready), .hold (~init_done), .access_wait (access_wait), .access_floor (access_floor),
+    .rd_ready (rd_ready), .hold (init_hold), .access_wait (access_wait), .access_floor (access_floor),
     .access_index (acc_index), .access_grant (access_grant),
     .item_valid (item_valid), .item_lane (item_lane), .item_last (item_last), .item_data (item_data),
     .busy (arbiter_busy));
@@ -59,8 +64,9 @@ module top_decision_tb;
   skt_decision u_decision (
     .clk (clk), .rst_n (rst_n), .item_valid (item_valid), .item_lane (item_lane), .item_last (item_last),
     .item_data (item_data), .access_grant (access_grant), .access_wait (access_wait),
-    .access_floor (access_floor), .init_done (init_done),
-    .kurt_lo (kurt_lo), .kurt_hi (kurt_hi), .power_thr (power_thr), .limit_shift (limit_shift),
+    .access_floor (access_floor), .access_index (), .init_done (init_done), .init_hold (init_hold),
+    .init_req (1'b0), .init_ack (init_ack), .core_restart (core_restart), .restart_seen (restart_seen),
+    .int_len (int_len), .kurt_lo (kurt_lo), .kurt_hi (kurt_hi), .power_thr (power_thr), .limit_shift (limit_shift),
     .floor_step (floor_step), .acc_req (acc_req), .acc_write (acc_write), .acc_limit (acc_limit),
     .acc_index (acc_index), .acc_wdata (acc_wdata), .acc_ack (acc_ack), .acc_rdata (acc_rdata),
     .rec_valid (rec_valid), .rec_sweep (rec_sweep), .rec_beat0 (rec_beat0), .rec_beat1 (rec_beat1),
@@ -70,6 +76,11 @@ module top_decision_tb;
     .clk (clk), .rst_n (rst_n), .push (rec_valid), .push_sweep (rec_sweep), .push_beat0 (rec_beat0),
     .push_beat1 (rec_beat1), .m_axis_tdata (tdata), .m_axis_tvalid (tvalid), .m_axis_tready (tready),
     .m_axis_tlast (tlast), .drop_count (drop_count), .sweep_count (sweep_count));
+
+  // Register file's answer to the core reset notice, in pulses as on axi_clk
+  always_ff @(posedge clk) begin
+    restart_seen <= rst_n && core_restart && !restart_seen;
+  end
 
   // Lane sources
   logic [132:0] lane_items [8][$];
@@ -253,8 +264,12 @@ module top_decision_tb;
 
     if (!$value$plusargs("dir=%s", dir)) dir = ".";
     fd = $fopen({dir, "/cfg.txt"}, "r");
-    code = $fscanf(fd, "%h %h %h %h %h %h %h %h %h", kurt_lo, kurt_hi, power_thr, limit_shift, floor_step,
-                   stall, dropped_total, cfg_hazard, early_entry);
+    code = $fscanf(fd, "%h %h %h %h %h %h %h %h %h %h", kurt_lo, kurt_hi, power_thr, limit_shift, floor_step,
+                   int_len, stall, dropped_total, cfg_hazard, early_entry);
+    if (code != 10) begin
+      $display("FAIL %s/cfg.txt holds %0d fields, 10 expected", dir, code);
+      errors++;
+    end
     $fclose(fd);
     hazard_entry = cfg_hazard;
 
