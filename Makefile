@@ -202,6 +202,33 @@ slice-unit-case:
 	@echo "the slice test caught the planted fault"
 
 # ============================================================================
+# Unit testbenches of the lane and the decision pipeline
+# ============================================================================
+
+# The lane benches print their own PASS line and end without an exit
+# status, so the log is judged: it must hold the PASS line and no failure.
+unit_judge = grep -q "^PASS $2" $1 && ! grep -q "^FAIL\|^ERROR\|%Error\|%Fatal" $1 \
+	|| { tail -20 $1; echo "$2 failed, see $1"; exit 1; }
+
+.PHONY: unit fifo-unit accum-unit lane-unit datapath-unit decision-unit
+unit: fifo-unit accum-unit lane-unit datapath-unit decision-unit
+
+fifo-unit accum-unit lane-unit: %-unit:
+	@mkdir -p build/unit_lane
+	sh tb/unit/lc_run.sh lc_$*_tb > build/unit_lane/lc_$*_tb.log 2>&1 || true
+	@$(call unit_judge,build/unit_lane/lc_$*_tb.log,lc_$*_tb)
+
+# Overlap buffer, window, transform and power against the Python reference,
+# three stimulus seeds at four power shifts
+datapath-unit:
+	sh tb/unit/dp_run.sh
+
+# Arbiter, decision pipeline and record queue against the reference model,
+# three vector sets with eight lanes and one with the stream held off
+decision-unit:
+	sh tb/unit/top_decision_run.sh
+
+# ============================================================================
 # Four-state reset check
 # ============================================================================
 
