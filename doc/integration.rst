@@ -303,10 +303,10 @@ root mux along the north strip to one tap for each lane and one for the top's
 logic. Its nets are routed before any signal net, on M6 with drops on M5 and
 none on M7, and each leg of the west half mirrors its east twin in length
 and layer (Kampen-SKT specification, section 7). The figures of this section
-are generated from the trunk report of the routed top of run 11, the
-release build of release 1.1, with the parasitics of the extractor that
-sign-off runs. The lane pins' arrivals spread over 11.7 ps at the slow
-corner and 9.0 ps at the fast corner, within the specification's 25 ps.
+are generated from the trunk report of the routed top of run 14, with the
+parasitics of the extractor that sign-off runs. The lane pins' arrivals
+spread over 9.4 ps at the slow corner and 7.3 ps at the fast corner, within
+the specification's 25 ps.
 
 .. include:: trunk_table.rst
 
@@ -341,20 +341,20 @@ The block has 36 scan chains on ports ``scan_in[35:0]`` and
 ``scan_out[35:0]``. Lane N uses bits 4N+3 to 4N and the top uses bits 35 to
 32. All chains shift together on scan_clk at 100 MHz with ``test_mode`` and
 ``scan_en`` at 1, and every clock gate is held open. The chain lengths of
-run 11 are given in the following table.
+run 14 are given in the following table.
 
 =========  ======  ==========  =============  ==============  ==============
 Level      Chains  Scan flops  Longest chain  Shortest chain  Lockup latches
 =========  ======  ==========  =============  ==============  ==============
-skt_lane   4       21,430      5,358          5,357           2
-skt_top    4       13,449      3,363          3,362           0
+skt_lane   4       22,771      5,693          5,692           2
+skt_top    4       13,527      3,382          3,381           0
 =========  ======  ==========  =============  ==============  ==============
 
 A pattern is loaded in as many scan_clk cycles as the longest chain has
 flops, while the previous pattern is unloaded. With the longest chain of
-5,358 flops, a pattern takes 5,358 cycles, or 53.58 us at 100 MHz. The
+5,693 flops, a pattern takes 5,693 cycles, or 56.93 us at 100 MHz. The
 lane's chains are longer than the top's because a lane has only four scan
-ports for its 21,430 scan flops (Kampen-SKT specification, section 6.3).
+ports for its 22,771 scan flops (Kampen-SKT specification, section 6.3).
 
 10 Hand-off views
 =================
@@ -396,15 +396,18 @@ late in the block's constraints, twice the margin of the other cells.
 11 Open items
 =============
 
-Release 1.1's build (run 11) says SIGNOFF PASS at both levels, and nothing
-stands in the pending list. Sign-off's release-bar runs (``signoff run
---release``) have not yet been made on its commit. Its views replace release
-1.0's as the hand-off.
+Release 1.1's build (run 11) says SIGNOFF PASS at both levels, and its
+views are the hand-off. Sign-off's release-bar runs (``signoff run
+--release``) were not made on its commit. Release 1.1's views hold neither
+the shift views nor the mean arrival beside each view, which the chip
+constraints of section 6 read, so those constraints need the views of a
+later build. The chip-level timing of run 13 met every budget on such views
+of release 1.1's layout, and that of run 14 on the views of the present
+design.
 
-Release 1.1's views hold neither the shift views nor the mean arrival
-beside each view, which the chip constraints of section 6 read, so those
-constraints need the views of a later build. The chip-level timing of run
-12 met every budget on such views of release 1.1's layout.
+The present design mends five faults of release 1.1's RTL and was laid out
+in run 14. Its top has not been signed off, so its views are not yet a
+hand-off.
 
 The chip constraints set the input budgets on the block's input pins.
 OpenSTA 3.1 starts no path at an input delay on a pin that is also the

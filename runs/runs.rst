@@ -55,6 +55,10 @@ Run   Level       Stage     WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC    Ar
 12    skt_top     eco       +34.4       0.0       +13.0      0         0      249,043     Run 12, hold in shift
 13    skt_lane    eco       +7.4        0.0       +9.9       -         0      18,232      Run 13, chip timing
 13    skt_top     eco       +16.6       0.0       +12.8      -         0      248,856     Run 13, chip timing
+14    skt_lane    place     +1.8        0.0       -          -         -      18,719      Run 14, release 1.2 mends
+14    skt_lane    eco       +14.4       0.0       +9.6       -         0      19,366      Run 14, release 1.2 mends
+14    skt_top     place     +45.6       0.0       -          -         -      246,423     Run 14, release 1.2 mends
+14    skt_top     eco       +22.5       0.0       +12.3      -         0      249,235     Run 14, release 1.2 mends
 ====  ==========  ========  ==========  ========  =========  ========  =====  ==========  ============================
 
 "est" marks the synthesis tool's estimate of the layout's slack. The hold
