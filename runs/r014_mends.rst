@@ -156,7 +156,7 @@ power (workload, TT)        74.1 mW                          80.4 mW
 coverage                    99.8% lines, 99.4% branches      100%, 99.7%
 mutants                     29 of 30, 17 of 20               29 of 30, 17/20
 drc, lvs, crossings, equiv  pass                             pass
-gatesim                     fail (random-start run)          pass
+gatesim                     fail, then pass with 8e6bc18     pass
 record                      fail (8 figures moved)           written
 ==========================  ===============================  ===============
 
@@ -178,9 +178,7 @@ With the testbench of commit 8e6bc18, sign-off's mutation check of the lane
 alone (``signoff run signoff/skt_lane.toml --only mutants``) caught 29 of 30
 and 17 of 20 again, with the same survivors. A gatesim check of the lane alone
 with the testbench of commit 8e6bc18 (``signoff run signoff/skt_lane.toml
---only gatesim``) had run all 40 runs on the synthesized netlist and 30 of 40
-on the routed netlist without a failure when this was written; it had not
-finished.
+--only gatesim``) then passed 20 of 20 items on both netlists.
 
 5 Not run
 =========
