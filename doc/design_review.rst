@@ -425,6 +425,7 @@ lane, and power_shift_rate over 2,300 frames.
    * - decisions
      - kurtosis_rows, floor_access, flight_writes
    * - lane_traffic
-     - lane_toggle, gaps, reenable_prime, idle_flush, dropped_irq
+     - lane_toggle, gaps, reenable_prime, idle_flush, flush_again,
+       dropped_irq
    * - drain_rate
      - drain_rate

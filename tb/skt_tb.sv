@@ -3232,7 +3232,7 @@ module skt_tb;
       "window_writes":         run_tests = '{"window", "transfer_window", "window_reopen"};
       "stream":                run_tests = '{"burst", "backpressure", "saturation", "long_integration", "power_squares"};
       "decisions":             run_tests = '{"kurtosis_rows", "floor_access", "flight_writes"};
-      "lane_traffic":          run_tests = '{"lane_toggle", "gaps", "reenable_prime", "idle_flush", "dropped_irq"};
+      "lane_traffic":          run_tests = '{"lane_toggle", "gaps", "reenable_prime", "idle_flush", "flush_again", "dropped_irq"};
       default:                 run_tests = '{name};
     endcase
   endfunction
@@ -3244,8 +3244,8 @@ module skt_tb;
                         "transfer_limit", "transfer_floor", "transfer_window",
                         "flush_rate", "reset_traffic", "reset_min_together", "reset_min_alone", "parked",
                         "kurtosis_rows", "flight_writes", "power_squares", "window_reopen",
-                        "gate_timing", "reset_bypass", "reenable_prime", "idle_flush", "dropped_irq",
-                        "drain_rate", "power_shift_rate"};
+                        "gate_timing", "reset_bypass", "reenable_prime", "idle_flush", "flush_again",
+                        "dropped_irq", "drain_rate", "power_shift_rate"};
   endfunction
 
   // Bench state as at time 0

@@ -138,6 +138,7 @@
   bin_record_t   lane_bins [8][$];
   sweep_record_t lane_sweeps [8][$];
   int            sweep_from [8][$];
+  realtime       sweep_seen [8][$];
 
   task automatic tap_records();
     record_checker own;
@@ -149,6 +150,7 @@
       lane_bins[l].delete();
       lane_sweeps[l].delete();
       sweep_from[l].delete();
+      sweep_seen[l].delete();
     end
     forever begin
       @(stream_beats);
@@ -160,6 +162,7 @@
       end else if (beat0[63:60] == 4'd2) begin
         sweep = unpack_sweep(beat0, m_axis_tdata);
         sweep_from[sweep.lane].push_back(lane_bins[sweep.lane].size());
+        sweep_seen[sweep.lane].push_back($realtime);
         lane_sweeps[sweep.lane].push_back(sweep);
       end
     end
@@ -477,6 +480,203 @@
   endtask
 
   initial begin wait (bench_ready); forever begin await_turn("idle_flush"); test_idle_flush(); end_test(); end end
+
+  // ==========================================================================
+  // flush_again
+  // ==========================================================================
+  // An idle lane is disabled, given a window write, and enabled and disabled
+  // again. The window write is aimed at places around the end of the flush,
+  // which moves the second disable across that end. The aims are counted
+  // back from the flush record of a calibration trial. The register file
+  // answers a window write only after the lane has made it, so the second
+  // disable always follows the write.
+  localparam int AGAIN_LANE   = 6;
+  localparam int AGAIN_TRIALS = 10;
+  localparam int FLUSH_PASS   = 128;
+  localparam int WINDOW_BOUND = 160;
+  localparam int AGAIN_QUIET  = 120;
+
+  // Window write, in core cycles before the calibration trial's flush record
+  localparam int AGAIN_AIM [AGAIN_TRIALS] = '{100, 80, 78, 76, 74, 72, 70, 46, 30, -100};
+
+  // Decided outcomes
+  localparam int SERVED = 0;
+  localparam int EITHER = 1;
+  localparam int AGAIN  = 2;
+
+  int again_trials;
+  int again_watched;
+  int again_outcomes [3];
+  int again_records [3];
+
+  task automatic enable_taken(input int lane, input bit value, output realtime taken);
+    logic [1:0] resp;
+    realtime    answered;
+    if (value) lane_mask = lane_mask | (8'h01 << lane);
+    else begin
+      lane_mask = lane_mask & ~(8'h01 << lane);
+      chk.flushing[lane] = 1;
+    end
+    axil_write(LANE_ENABLE, 32'(lane_mask), 4'hF, resp, taken, answered);
+    if (resp != OKAY) bench_fail($sformatf("LANE_ENABLE write 0x%02h answered %0d", lane_mask, resp));
+  endtask
+
+  task automatic window_in_flush(input int lane, input int index, input logic [15:0] value);
+    logic [15:0] addr;
+    logic [1:0]  resp;
+    realtime     taken;
+    realtime     answered;
+    addr = WINDOW + 16'(lane * 16'h400 + index * 4);
+    axil_write(addr, 32'(value), 4'hF, resp, taken, answered);
+    if (resp != OKAY || cycles_between(taken, answered) > WINDOW_BOUND)
+      bench_fail($sformatf("lane %0d window write w[%0d] = %0d in its flush answered %0d after %0d core cycles, expected OKAY within %0d",
+                           lane, index, value, resp, cycles_between(taken, answered), WINDOW_BOUND));
+    note_write(addr, 32'(value));
+  endtask
+
+  // The checker closes the flush at a flush record, and a second may follow
+  task automatic reopen_flush(input int lane, input int sweeps, input int trial);
+    int seen;
+    seen = sweeps;
+    while (again_watched == trial) begin
+      @(posedge core_clk);
+      if (lane_sweeps[lane].size() > seen) begin
+        seen = lane_sweeps[lane].size();
+        if (again_watched == trial) chk.flushing[lane] = 1;
+      end
+    end
+  endtask
+
+  // Two disables, with a window write offset core cycles after the first
+  // between them, or none for a negative offset. Returns the time from the
+  // first disable to its flush record.
+  task automatic again_trial(input int lane, input int offset, output int latency);
+    logic [31:0]   frames;
+    logic [31:0]   status;
+    realtime       first;
+    realtime       second;
+    realtime       unused;
+    sweep_record_t r;
+    string         write_text;
+    string         when;
+    int            trial;
+    int            sweeps;
+    int            sweep;
+    int            count;
+    int            polls;
+    int            apart;
+    int            outcome;
+    trial = ++again_trials;
+    again_watched = trial;
+    sweeps = lane_sweeps[lane].size();
+    sweep = (sweeps == 0) ? 0 : lane_sweeps[lane][sweeps - 1].sweep + 1;
+    enable_taken(lane, 1, unused);
+    enable_taken(lane, 0, first);
+    fork
+      reopen_flush(lane, sweeps, trial);
+    join_none
+
+    write_text = "no window write";
+    if (offset >= 0) begin
+      while ($realtime < first + offset * period_ns) @(posedge core_clk);
+      window_in_flush(lane, trial, 16'(40000 + 997 * trial));
+      write_text = $sformatf("window write %0d core cycles after the disable", offset);
+    end
+    enable_taken(lane, 1, unused);
+    enable_taken(lane, 0, second);
+
+    // Parked once its flushes are over, then the last record crosses the top
+    cycles(16);
+    polls = 0;
+    do begin
+      rd(STATUS, status);
+      polls++;
+      if (polls > 2000) bench_fail($sformatf("lane %0d never parks after its second disable", lane));
+    end while (!status[8 + lane]);
+    cycles(AGAIN_QUIET);
+    again_watched = 0;
+    chk.flushing[lane] = 0;
+
+    // A disable within one flush pass of the first is seen before the item
+    // is queued, and one after the record has left the port is seen after it
+    count = lane_sweeps[lane].size() - sweeps;
+    apart = cycles_between(first, second);
+    if (count == 0)
+      bench_fail($sformatf("lane %0d: no flush record after disables %0d core cycles apart, %s", lane, apart, write_text));
+    latency = cycles_between(first, sweep_seen[lane][sweeps]);
+    if (apart < FLUSH_PASS) begin
+      outcome = SERVED;
+      when = "within one flush pass";
+    end else if (second > sweep_seen[lane][sweeps]) begin
+      outcome = AGAIN;
+      when = "after the first flush record";
+    end else begin
+      outcome = EITHER;
+      when = "before the first flush record";
+    end
+    if ((outcome == SERVED && count != 1) || (outcome == AGAIN && count != 2) || count > 2)
+      bench_fail($sformatf("lane %0d disabled twice %0d core cycles apart, %s, %s (%0d core cycles after the first): %0d flush records, expected %s",
+                           lane, apart, write_text, when, latency, count,
+                           (outcome == SERVED) ? "1" : (outcome == AGAIN) ? "2" : "1 or 2"));
+    rd(LANE_FRAMES + 16'(4 * lane), frames);
+    for (int i = 0; i < count; i++) begin
+      r = lane_sweeps[lane][sweeps + i];
+      if (!r.flush || r.sweep != sweep + i || r.frames != frames)
+        bench_fail($sformatf("lane %0d flush record %0d of two disables %0d core cycles apart: flush %0d sweep %0d frame count %0d, expected flush 1 sweep %0d frame count %0d (LANE_FRAMES)",
+                             lane, i + 1, apart, r.flush, r.sweep, r.frames, sweep + i, frames));
+    end
+    again_outcomes[outcome]++;
+    if (count == 2) again_records[outcome]++;
+    $display("[%0t] lane %0d: %s, second disable %0d core cycles after the first, %s: %0d flush records",
+             $time, lane, write_text, apart, when, count);
+  endtask
+
+  task automatic test_flush_again();
+    int lane;
+    int latency;
+    int unused;
+    lane = AGAIN_LANE;
+    watchdog_cycles = 60000;
+    power_on_minimum();
+    wr(INT_LEN, 4);
+    every_bin_occupied();
+    fork
+      tap_records();
+    join_none
+    traffic = 1;
+    again_trials = 0;
+    again_watched = 0;
+    again_outcomes = '{0, 0, 0};
+    again_records = '{0, 0, 0};
+
+    // Words arrive all along and are discarded
+    lane_accept[lane] = 0;
+    lane_run[lane] = 1;
+
+    again_trial(lane, -1, unused);
+    again_trial(lane, 0, latency);
+    foreach (AGAIN_AIM[i]) again_trial(lane, latency - AGAIN_AIM[i], unused);
+    if (again_outcomes[SERVED] == 0 || again_outcomes[AGAIN] == 0)
+      bench_fail($sformatf("lane %0d stimulus: %0d second disables within a flush pass, %0d after the flush record",
+                           lane, again_outcomes[SERVED], again_outcomes[AGAIN]));
+    $display("[%0t] lane %0d: second disables within a flush pass %0d, before the flush record %0d (%0d of them flushed again), after it %0d",
+             $time, lane, again_outcomes[SERVED], again_outcomes[EITHER], again_records[EITHER], again_outcomes[AGAIN]);
+
+    // Frames after the flushes hold only new words and the written window
+    lane_run[lane] = 0;
+    cycles(100);
+    enable_lanes(8'h01 << lane);
+    wait_sweeps(8'h01 << lane, 1);
+    disable_lanes(8'h01 << lane);
+    traffic = 0;
+    expect_read(LANE_DROPPED + 16'(4 * lane), 0, "LANE_DROPPED after words discarded in flushes");
+    check_counters(8'h01 << lane);
+    check_parked();
+    finish($sformatf("flush_again: %0d trials of lane %0d, %0d window writes, %0d records checked",
+                     again_trials, lane, window_writes[lane], chk.records));
+  endtask
+
+  initial begin wait (bench_ready); forever begin await_turn("flush_again"); test_flush_again(); end_test(); end end
 
   // ==========================================================================
   // dropped_irq
