@@ -344,6 +344,28 @@ module lc_lane_tb;
     end
   end
 
+  // Cycles in which the lane sees a disable and queues a flush end-of-sweep
+  // item. Both are sampled mid-cycle, because the gated registers and this
+  // bench share the core clock edge.
+  longint core_cycles = 0;
+  longint disables_seen [$];
+  longint flush_queued [$];
+  logic   enable_q = 1'b0;
+
+  always @(posedge core_clk) begin
+    core_cycles <= core_cycles + 1;
+  end
+
+  always @(negedge core_clk) begin
+    enable_q <= cfg_enable;
+    if (enable_q && !cfg_enable) begin
+      disables_seen.push_back(core_cycles);
+    end
+    if (u_dut.push_end && u_dut.end_flush) begin
+      flush_queued.push_back(core_cycles);
+    end
+  end
+
   // ==========================================================================
   // Steps
   // ==========================================================================
@@ -375,6 +397,46 @@ module lc_lane_tb;
       cycles(1);
     end
     cycles(20);
+  endtask
+
+  // An idle lane is disabled, enabled during its flush and disabled again
+  // delay cycles after the first disable, with a window write requested
+  // advance cycles before the second (after it for a negative advance).
+  // Returns the flush items and the cycles from the first flush item's
+  // queueing to the second disable.
+  task automatic disable_twice(input int delay, input int advance, output int count, output int after);
+    automatic int     start = flush_ends;
+    automatic int     queued = flush_queued.size();
+    automatic longint first;
+    cfg_enable = 1'b1;
+    cycles(4);
+    cfg_enable = 1'b0;
+    first = core_cycles;
+    cycles(40);
+    cfg_enable   = 1'b1;
+    cfg_win_addr = 8'(delay);
+    cfg_win_data = 16'(30000 + delay);
+    while (core_cycles < first + delay - advance) begin
+      cycles(1);
+    end
+    if (advance >= 0) begin
+      cfg_win_req = ~cfg_win_req;
+    end
+    while (core_cycles < first + delay) begin
+      cycles(1);
+    end
+    cfg_enable = 1'b0;
+    if (advance < 0) begin
+      cycles(-advance);
+      cfg_win_req = ~cfg_win_req;
+    end
+    cycles(8);
+    while (!stat_parked || stat_win_ack != cfg_win_req) begin
+      cycles(1);
+    end
+    cycles(40);
+    count = flush_ends - start;
+    after = int'(disables_seen[disables_seen.size() - 1] - flush_queued[queued]);
   endtask
 
   initial begin
@@ -497,6 +559,36 @@ module lc_lane_tb;
     disable_and_drain();
     for (int b = 0; b < 256; b++) begin
       check(m_total[b] == frames_kept, $sformatf("bin %0d counted %0d of %0d frames", b, m_total[b], frames_kept));
+    end
+
+    // Second disables around the end of a flush. One that the lane sees
+    // after the flush has queued its end-of-sweep item needs a flush of its
+    // own, and one seen before is served by the flush in progress. The top
+    // requests a window write only while the lane is disabled, so the
+    // request comes with the second disable or after it. A request while
+    // the lane is still enabled is tried with +enabled_window.
+    begin
+      automatic int count;
+      automatic int after;
+      automatic int flush_end;
+      automatic int again = 0;
+      automatic int advances [$] = '{0, -1};
+      if ($test$plusargs("enabled_window")) begin
+        advances = '{2, 1, 0, -1};
+      end
+      disable_twice(1000, 0, count, after);
+      check(count == 2, $sformatf("second disable %0d cycles after the first flush item: %0d flush items, expected 2", after, count));
+      flush_end = 1000 - after;
+      for (int delay = flush_end - 4; delay <= flush_end + 3; delay++) begin
+        foreach (advances[i]) begin
+          disable_twice(delay, advances[i], count, after);
+          check(count == ((after > 0) ? 2 : 1),
+                $sformatf("second disable seen %0d cycles from the flush item's queueing, window write requested %0d cycles %s it: %0d flush items, expected %0d",
+                          after, (advances[i] < 0) ? -advances[i] : advances[i], (advances[i] < 0) ? "after" : "before", count, (after > 0) ? 2 : 1));
+          again += int'(after > 0 && count == 2);
+        end
+      end
+      $display("second disables around the flush end: %0d flushed again", again);
     end
 
     // Core reset alone while frames run
