@@ -57,8 +57,14 @@ flow_report eco_before
 set cells_before [eco_cell_count]
 set masters_before [eco_master_count]
 
+# Both modes hold test_mode and scan_en constant, so the timer gives their
+# nets no slew and repair_design would pass them by, while sign-off judges
+# their slew. They are freed for this repair and held again after it.
+set test_ports [get_ports {test_mode scan_en}]
 global_route -start_incremental
+unset_case_analysis $test_ports
 repair_design
+set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

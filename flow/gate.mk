@@ -25,11 +25,11 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call gate_rule,$(level))))
 # Bad case
 # ============================================================================
 
-# The kept counts hold router violations, negative setup slack and negative
-# hold slack in shift. Without rows for them the gate must refuse all three,
-# and with the rows it must pass. A functional row for the same corner must
-# not cover the miss in shift.
-gate_case_faults := router_violations setup_wns_slow_ps shift_hold_wns_fast_ps
+# The kept counts hold router violations, slew violations, negative setup
+# slack and negative hold slack in shift. Without rows for them the gate
+# must refuse all four, and with the rows it must pass. A functional row
+# for the same corner must not cover the miss in shift.
+gate_case_faults := router_violations slew_violations setup_wns_slow_ps shift_hold_wns_fast_ps
 
 .PHONY: gate-case
 gate-case:

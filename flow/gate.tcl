@@ -6,6 +6,7 @@ set gate_build $::env(FLOW_BUILD)
 set gate_path  $gate_build/reports/gate.txt
 set gate_items {stage unconstrained_endpoints unmatched_constraints illegal_macros
                 unconnected_supply unrouted_nets wiring_faults router_violations drc_violations
+                slew_violations capacitance_violations
                 setup_wns_ps setup_tns_ps hold_wns_ps}
 foreach corner {slow fast} {
   foreach kind {setup output_setup hold output_hold} {
@@ -258,6 +259,18 @@ if {$gate_routed} {
   flow_extract
 } else {
   estimate_parasitics -placement
+}
+
+# Electrical limits
+# Slew and capacitance are counted with the test ports free, since both
+# modes hold them constant and the timer then gives their nets no slew.
+if {$gate_routed} {
+  set test_ports [get_ports {test_mode scan_en}]
+  unset_case_analysis $test_ports
+  gate_set slew_violations [sta::max_slew_violation_count]
+  gate_set capacitance_violations [sta::max_capacitance_violation_count]
+  report_check_types -max_slew -max_capacitance -violators -digits 1
+  set_case_analysis 0 $test_ports
 }
 
 # Slack comes in seconds, and a timer with no path gives a huge one. It is

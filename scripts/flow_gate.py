@@ -23,6 +23,8 @@ COUNTS = {
     "wiring_faults":           ("routing", False),
     "router_violations":       ("routing", False),
     "drc_violations":          ("routing", False),
+    "slew_violations":         ("electrical", False),
+    "capacitance_violations":  ("electrical", False),
 }
 # Slack of each kind at each corner in each mode, by the item that sign-off
 # gives it.
