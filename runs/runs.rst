@@ -59,6 +59,13 @@ Run   Level       Stage     WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC    Ar
 14    skt_lane    eco       +14.4       0.0       +9.6       -         0      19,366      Run 14, release 1.2 mends
 14    skt_top     place     +45.6       0.0       -          -         -      246,423     Run 14, release 1.2 mends
 14    skt_top     eco       +22.5       0.0       +12.3      -         0      249,235     Run 14, release 1.2 mends
+15    skt_lane    place     +1.8        0.0       -          -         -      18,719      Run 15, release 1.2
+15    skt_lane    eco       +14.4       0.0       +9.6       -         0      19,366      Run 15, release 1.2
+15    skt_top     place     +45.6       0.0       -          -         -      246,423     Run 15, release 1.2
+15    skt_top     eco       +22.5       0.0       +12.3      -         0      249,235     Run 15, release 1.2
+16    skt_lane    eco       +14.4       0.0       +9.6       -         0      19,367      Run 16, test port slew
+16    skt_top     place     +51.4       0.0       -          -         -      246,305     Run 16, test port slew
+16    skt_top     eco       +14.4       0.0       +12.5      -         0      249,105     Run 16, test port slew
 ====  ==========  ========  ==========  ========  =========  ========  =====  ==========  ============================
 
 "est" marks the synthesis tool's estimate of the layout's slack. The hold
