@@ -321,6 +321,18 @@ following table.
        functional repair, and the gate judges shift setup and hold at both
        corners.
      - make gate-skt_lane, gate-skt_top and gate-case (run 12)
+   * - R33
+     - After power-up, the core took LANE_ENABLE and the other
+       configuration from the register file before axi_rst_n had reached
+       it, since axi_clk is stopped during a core reset. A lane whose bit
+       powered up at 1 was enabled and disabled again and queued a flush
+       end-of-sweep record, and IRQ_STATUS read 4 after the bring-up.
+     - serious
+     - The core takes nothing from the register file until the register
+       file has answered the core's reset notice (Interface specification,
+       section 4).
+     - test=reset_enabled_stopped in run reset_access; test=reset_min_together
+       and test=reset_min_alone, which allow no flush and IRQ_STATUS 0
 
 2 Reset tests
 =============
@@ -373,6 +385,9 @@ sees.
    * - Minimum length from a random start, each alone
      - all, in turn
      - test=reset_min_alone, first in run random_start_alone (seed 23)
+   * - Every lane enabled, axi_clk stopped when axi_rst_n is asserted
+     - all
+     - test=reset_enabled_stopped (run reset_access)
    * - Reset in each cycle of a transfer between clocks
      - axi_rst_n, core_rst_n
      - test=transfer_limit and test=transfer_floor (run
@@ -413,7 +428,7 @@ lane, and power_shift_rate over 2,300 frames.
    * - random_start_alone (seed 23)
      - reset_min_alone, reset_cdc
    * - reset_access
-     - resets, init_access
+     - resets, init_access, reset_enabled_stopped
    * - reviews
      - kurtosis_noise, floor_restart, ofdm_startup, flush_rate
    * - memory_transfers

@@ -221,7 +221,14 @@ domain alone has the following effects on the others.
   three core cycles of the assertion, and restart after the release. The
   register file keeps its contents, but no AXI4-Lite transfer can complete
   while axi_clk is stopped, so the integration must start AXI4-Lite traffic
-  only after the release. After the release the initialization pass rewrites
+  only after the release. The core takes nothing from the register file
+  until the register file, out of its own reset, has answered the core's
+  notice of the reset, a few core cycles after axi_clk restarts: until then
+  every lane counts as disabled, the configuration registers as at their
+  reset values, and no transfer is requested. Lanes enabled before the reset
+  resume then. With axi_rst_n asserted as well, as at power-up, no value that
+  the register file held before axi_rst_n reached it is acted on. After the
+  release the initialization pass rewrites
   every limit to 0xFFFF and every floor entry to unseeded with a duty count of
   0, and each lane zeroes its accumulators and sets its window to 65535.
   Register-file accesses to the floor and limit memories are held without a

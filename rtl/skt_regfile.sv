@@ -74,6 +74,15 @@ module skt_regfile (
   localparam logic [1:0]  OKAY     = 2'b00;
   localparam logic [1:0]  SLVERR   = 2'b10;
 
+  // Reset values of the configuration registers
+  localparam logic [9:0]  INT_LEN_RESET     = 10'd64;
+  localparam logic [4:0]  POWER_SHIFT_RESET = 5'd16;
+  localparam logic [15:0] KURT_LO_RESET     = 16'h170A;
+  localparam logic [15:0] KURT_HI_RESET     = 16'hB000;
+  localparam logic [15:0] POWER_THR_RESET   = 16'h2000;
+  localparam logic [3:0]  LIMIT_SHIFT_RESET = 4'd8;
+  localparam logic [3:0]  FLOOR_STEP_RESET  = 4'd6;
+
   typedef enum logic [3:0] {
     IDLE,
     WRITE_DECODE,
@@ -117,6 +126,36 @@ module skt_regfile (
   assign irq            = irq_q & rst_n;
 
   assign restart_seen = restart_seen_q & rst_n;
+
+  // Outputs to the core
+  // axi_clk is stopped during a core reset, so after power-up the registers
+  // keep their power-up values until axi_rst_n reaches them at an axi_clk
+  // edge after the release. The core's reset notice stays high until this
+  // register file, out of its own reset, has answered it. While it is high
+  // the core is shown the reset values, with no lane enabled and no request.
+  logic [7:0]  lane_enable_q;
+  logic [9:0]  int_len_q;
+  logic [4:0]  power_shift_q;
+  logic [15:0] kurt_lo_q;
+  logic [15:0] kurt_hi_q;
+  logic [15:0] power_thr_q;
+  logic [3:0]  limit_shift_q;
+  logic [3:0]  floor_step_q;
+  logic [7:0]  win_req_q;
+  logic        acc_req_q;
+  logic        init_req_q;
+
+  assign lane_enable = core_restart ? '0                : lane_enable_q;
+  assign int_len     = core_restart ? INT_LEN_RESET     : int_len_q;
+  assign power_shift = core_restart ? POWER_SHIFT_RESET : power_shift_q;
+  assign kurt_lo     = core_restart ? KURT_LO_RESET     : kurt_lo_q;
+  assign kurt_hi     = core_restart ? KURT_HI_RESET     : kurt_hi_q;
+  assign power_thr   = core_restart ? POWER_THR_RESET   : power_thr_q;
+  assign limit_shift = core_restart ? LIMIT_SHIFT_RESET : limit_shift_q;
+  assign floor_step  = core_restart ? FLOOR_STEP_RESET  : floor_step_q;
+  assign win_req     = core_restart ? win_ack           : win_req_q;
+  assign acc_req     = acc_req_q & ~core_restart;
+  assign init_req    = init_req_q & ~core_restart;
 
   // Address decode
   logic [15:0] addr;
@@ -179,14 +218,14 @@ module skt_regfile (
     reg_read = '0;
     case (reg_index)
       5'd0:    reg_read = BLOCK_ID;
-      5'd1:    reg_read = 32'(lane_enable);
-      5'd2:    reg_read = 32'(int_len);
-      5'd3:    reg_read = 32'(power_shift);
-      5'd4:    reg_read = 32'(kurt_lo);
-      5'd5:    reg_read = 32'(kurt_hi);
-      5'd6:    reg_read = 32'(power_thr);
-      5'd7:    reg_read = 32'(limit_shift);
-      5'd8:    reg_read = 32'(floor_step);
+      5'd1:    reg_read = 32'(lane_enable_q);
+      5'd2:    reg_read = 32'(int_len_q);
+      5'd3:    reg_read = 32'(power_shift_q);
+      5'd4:    reg_read = 32'(kurt_lo_q);
+      5'd5:    reg_read = 32'(kurt_hi_q);
+      5'd6:    reg_read = 32'(power_thr_q);
+      5'd7:    reg_read = 32'(limit_shift_q);
+      5'd8:    reg_read = 32'(floor_step_q);
       5'd9:    reg_read = status;
       5'd10:   reg_read = dropped_records;
       5'd11:   reg_read = 32'(irq_enable);
@@ -266,7 +305,7 @@ module skt_regfile (
   logic        transfer_open;
 
   assign reg_write     = (state == WRITE_DECODE) & mapped & (wstrb == 4'hF) & in_regs;
-  assign transfer_open = acc_req | (win_req != win_ack);
+  assign transfer_open = acc_req_q | (win_req_q != win_ack);
 
   always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
@@ -279,22 +318,22 @@ module skt_regfile (
       rvalid_q       <= 1'b0;
       s_axil_rresp   <= OKAY;
       s_axil_rdata   <= '0;
-      init_req       <= 1'b0;
+      init_req_q     <= 1'b0;
       restart_seen_q <= 1'b0;
       duty_staging   <= '0;
       snapshot_duty  <= '0;
       addr           <= '0;
       wdata          <= '0;
       wstrb          <= '0;
-      if (core_restart || acc_ack || !acc_req) begin
-        acc_req   <= 1'b0;
+      if (core_restart || acc_ack || !acc_req_q) begin
+        acc_req_q <= 1'b0;
         acc_write <= 1'b0;
         acc_limit <= 1'b0;
         acc_index <= '0;
         acc_wdata <= '0;
       end
-      if (core_restart || win_req == win_ack) begin
-        win_req  <= win_ack;
+      if (core_restart || win_req_q == win_ack) begin
+        win_req_q <= win_ack;
         win_addr <= '0;
         win_data <= '0;
         win_lane <= '0;
@@ -302,10 +341,10 @@ module skt_regfile (
     end else begin
       restart_seen_q <= core_restart & ~restart_seen_q;
       if (core_restart || acc_ack) begin
-        acc_req <= 1'b0;
+        acc_req_q <= 1'b0;
       end
       if (core_restart) begin
-        win_req <= win_ack;
+        win_req_q <= win_ack;
       end
 
       case (state)
@@ -332,7 +371,7 @@ module skt_regfile (
           if (!mapped || wstrb != 4'hF) begin
             s_axil_bresp <= SLVERR;
           end else if (in_window) begin
-            if (lane_enable[window_lane]) begin
+            if (lane_enable_q[window_lane]) begin
               s_axil_bresp <= SLVERR;
             end else begin
               win_addr <= addr[9:2];
@@ -392,8 +431,8 @@ module skt_regfile (
 
         MEM_START: begin
           if (!core_restart && !acc_ack) begin
-            acc_req <= 1'b1;
-            state   <= MEM_WAIT;
+            acc_req_q <= 1'b1;
+            state     <= MEM_WAIT;
           end
         end
 
@@ -423,8 +462,8 @@ module skt_regfile (
 
         WIN_TOGGLE: begin
           if (!core_restart) begin
-            win_req[win_lane] <= ~win_req[win_lane];
-            state             <= WIN_WAIT;
+            win_req_q[win_lane] <= ~win_req_q[win_lane];
+            state               <= WIN_WAIT;
           end
         end
 
@@ -432,18 +471,18 @@ module skt_regfile (
           if (core_restart) begin
             s_axil_bresp <= SLVERR;
             state        <= WRITE_RESP;
-          end else if (win_ack[win_lane] == win_req[win_lane]) begin
+          end else if (win_ack[win_lane] == win_req_q[win_lane]) begin
             state <= WRITE_RESP;
           end
         end
 
         // The write is answered once the core has taken the request
         FLOOR_INIT: begin
-          if (!init_req && !init_ack) begin
-            init_req <= 1'b1;
-          end else if (init_req && init_ack) begin
-            init_req <= 1'b0;
-            state    <= WRITE_RESP;
+          if (!init_req_q && !init_ack) begin
+            init_req_q <= 1'b1;
+          end else if (init_req_q && init_ack) begin
+            init_req_q <= 1'b0;
+            state      <= WRITE_RESP;
           end
         end
 
@@ -473,18 +512,18 @@ module skt_regfile (
   // Registers
   always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
-      lane_enable     <= '0;
-      int_len         <= 10'd64;
-      power_shift     <= 5'd16;
-      kurt_lo         <= 16'h170A;
-      kurt_hi         <= 16'hB000;
-      power_thr       <= 16'h2000;
-      limit_shift     <= 4'd8;
-      floor_step      <= 4'd6;
-      dropped_records <= '0;
-      irq_enable      <= '0;
-      irq_status      <= '0;
-      irq_q           <= 1'b0;
+      lane_enable_q     <= '0;
+      int_len_q         <= INT_LEN_RESET;
+      power_shift_q     <= POWER_SHIFT_RESET;
+      kurt_lo_q         <= KURT_LO_RESET;
+      kurt_hi_q         <= KURT_HI_RESET;
+      power_thr_q       <= POWER_THR_RESET;
+      limit_shift_q     <= LIMIT_SHIFT_RESET;
+      floor_step_q      <= FLOOR_STEP_RESET;
+      dropped_records   <= '0;
+      irq_enable        <= '0;
+      irq_status        <= '0;
+      irq_q             <= 1'b0;
     end else begin
       if (reg_write && reg_index == 5'd10) begin
         dropped_records <= 32'(drop_new);
@@ -502,15 +541,15 @@ module skt_regfile (
 
       if (reg_write) begin
         case (reg_index)
-          5'd1:  lane_enable <= wdata[7:0];
-          5'd2:  int_len     <= (wdata[9:0] < 10'd2) ? 10'd2 : wdata[9:0];
-          5'd3:  power_shift <= wdata[4:0];
-          5'd4:  kurt_lo     <= wdata[15:0];
-          5'd5:  kurt_hi     <= wdata[15:0];
-          5'd6:  power_thr   <= wdata[15:0];
-          5'd7:  limit_shift <= wdata[3:0];
-          5'd8:  floor_step  <= wdata[3:0];
-          5'd11: irq_enable  <= wdata[2:0];
+          5'd1:  lane_enable_q <= wdata[7:0];
+          5'd2:  int_len_q     <= (wdata[9:0] < 10'd2) ? 10'd2 : wdata[9:0];
+          5'd3:  power_shift_q <= wdata[4:0];
+          5'd4:  kurt_lo_q     <= wdata[15:0];
+          5'd5:  kurt_hi_q     <= wdata[15:0];
+          5'd6:  power_thr_q   <= wdata[15:0];
+          5'd7:  limit_shift_q <= wdata[3:0];
+          5'd8:  floor_step_q  <= wdata[3:0];
+          5'd11: irq_enable    <= wdata[2:0];
           default: ;
         endcase
       end

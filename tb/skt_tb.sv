@@ -864,6 +864,12 @@ module skt_tb;
   // --------------------------------------------------------------------------
   // resets
   // --------------------------------------------------------------------------
+  // A lane not enabled since the last core reset gives no flush record
+  task automatic no_flush_since_reset(input string when);
+    for (int l = 0; l < 8; l++)
+      if (chk.flush_eos[l] != 0) bench_fail($sformatf("lane %0d flushed %0d times after %s", l, chk.flush_eos[l], when));
+  endtask
+
   task automatic expect_reset_values(input string when, input logic [31:0] irq_status = 0);
     expect_read(ID, 32'h534B5401, when);
     expect_read(LANE_ENABLE, 0, when);
@@ -2411,15 +2417,9 @@ module skt_tb;
   task automatic test_reset_min(input bit together);
     entry_t e;
     logic [31:0] status;
-    bit flushed;
     watchdog_cycles = 80000;
     start_resets = 0;
     if (run_index != 0) bench_fail("a test of resets from a random start must be the first of its run");
-
-    // The register file keeps its random start until axi_rst_n reaches it,
-    // and the lanes act on its LANE_ENABLE as soon as core_rst_n releases
-    // them. Any lane may so be enabled and disabled again, and flush once.
-    for (int l = 0; l < 8; l++) chk.flushing[l] = 1;
     #(0.1);
     if (together) begin
       core_rst_n = 1'b0;
@@ -2463,16 +2463,13 @@ module skt_tb;
 
     wait_init();
 
-    // The flushes end while the decision pipeline initializes, and their
-    // end-of-sweep records follow it
+    // No lane has been enabled since the core reset, so none may flush,
+    // whatever the register file held before axi_rst_n reached it. A flush
+    // would end while the decision pipeline initializes, and its
+    // end-of-sweep record follow it.
     cycles(100);
-    flushed = 0;
-    for (int l = 0; l < 8; l++) begin
-      if (chk.flush_eos[l] > 1) bench_fail($sformatf("lane %0d flushed %0d times after resets of minimum length", l, chk.flush_eos[l]));
-      if (chk.flush_eos[l] != 0) flushed = 1;
-      chk.flushing[l] = 0;
-    end
-    expect_reset_values("register after resets of minimum length", flushed ? 32'h4 : 32'h0);
+    no_flush_since_reset("resets of minimum length");
+    expect_reset_values("register after resets of minimum length");
     rd(STATUS, status);
     if (status[15:8] != 8'hFF || status[23:16] != 0 || status[31:24] != 0 || status[7:1] != 0)
       bench_fail($sformatf("STATUS 0x%08h after resets of minimum length", status));
@@ -3226,7 +3223,7 @@ module skt_tb;
       "parked":                run_tests = '{"parked", "reset_bypass", "gate_timing"};
       "random_start_together": run_tests = '{"reset_min_together", "reset_traffic"};
       "random_start_alone":    run_tests = '{"reset_min_alone", "reset_cdc"};
-      "reset_access":          run_tests = '{"resets", "init_access"};
+      "reset_access":          run_tests = '{"resets", "init_access", "reset_enabled_stopped"};
       "reviews":               run_tests = '{"kurtosis_noise", "floor_restart", "ofdm_startup", "flush_rate"};
       "memory_transfers":      run_tests = '{"transfer_limit", "transfer_floor"};
       "window_writes":         run_tests = '{"window", "transfer_window", "window_reopen"};
@@ -3245,7 +3242,7 @@ module skt_tb;
                         "flush_rate", "reset_traffic", "reset_min_together", "reset_min_alone", "parked",
                         "kurtosis_rows", "flight_writes", "power_squares", "window_reopen",
                         "gate_timing", "reset_bypass", "reenable_prime", "idle_flush", "flush_again",
-                        "dropped_irq", "drain_rate", "power_shift_rate"};
+                        "dropped_irq", "drain_rate", "power_shift_rate", "reset_enabled_stopped"};
   endfunction
 
   // Bench state as at time 0

@@ -297,3 +297,70 @@
   endtask
 
   initial begin wait (bench_ready); forever begin await_turn("power_shift_rate"); test_power_shift_rate(); end_test(); end end
+
+  // ==========================================================================
+  // reset_enabled_stopped
+  // ==========================================================================
+  // Every lane enabled, and axi_clk already stopped by core_rst_n when
+  // axi_rst_n and the lane resets are asserted, so that the register file
+  // holds LANE_ENABLE at 0xFF until axi_rst_n reaches it after the core's
+  // release (interface specification, section 4). No lane has been enabled
+  // since that core reset, so none may flush: IRQ_STATUS reads 0 after the
+  // resets, and each lane's first sweep, checked by the model, is number 0.
+  task automatic test_reset_enabled_stopped();
+    int flush_count [8];
+    int axi_edges;
+    watchdog_cycles = 120000;
+    power_on_minimum();
+    wr(INT_LEN, 4);
+    lane_mask = 8'hFF;
+    wr(LANE_ENABLE, lane_mask);
+    expect_read(LANE_ENABLE, 32'hFF, "LANE_ENABLE before the resets");
+    cycles(40);
+    for (int l = 0; l < 8; l++) flush_count[l] = chk.flush_eos[l];
+
+    #(period_ns / 4.0);
+    core_rst_n = 1'b0;
+    chk.core_reset();
+    cycles(4);
+    axi_edges = 0;
+    fork
+      begin
+        @(posedge axi_clk_out);
+        axi_edges++;
+      end
+      cycles(4);
+    join_any
+    disable fork;
+    if (axi_edges != 0) bench_fail("axi_clk_out still running four core cycles into core_rst_n");
+    axi_rst_n = 1'b0;
+    lane_rst_n = '0;
+    config_reset();
+    thresholds_settled();
+    cycles(12);
+    #(period_ns / 4.0);
+    core_rst_n = 1'b1;
+    cycles(8);
+    #(period_ns / 4.0);
+    axi_rst_n = 1'b1;
+    lane_rst_n = '1;
+    $display("[%0t] resets with every lane enabled and axi_clk stopped", $time);
+    wait_init();
+    cycles(100);
+    for (int l = 0; l < 8; l++)
+      if (chk.flush_eos[l] != flush_count[l])
+        bench_fail($sformatf("lane %0d flushed after resets with every lane enabled and axi_clk stopped", l));
+    expect_reset_values("register after resets with every lane enabled and axi_clk stopped");
+
+    every_bin_occupied();
+    limits_zero(8'h81);
+    traffic = 1;
+    enable_lanes(8'hFF);
+    wait_sweeps(8'hFF, 1);
+    disable_lanes(8'hFF);
+    traffic = 0;
+    check_counters(8'hFF);
+    finish($sformatf("reset_enabled_stopped: %0d records checked", chk.records));
+  endtask
+
+  initial begin wait (bench_ready); forever begin await_turn("reset_enabled_stopped"); test_reset_enabled_stopped(); end_test(); end end
