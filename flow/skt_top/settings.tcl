@@ -44,7 +44,7 @@ set trunk_spacing         140.0
 set trunk_layers          M5-M6
 set clock_wire_layers     {M6 M7}
 set trunk_top_stages      8
-set trunk_gate_stages     {u_clock_root.u_decision_gate.u_icg 5 u_clock_root.u_axi_gate.u_icg 7}
+set trunk_gate_stages     {u_clock_root.u_decision_gate.u_icg 3 u_clock_root.u_axi_gate.u_icg 7}
 
 # Clock tree
 set clock_forward_port    axi_clk_out
