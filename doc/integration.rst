@@ -303,9 +303,9 @@ root mux along the north strip to one tap for each lane and one for the top's
 logic. Its nets are routed before any signal net, on M6 with drops on M5 and
 none on M7, and each leg of the west half mirrors its east twin in length
 and layer (Kampen-SKT specification, section 7). The figures of this section
-are generated from the trunk report of the routed top of run 15, with the
+are generated from the trunk report of the routed top of run 18, with the
 parasitics of the extractor that sign-off runs. The lane pins' arrivals
-spread over 9.4 ps at the slow corner and 7.3 ps at the fast corner, within
+spread over 7.9 ps at the slow corner and 6.4 ps at the fast corner, within
 the specification's 25 ps.
 
 .. include:: trunk_table.rst
@@ -321,17 +321,16 @@ the chip's own budget. The shares and the measured drops are given in the
 following table.
 
 ========================================  ======  ======================================
-Part                                      Limit   Measured (sign-off of run 15)
+Part                                      Limit   Measured (sign-off of run 18)
 ========================================  ======  ======================================
 Lane partition, M6 pins to its cells      1.0%    0.36% on VDD, 0.35% on VSS
-Top, M7 pins to the lane pins and the     2.0%    1.01% on VDD, 0.86% on VSS
+Top, M7 pins to the lane pins and the     2.0%    0.96% on VDD, 1.00% on VSS
 top's cells
-Total per rail                            3%      1.37% on VDD, 1.21% on VSS
+Total per rail                            3%      1.32% on VDD, 1.35% on VSS
 ========================================  ======  ======================================
 
-The top's worst drop lies at a clock buffer of the memories' branch near
-the die's centre on VDD and at a clock trunk buffer in the north strip on
-VSS.
+The top's worst drop lies at a clock trunk buffer in the north strip
+(``clock_trunk_2``) on both rails.
 Every channel between lanes lies under an M7 strap of each net, so that its
 cells reach M7 through the top grid's M6 stubs.
 
@@ -342,7 +341,7 @@ The block has 36 scan chains on ports ``scan_in[35:0]`` and
 ``scan_out[35:0]``. Lane N uses bits 4N+3 to 4N and the top uses bits 35 to
 32. All chains shift together on scan_clk at 100 MHz with ``test_mode`` and
 ``scan_en`` at 1, and every clock gate is held open. The chain lengths of
-run 15 are given in the following table.
+run 18 are given in the following table.
 
 =========  ======  ==========  =============  ==============  ==============
 Level      Chains  Scan flops  Longest chain  Shortest chain  Lockup latches
@@ -397,17 +396,11 @@ late in the block's constraints, twice the margin of the other cells.
 11 Open items
 =============
 
-Release 1.1's build (run 11) says SIGNOFF PASS at both levels, and its views
-are the last signed-off hand-off. They hold neither the shift views nor the
-mean arrival beside each view, which the chip constraints of section 6 read,
-so those constraints need the views of a later build.
-
-The present design mends five faults of release 1.1's RTL. Its first release
-build (run 15) signed off the lane, but the top failed sign-off on the slew
-of the test_mode net, which the ECO stage now repairs. Its views are not a
-hand-off until the build is made again and signed off at both levels. The
-chip-level timing of run 14 met every budget on views of the same layout
-as run 15's.
+Release 1.2's build (run 18, commit 0126af3) says SIGNOFF PASS at both
+levels, and its views, gathered by ``make views``, are the hand-off. They
+hold the shift views and the mean clock arrival beside each view, which the
+chip constraints of section 6 read, and the chip-level timing of run 18 met
+every budget on them. Release 1.1's views (run 11) lack both.
 
 The chip constraints set the input budgets on the block's input pins.
 OpenSTA 3.1 starts no path at an input delay on a pin that is also the

@@ -68,6 +68,10 @@ Run   Level       Stage     WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC    Ar
 16    skt_top     eco       +14.4       0.0       +12.5      -         0      249,105     Run 16, test port slew
 17    skt_top     place     +44.5       0.0       -          -         -      246,316     Run 17, decision gate stage
 17    skt_top     eco       +15.4       0.0       +13.1      -         0      248,890     Run 17, decision gate stage
+18    skt_lane    place     +1.8        0.0       -          -         -      18,719      Run 18, release 1.2
+18    skt_lane    eco       +14.4       0.0       +9.6       -         0      19,366      Run 18, release 1.2
+18    skt_top     place     +41.8       0.0       -          -         -      246,367     Run 18, release 1.2
+18    skt_top     eco       +16.4       0.0       +8.6       -         0      248,674     Run 18, release 1.2
 ====  ==========  ========  ==========  ========  =========  ========  =====  ==========  ============================
 
 "est" marks the synthesis tool's estimate of the layout's slack. The hold
