@@ -173,6 +173,40 @@ bench-long: build/bench/$(BENCH_TOP)
 	exit $$failed
 
 # ============================================================================
+# Unit test of the readout links
+# ============================================================================
+
+# The lanes' readout queues, the stages beside them and the arbiter, wired as
+# in the top, with lone item pairs 1 to 30 cycles apart among the bursts.
+# Every item must leave the arbiter once and in order, and a link's rd_ready
+# must rise at most once in six cycles. The same test on a copy of the
+# arbiter whose third wait stage never loads must lose items.
+ARBITER_UNIT_RTL := rtl/skt_pkg.sv rtl/skt_readout.sv rtl/skt_lane_stage.sv rtl/skt_arbiter.sv
+
+arbiter_unit = verilator --binary --timing -j $(THREADS) -Wno-fatal --timescale 1ns/1ps \
+	--top-module arbiter_link_tb -Mdir $2/obj -o ../arbiter_link_tb $1 tb/unit/arbiter_link_tb.sv \
+	> $2/build.log 2>&1 || { tail -20 $2/build.log; exit 1; }
+
+.PHONY: arbiter-unit arbiter-unit-case
+arbiter-unit:
+	@mkdir -p build/arbiter_unit/good
+	$(call arbiter_unit,$(ARBITER_UNIT_RTL),build/arbiter_unit/good)
+	build/arbiter_unit/good/arbiter_link_tb > build/arbiter_unit/good/run.log 2>&1 || true
+	@grep "^UNIT" build/arbiter_unit/good/run.log
+	@[[ "$$(grep '^UNIT' build/arbiter_unit/good/run.log | tail -1)" == "UNIT PASS" ]]
+
+arbiter-unit-case:
+	@mkdir -p build/arbiter_unit/case
+	sed -f tests/cases/arbiter_ready_wait_held.sed rtl/skt_arbiter.sv > build/arbiter_unit/case/skt_arbiter.sv
+	cmp -s rtl/skt_arbiter.sv build/arbiter_unit/case/skt_arbiter.sv \
+	  && { echo "the planted fault did not apply"; exit 1; } || true
+	$(call arbiter_unit,$(subst rtl/skt_arbiter.sv,build/arbiter_unit/case/skt_arbiter.sv,$(ARBITER_UNIT_RTL)),build/arbiter_unit/case)
+	build/arbiter_unit/case/arbiter_link_tb > build/arbiter_unit/case/run.log 2>&1 || true
+	@grep -m1 "UNIT FAIL lane [0-7] lost [0-9]* queued items" build/arbiter_unit/case/run.log \
+	  || { tail -5 build/arbiter_unit/case/run.log; echo "the link test did not see the arbiter lose an item"; exit 1; }
+	@echo "the link test caught the planted fault"
+
+# ============================================================================
 # Unit test of the stream port's register slice
 # ============================================================================
 
@@ -561,7 +595,7 @@ signoff: signoff-skt_top
 # Continuous integration
 # ============================================================================
 
-CI_STEPS := model slice-unit slice-unit-case xcheck xcheck-case flight-parity flight-parity-case busy-proof busy-proof-case \
+CI_STEPS := model slice-unit slice-unit-case arbiter-unit arbiter-unit-case xcheck xcheck-case flight-parity flight-parity-case busy-proof busy-proof-case \
             fft-tag-proof fft-tag-proof-case power-reset-proof power-reset-proof-case \
             fft-switch-proof fft-switch-proof-case \
             vt-share-case gate-case check-floorplan-case \

@@ -1,0 +1,1 @@
+s/^\( *\)ready_wait_3 <= ready_wait_2;/\1;/
