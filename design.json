@@ -173,7 +173,7 @@
       "+test=stream",
       "+test=decisions",
       "+test=lane_traffic",
-      "+test=drain_rate"
+      "+test=readout"
     ]
   },
   "spec": "doc/specification.rst",

@@ -290,7 +290,8 @@ following table.
        two to six frames late.
      - serious
      - The readout queue holds 14 items (Specification, section 5.4).
-     - test=drain_rate (own run, 32 sweeps; 192 sweeps in make bench-long)
+     - test=drain_rate in run readout (32 sweeps; 192 sweeps in make
+       bench-long)
    * - R30
      - POWER_SHIFT written again as soon as each floor pass ended starved
        the arbiter, so a lane-bin went 2,052 frames unread and M wrapped.
@@ -409,9 +410,9 @@ replaced and the sample generators and stimulus draws start again, so each
 test makes the same checks as when it runs alone. The first failure ends
 the run, and BENCH PASS is printed only after its last test. The lane
 partition's bench uses the same runs except memory_transfers, in which no
-lane takes words. Two longer runs stand outside sign-off's time limit and
-are run by ``make bench-long`` in CI: drain_rate over 24 sweeps of every
-lane, and power_shift_rate over 2,300 frames.
+lane takes words, and readout. Two longer runs stand outside sign-off's
+time limit and are run by ``make bench-long`` in CI: drain_rate over 24
+sweeps of every lane, and power_shift_rate over 2,300 frames.
 
 .. list-table::
    :header-rows: 1
@@ -422,7 +423,7 @@ lane, and power_shift_rate over 2,300 frames.
    * - workload
      - workload
    * - parked
-     - parked
+     - parked, reset_bypass, gate_timing
    * - random_start_together (seed 11)
      - reset_min_together, reset_traffic
    * - random_start_alone (seed 23)
@@ -434,13 +435,13 @@ lane, and power_shift_rate over 2,300 frames.
    * - memory_transfers
      - transfer_limit, transfer_floor
    * - window_writes
-     - window, transfer_window
+     - window, transfer_window, window_reopen
    * - stream
-     - burst, backpressure, saturation, long_integration
+     - burst, backpressure, saturation, long_integration, power_squares
    * - decisions
      - kurtosis_rows, floor_access, flight_writes
    * - lane_traffic
      - lane_toggle, gaps, reenable_prime, idle_flush, flush_again,
        dropped_irq
-   * - drain_rate
-     - drain_rate
+   * - readout
+     - readout_restart, drain_rate

@@ -3230,6 +3230,7 @@ module skt_tb;
       "stream":                run_tests = '{"burst", "backpressure", "saturation", "long_integration", "power_squares"};
       "decisions":             run_tests = '{"kurtosis_rows", "floor_access", "flight_writes"};
       "lane_traffic":          run_tests = '{"lane_toggle", "gaps", "reenable_prime", "idle_flush", "flush_again", "dropped_irq"};
+      "readout":               run_tests = '{"readout_restart", "drain_rate"};
       default:                 run_tests = '{name};
     endcase
   endfunction
@@ -3242,7 +3243,8 @@ module skt_tb;
                         "flush_rate", "reset_traffic", "reset_min_together", "reset_min_alone", "parked",
                         "kurtosis_rows", "flight_writes", "power_squares", "window_reopen",
                         "gate_timing", "reset_bypass", "reenable_prime", "idle_flush", "flush_again",
-                        "dropped_irq", "drain_rate", "power_shift_rate", "reset_enabled_stopped"};
+                        "dropped_irq", "drain_rate", "power_shift_rate", "reset_enabled_stopped",
+                        "readout_restart"};
   endfunction
 
   // Bench state as at time 0

@@ -364,3 +364,60 @@
   endtask
 
   initial begin wait (bench_ready); forever begin await_turn("reset_enabled_stopped"); test_reset_enabled_stopped(); end_test(); end end
+
+  // ==========================================================================
+  // readout_restart
+  // ==========================================================================
+  // Six lanes with every limit at 0, so that every bin with power gives a
+  // record, run at the nominal rate with INT_LEN 2 and POWER_SHIFT 14. In
+  // each round the lanes are enabled one at a time in lane order, 0 to 40
+  // core cycles apart, run for 3,840 core cycles (ten integrations), and are
+  // disabled and flushed, with a rest of 0 to 300 core cycles after it. The
+  // starts move the lanes' passes against one another and against the
+  // arbiter's slots: a lane's readout queue fills behind the other lanes,
+  // runs empty near the end of its sweep, and then takes lone items a few
+  // cycles apart. The model checks every record and that every sweep holds
+  // all 256 bins, so an item that a link drops or passes twice fails the
+  // run (specification, section 3.5). The gaps, rests and noise levels come
+  // from a fixed seed, and the case runs first in its run, from time 0, so
+  // that the lanes' clock phases are fixed too. With this seed both rounds
+  // lose a record of lane 3 on a copy of the RTL in which the arbiter's
+  // third wait stage never loads (README, section 7).
+  localparam logic [7:0] RESTART_LANES  = 8'hDD;
+  localparam int         RESTART_ROUNDS = 2;
+  localparam int         RESTART_SEED   = 204;
+
+  task automatic test_readout_restart();
+    watchdog_cycles = 60000;
+    stimulus = new(64'(RESTART_SEED));
+    power_on();
+    wr(INT_LEN, 2);
+    wr(POWER_SHIFT, 14);
+    limits_zero(RESTART_LANES);
+    traffic = 1;
+    for (int r = 0; r < RESTART_ROUNDS; r++) begin
+      for (int l = 0; l < 8; l++) if (RESTART_LANES[l]) lane_noise[l] = stimulus.range(520, 10400);
+      for (int l = 0; l < 8; l++) begin
+        if (RESTART_LANES[l]) begin
+          lane_mask[l] = 1'b1;
+          wr(LANE_ENABLE, lane_mask);
+          fork
+            begin
+              automatic logic [7:0] one = 8'(1 << l);
+              start_lanes(one);
+            end
+          join_none
+          cycles(stimulus.range(0, 40));
+        end
+      end
+      cycles(10 * 384);
+      disable_lanes(RESTART_LANES);
+      cycles(stimulus.range(0, 300));
+    end
+    traffic = 0;
+    check_counters(RESTART_LANES);
+    check_parked();
+    finish($sformatf("readout_restart: %0d rounds, %0d records checked", RESTART_ROUNDS, chk.records));
+  endtask
+
+  initial begin wait (bench_ready); forever begin await_turn("readout_restart"); test_readout_restart(); end_test(); end end
