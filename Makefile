@@ -156,6 +156,24 @@ bench: build/bench/$(BENCH_TOP)
 	done; \
 	exit $$failed
 
+# The bench's readout run on a copy of the RTL whose arbiter never loads its
+# third wait stage must lose a record.
+READOUT_CASE_RTL := $(subst rtl/skt_arbiter.sv,build/readout_case/skt_arbiter.sv,$(RTL_skt_top))
+
+.PHONY: readout-case
+readout-case:
+	@mkdir -p build/readout_case
+	sed -f tests/cases/arbiter_ready_wait_held.sed rtl/skt_arbiter.sv > build/readout_case/skt_arbiter.sv
+	cmp -s rtl/skt_arbiter.sv build/readout_case/skt_arbiter.sv \
+	  && { echo "the planted fault did not apply"; exit 1; } || true
+	verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module $(BENCH_TOP) \
+	  -Mdir build/readout_case/obj -o ../$(BENCH_TOP) $(MACRO_MODELS) $(READOUT_CASE_RTL) $(BENCH_FILES) \
+	  > build/readout_case/build.log 2>&1 || { tail -30 build/readout_case/build.log; exit 1; }
+	build/readout_case/$(BENCH_TOP) +test=readout +period_ns=$(BENCH_PERIOD) > build/readout_case/run.log 2>&1 || true
+	@grep -m1 "BENCH FAIL lane [0-7] sweep [0-9]* holds 255 bin records" build/readout_case/run.log \
+	  || { tail -5 build/readout_case/run.log; echo "the readout run did not see the arbiter lose a record"; exit 1; }
+	@echo "the readout run caught the planted fault"
+
 # Testbench runs too long for sign-off's bench limit, each judged as above.
 # power_shift_rate takes about 500,000 core cycles, and drain_rate over 24
 # sweeps of every lane about 160,000.
@@ -595,7 +613,7 @@ signoff: signoff-skt_top
 # Continuous integration
 # ============================================================================
 
-CI_STEPS := model slice-unit slice-unit-case arbiter-unit arbiter-unit-case xcheck xcheck-case flight-parity flight-parity-case busy-proof busy-proof-case \
+CI_STEPS := model slice-unit slice-unit-case arbiter-unit arbiter-unit-case readout-case xcheck xcheck-case flight-parity flight-parity-case busy-proof busy-proof-case \
             fft-tag-proof fft-tag-proof-case power-reset-proof power-reset-proof-case \
             fft-switch-proof fft-switch-proof-case \
             vt-share-case gate-case check-floorplan-case \
